@@ -1,0 +1,52 @@
+# ============================================================================
+# tools.mk : tool commands and options
+# ============================================================================
+
+THREADS ?= 8
+
+# synthesis
+SYNTHESIS      = gatesyn
+SYNTH_SCRIPT   = tools/synth.tcl
+SYNTH_RUN      = $(SYNTHESIS) $(SYNTH_SCRIPT)
+SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp \
+                 sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_IOPad*
+
+# layout: OpenROAD scripts
+LAYOUT         = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# The tree builder trades skew for slack unless it is bounded
+CTS_OPTIONS    = -max_skew 0.3
+
+# simulation
+SIMULATOR      = poppy
+
+# Equivalence of a placed netlist with the RTL, in a folder of its own
+# under its real path, with the inputs one folder below.
+# $(1) level, $(2) netlist, $(3) folder, $(4) Liberty files, $(5) scan outputs
+EQUIVALENCE    = eqcheck
+define EQUIVALENCE_RUN
+	rm -rf $(3) && mkdir -p $(3)/in
+	cp $(2) $(3)/in/netlist.v
+	gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
+	  --threads $(THREADS) -o $(3)/in/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock: [$(subst $(space),$(comma) ,$(EQUIVALENCE_CLOCKS_$(1)))]" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1200" \
+	  "report_json: report.json" > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; \
+	  status=$$?; tail -5 equivalence.log; exit $$status
+endef
+EQUIVALENCE_CLOCKS_lane_slice       = core_clk lane_clk
+EQUIVALENCE_CLOCKS_volume_assembler = core_clk cfg_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
