@@ -1,0 +1,207 @@
+# ============================================================================
+# Makefile : synthesis and layout of both levels
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include mk/ci.mk
+
+BUILD     ?= build
+RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PDK_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB   = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF   = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF   = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF   = $(PDK_LIBS)/sg13g2_sram/lef
+SRAM_LIB   = $(PDK_LIBS)/sg13g2_sram/lib
+OPENROAD   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+comma     := ,
+space     := $(subst ,, )
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+lane_slice_SRAMS       = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+lane_slice_BLOCKS      =
+volume_assembler_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                         RM_IHPSG13_2P_256x16_c2_bm_bist
+volume_assembler_BLOCKS = lane_slice
+
+COMMON_FLOW = flow/setup.tcl flow/rc.tcl flow/report.tcl
+
+.PHONY: all synth floorplan place abstract cts check images congestion ci clean FORCE
+all: place check images congestion cts
+
+synth:     lane_slice-synth volume_assembler-synth
+floorplan: lane_slice-floorplan volume_assembler-floorplan
+place:     lane_slice-place volume_assembler-place
+check:     lane_slice-check lane_slice-check-case volume_assembler-check
+images:    lane_slice-image volume_assembler-image
+congestion: lane_slice-congestion volume_assembler-congestion
+abstract:  lane_slice-abstract
+cts:       lane_slice-cts volume_assembler-cts
+
+# Content stamp: the file changes only when the listed inputs or settings
+# change, so a stage reruns on content and never on dates alone
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+define level_rules
+$(1)_DIR   = $(BUILD)/$(1)
+$(1)_SDC       ?= constraints/$(1)_func.sdc
+$(1)_SHIFT_SDC ?= constraints/$(1)_shift.sdc
+$(1)_VIEWS = $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib $(BUILD)/$$(block)/views/$$(block).lef)
+$(1)_ENV   = LEVEL=$(1) RESULTS=$$($(1)_DIR) THREADS=$(THREADS) SDC=$$($(1)_SDC) \
+             NETLIST=$$($(1)_DIR)/synth/$(1).v BLOCK_VIEWS=$$(abspath $(BUILD))/lane_slice/views
+
+.PHONY: $(1)-cts $(1)-congestion $(1)-synth $(1)-floorplan $(1)-grid $(1)-place $(1)-check $(1)-check-case $(1)-image $(1)-equivalence
+$(1)-synth:     $$($(1)_DIR)/synth/$(1).v
+$(1)-floorplan: $$($(1)_DIR)/2_grid.odb
+$(1)-grid:      $$($(1)_DIR)/2_grid.odb
+$(1)-place:     $$($(1)_DIR)/3_resize.odb
+$(1)-check:     $$($(1)_DIR)/reports/check_floorplan.rpt
+$(1)-image:     $$($(1)_DIR)/$(1)_placed.png
+
+# synthesis
+$$($(1)_DIR)/stamps/synth.sum: FORCE $$($(1)_VIEWS)
+	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk $$($(1)_VIEWS),$(1))
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth.sum
+	@mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CELL_LIB=$(CELL_LIB) \
+	SYNTH_MACRO_LIBS="$$(foreach m,$$($(1)_SRAMS),$(SRAM_LIB)/$$(m)_slow_1p08V_125C.lib) $$(filter %.lib,$$($(1)_VIEWS))" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_MACRO_LEFS="$$(foreach m,$$($(1)_SRAMS),$(SRAM_LEF)/$$(m).lef) $$(filter %.lef,$$($(1)_VIEWS))" \
+	SYNTH_BLACKBOXES="$$($(1)_BLOCKS)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SOURCES="$$(RTL_FILES)" \
+	$(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $$(@D)/synth.log || true
+
+# floorplan: outline, macros, pins, scan flops
+$$($(1)_DIR)/stamps/floorplan.sum: FORCE $$($(1)_DIR)/synth/$(1).v
+	$$(call stamp,$$($(1)_DIR)/synth/$(1).v $(COMMON_FLOW) flow/floorplan.tcl flow/tracks.tcl \
+	  flow/grid_settings.tcl flow/floorplan_procs.tcl flow/scan_swap.tcl flow/$(1)/settings.tcl \
+	  flow/$(1)/floorplan.tcl \
+	  $$($(1)_VIEWS),$(1))
+$$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sum
+	$$($(1)_ENV) $(LAYOUT) flow/floorplan.tcl > $$($(1)_DIR)/floorplan.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/floorplan.log; exit 1; }
+
+# power grid
+$$($(1)_DIR)/stamps/grid.sum: FORCE $$($(1)_DIR)/1_floorplan.odb
+	$$(call stamp,$$($(1)_DIR)/1_floorplan.odb $(COMMON_FLOW) flow/grid.tcl flow/supplies.tcl \
+	  flow/grid_settings.tcl flow/$(1)/settings.tcl flow/$(1)/grid.tcl,$(1))
+$$($(1)_DIR)/2_grid.odb: $$($(1)_DIR)/stamps/grid.sum
+	$$($(1)_ENV) $(LAYOUT) flow/grid.tcl > $$($(1)_DIR)/grid.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/grid.log; exit 1; }
+
+# placement with scan chains
+$$($(1)_DIR)/stamps/place.sum: FORCE $$($(1)_DIR)/2_grid.odb
+	$$(call stamp,$$($(1)_DIR)/2_grid.odb $$($(1)_SDC) $(COMMON_FLOW) flow/place.tcl \
+	  flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/settings.tcl,$(1))
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place.sum
+	$$($(1)_ENV) $(LAYOUT) flow/place.tcl > $$($(1)_DIR)/place.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/place.log; exit 1; }
+
+# port buffers and electrical repair
+$$($(1)_DIR)/stamps/resize.sum: FORCE $$($(1)_DIR)/3_place.odb
+	$$(call stamp,$$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
+	  flow/resize.tcl flow/report_mode.tcl flow/$(1)/settings.tcl,$(1))
+$$($(1)_DIR)/3_resize.odb: $$($(1)_DIR)/stamps/resize.sum
+	$$($(1)_ENV) $(LAYOUT) flow/resize.tcl > $$($(1)_DIR)/resize.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/resize.log; exit 1; }
+	$$($(1)_ENV) STAGE=3_resize MODE=shift MODE_SDC=$$($(1)_SHIFT_SDC) \
+	  $(LAYOUT) flow/report_mode.tcl > $$($(1)_DIR)/resize_shift.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/resize_shift.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/3_resize_func.rpt $$($(1)_DIR)/reports/3_resize_shift.rpt
+
+# global routing estimate of the placed design
+$(1)-congestion: $$($(1)_DIR)/reports/3_resize_congestion.log
+$$($(1)_DIR)/reports/3_resize_congestion.log: $$($(1)_DIR)/3_resize.odb flow/congestion.tcl
+	$$($(1)_ENV) $(LAYOUT) flow/congestion.tcl > $$@.tmp 2>&1 || { tail -20 $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	@grep -E "^(Total|Metal)|overflow" $$@ | tail -12
+
+# clock trees with setup and hold repair
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$$($(1)_DIR)/stamps/cts.sum: FORCE $$($(1)_DIR)/3_resize.odb
+	$$(call stamp,$$($(1)_DIR)/3_resize.odb $$($(1)_SDC) $(COMMON_FLOW) flow/cts.tcl \
+	  flow/$(1)/settings.tcl tools/tools.mk,$(1))
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sum
+	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS)" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
+	$$($(1)_ENV) STAGE=4_cts MODE=shift MODE_SDC=$$($(1)_SHIFT_SDC) \
+	  $(LAYOUT) flow/report_mode.tcl > $$($(1)_DIR)/cts_shift.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/cts_shift.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/4_cts_func.rpt $$($(1)_DIR)/reports/4_cts_shift.rpt
+
+# floorplan and scan targets on the placed DEF
+$$($(1)_DIR)/reports/check_floorplan.rpt: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl flow/$(1)/settings.tcl
+	CHECK_DEF=$$($(1)_DIR)/3_place.def CHECK_LEVEL=$(1) CHECK_LEFS="$$(call lefs,$(1))" \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $$@.log 2>&1 || { cat $$@.log; exit 1; }
+	mv $$@.log $$@
+
+# the same check on a placed layout with known faults must fail on each
+$(1)-check-case: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
+	! CHECK_DEF=$$($(1)_DIR)/3_place.def CHECK_LEVEL=$(1) CHECK_LEFS="$$(call lefs,$(1))" \
+	  CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $$($(1)_DIR)/reports/check_faults.rpt 2>&1
+	grep -E "^(PASS|FAIL)" $$($(1)_DIR)/reports/check_faults.rpt
+	for item in $$$$(grep -v "^#" tests/cases/floorplan_faults.expected); do \
+	  grep -q "^FAIL $$$$item " $$($(1)_DIR)/reports/check_faults.rpt || { echo "not caught: $$$$item"; exit 1; }; \
+	done
+
+# placed scan netlist against the RTL
+$(1)-equivalence: $$($(1)_DIR)/3_resize.odb flow/equivalence_netlist.tcl
+	$$($(1)_ENV) EQUIVALENCE_NETLIST=$$($(1)_DIR)/equivalence_netlist.v \
+	  $(LAYOUT) flow/equivalence_netlist.tcl > $$($(1)_DIR)/equivalence_netlist.log 2>&1
+	$$(call EQUIVALENCE_RUN,$(1),$$($(1)_DIR)/equivalence_netlist.v,$$($(1)_DIR)/equivalence,\
+	  $(CELL_LIB) $$(foreach m,$$($(1)_SRAMS),$(SRAM_LIB)/$$(m)_slow_1p08V_125C.lib),scan_out)
+
+# picture of the placed layout
+$$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/3_resize.odb scripts/layout_image.tcl
+	IMAGE_DEF=$$($(1)_DIR)/3_resize.def IMAGE_PNG=$$(abspath $$@) IMAGE_LEFS="$$(call lefs,$(1))" \
+	  $(OPENROAD) scripts/layout_image.tcl > $$@.log 2>&1
+endef
+
+lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$($(1)_SRAMS),$(SRAM_LEF)/$(m).lef) \
+       $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
+
+$(foreach level,lane_slice volume_assembler,$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+lane_slice-abstract: $(BUILD)/lane_slice/views/lane_slice.lef
+
+$(BUILD)/lane_slice/stamps/views.sum: FORCE $(BUILD)/lane_slice/4_cts.odb
+	$(call stamp,$(BUILD)/lane_slice/4_cts.odb $(lane_slice_SDC) flow/setup.tcl flow/views.tcl,views)
+# one session per corner, from the SDC without its port drivers
+$(BUILD)/lane_slice/views/lane_slice.lef: $(BUILD)/lane_slice/stamps/views.sum
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(lane_slice_SDC) > $(@D)/views.sdc
+	for corner in slow typ fast; do \
+	  $(lane_slice_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_STAGE=4_cts \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+$(BUILD)/lane_slice/views/lane_slice_slow.lib: $(BUILD)/lane_slice/views/lane_slice.lef
+
+clean:
+	rm -rf $(BUILD)/lane_slice $(BUILD)/volume_assembler
+
+FORCE:

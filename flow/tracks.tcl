@@ -1,0 +1,11 @@
+# ============================================================================
+# tracks.tcl : routing tracks on the cell grid
+# ============================================================================
+
+# The kit's cells sit on a 0.48 um column and 0.42 um row grid on every
+# signal layer, so tracks follow the cells rather than the LEF pitches.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
