@@ -2,7 +2,7 @@
 // deskew_fifo.sv : lane deskew queue with next-line tag
 // ============================================================================
 module deskew_fifo #(
-    parameter int DESKEW_DEPTH = 64
+    parameter int DESKEW_DEPTH = va_pkg::DESKEW_DEPTH
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -2,7 +2,7 @@
 // lane_slice.sv : one lane partition from PHY words to runs
 // ============================================================================
 module lane_slice #(
-    parameter int DESKEW_DEPTH = 64
+    parameter int DESKEW_DEPTH = va_pkg::DESKEW_DEPTH
 ) (
     // west edge
     input  logic        lane_clk,

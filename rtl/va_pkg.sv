@@ -16,6 +16,9 @@ package va_pkg;
     localparam int          MAX_SHEAR       = 6;
     localparam int          PARTIAL_LINES   = 7;
 
+    // deskew FIFO depth, set once at the first synthesis
+    localparam int          DESKEW_DEPTH    = 64;
+
     // run record widths
     localparam int          RUN_SUM_BITS    = 20;
 
