@@ -11,15 +11,20 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 -include mk/ci.mk
+-include mk/verif.mk
 
 BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PDK_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB   = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-TECH_LEF   = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF   = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF   = $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   = $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF   = $(PDK_LIBS)/sg13g2_sram/lef
 SRAM_LIB   = $(PDK_LIBS)/sg13g2_sram/lib
+SRAM_GDS   = $(PDK_LIBS)/sg13g2_sram/gds
+CELL_GDS   = $(PLATFORM)/gds/sg13g2_stdcell.gds
+KLAYOUT    = klayout
 OPENROAD   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 comma     := ,
 space     := $(subst ,, )
@@ -68,7 +73,8 @@ $(1)_VIEWS = $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)
 $(1)_ENV   = LEVEL=$(1) RESULTS=$$($(1)_DIR) THREADS=$(THREADS) SDC=$$($(1)_SDC) \
              NETLIST=$$($(1)_DIR)/synth/$(1).v BLOCK_VIEWS=$$(abspath $(BUILD))/lane_slice/views
 
-.PHONY: $(1)-cts $(1)-congestion $(1)-synth $(1)-floorplan $(1)-grid $(1)-place $(1)-check $(1)-check-case $(1)-image $(1)-equivalence
+.PHONY: $(1)-cts $(1)-congestion $(1)-synth $(1)-floorplan $(1)-grid $(1)-place $(1)-check $(1)-check-case $(1)-image $(1)-equivalence \
+        $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-routed-image
 $(1)-synth:     $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_DIR)/2_grid.odb
 $(1)-grid:      $$($(1)_DIR)/2_grid.odb
@@ -139,14 +145,79 @@ $$($(1)_DIR)/reports/3_resize_congestion.log: $$($(1)_DIR)/3_resize.odb flow/con
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $$($(1)_DIR)/stamps/cts.sum: FORCE $$($(1)_DIR)/3_resize.odb
 	$$(call stamp,$$($(1)_DIR)/3_resize.odb $$($(1)_SDC) $(COMMON_FLOW) flow/cts.tcl \
-	  flow/$(1)/settings.tcl tools/tools.mk,$(1))
+	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/clock_skew.tcl) tools/tools.mk,$(1))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sum
-	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS)" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
+	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS) $(CTS_OPTIONS_$(1))" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
 	$$($(1)_ENV) STAGE=4_cts MODE=shift MODE_SDC=$$($(1)_SHIFT_SDC) \
 	  $(LAYOUT) flow/report_mode.tcl > $$($(1)_DIR)/cts_shift.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/cts_shift.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/4_cts_func.rpt $$($(1)_DIR)/reports/4_cts_shift.rpt
+
+# global routes with timing repair and antenna diodes
+$(1)-grt: $$($(1)_DIR)/5_1_grt.odb
+$$($(1)_DIR)/stamps/grt.sum: FORCE $$($(1)_DIR)/4_cts.odb
+	$$(call stamp,$$($(1)_DIR)/4_cts.odb $$($(1)_SDC) $(COMMON_FLOW) flow/checks.tcl \
+	  flow/global_route.tcl flow/$(1)/settings.tcl,$(1))
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sum
+	$$($(1)_ENV) $(LAYOUT) flow/global_route.tcl > $$($(1)_DIR)/grt.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/grt.log; exit 1; }
+	@grep -E "^(Total|Metal)" $$($(1)_DIR)/grt.log | tail -7; cat $$($(1)_DIR)/reports/5_1_grt_func.rpt
+
+# detailed routes
+$(1)-route: $$($(1)_DIR)/5_2_route.odb
+$$($(1)_DIR)/stamps/route.sum: FORCE $$($(1)_DIR)/5_1_grt.odb
+	$$(call stamp,$$($(1)_DIR)/5_1_grt.odb $$($(1)_SDC) $(COMMON_FLOW) flow/route.tcl \
+	  flow/$(1)/settings.tcl,$(1))
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route.sum
+	$$($(1)_ENV) $(LAYOUT) flow/route.tcl > $$($(1)_DIR)/route.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/route.log; exit 1; }
+	@grep -E "^ROUTE" $$($(1)_DIR)/route.log; cat $$($(1)_DIR)/reports/5_2_route_func.rpt
+
+# repair of the last violations on the routed design
+$(1)-eco: $$($(1)_DIR)/5_3_eco.odb
+$$($(1)_DIR)/stamps/eco.sum: FORCE $$($(1)_DIR)/5_2_route.odb
+	$$(call stamp,$$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) $(COMMON_FLOW) flow/eco.tcl \
+	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/eco.tcl),$(1))
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco.sum
+	$$($(1)_ENV) $(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/eco.log; exit 1; }
+	@grep -E "^ECO" $$($(1)_DIR)/eco.log; cat $$($(1)_DIR)/reports/5_3_eco_func.rpt
+
+# fill, final database, netlist and parasitics
+$(1)-final: $$($(1)_DIR)/6_final.odb
+$$($(1)_DIR)/stamps/final.sum: FORCE $$($(1)_DIR)/5_3_eco.odb
+	$$(call stamp,$$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
+	  flow/finish.tcl flow/report_mode.tcl flow/clock_report.tcl flow/$(1)/settings.tcl,$(1))
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final.sum
+	$$($(1)_ENV) $(LAYOUT) flow/finish.tcl > $$($(1)_DIR)/final.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/final.log; exit 1; }
+	$$($(1)_ENV) STAGE=6_final MODE=shift MODE_SDC=$$($(1)_SHIFT_SDC) \
+	  $(LAYOUT) flow/report_mode.tcl > $$($(1)_DIR)/final_shift.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/final_shift.log; exit 1; }
+	for corner in slow fast; do \
+	  $$($(1)_ENV) CLOCK_CORNER=$$$$corner $(LAYOUT) flow/clock_report.tcl > $$($(1)_DIR)/clocks_$$$$corner.log 2>&1 \
+	    || { tail -20 $$($(1)_DIR)/clocks_$$$$corner.log; exit 1; }; \
+	done
+	@grep -E "^FINAL" $$($(1)_DIR)/final.log
+	@cat $$($(1)_DIR)/reports/6_final_func.rpt $$($(1)_DIR)/reports/6_final_shift.rpt \
+	  $$($(1)_DIR)/reports/6_final_clocks_slow.rpt
+
+# GDS: the routed DEF with the layouts of the cells, macros and blocks
+$(1)-gds: $$($(1)_DIR)/6_final.gds
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$$($(1)_DIR)/6_final.def -rd out=$$@ \
+	  -rd top=$(1) -rd platform=$(PLATFORM) -rd lefs="$$(call lefs,$(1))" \
+	  -rd cells="$(CELL_GDS) $$(foreach m,$$($(1)_SRAMS),$(SRAM_GDS)/$$(m).gds) \
+	    $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).gds)" \
+	  > $$($(1)_DIR)/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/gds.log; exit 1; }
+	@grep -E "^GDS" $$($(1)_DIR)/gds.log
+
+# picture of the routed layout
+$(1)-routed-image: $$($(1)_DIR)/$(1)_routed.png
+$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/6_final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$$($(1)_DIR)/6_final.def IMAGE_PNG=$$(abspath $$@) IMAGE_LEFS="$$(call lefs,$(1))" IMAGE_WIDTH=640 \
+	  $(OPENROAD) scripts/layout_image.tcl > $$@.log 2>&1
 
 # floorplan and scan targets on the placed DEF
 $$($(1)_DIR)/reports/check_floorplan.rpt: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl flow/$(1)/settings.tcl
@@ -186,20 +257,51 @@ $(foreach level,lane_slice volume_assembler,$(eval $(call level_rules,$(level)))
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-lane_slice-abstract: $(BUILD)/lane_slice/views/lane_slice.lef
+# The views come from the final layout. The top can take them from an
+# earlier stage for trials, for example lane_slice_VIEW_STAGE=4_cts.
+lane_slice_VIEW_STAGE ?= 6_final
+lane_slice_VIEW_DIR    = $(BUILD)/lane_slice/views
+lane_slice_HANDOFF     = $(addprefix $(lane_slice_VIEW_DIR)/lane_slice,.lef _slow.lib _typ.lib _fast.lib \
+                           .gds .v .spef _func.sdc _shift.sdc)
 
-$(BUILD)/lane_slice/stamps/views.sum: FORCE $(BUILD)/lane_slice/4_cts.odb
-	$(call stamp,$(BUILD)/lane_slice/4_cts.odb $(lane_slice_SDC) flow/setup.tcl flow/views.tcl,views)
+.PHONY: lane_slice-views
+lane_slice-abstract: $(lane_slice_VIEW_DIR)/lane_slice.lef
+lane_slice-views: $(lane_slice_HANDOFF)
+
+$(BUILD)/lane_slice/stamps/views.sum: FORCE $(BUILD)/lane_slice/$(lane_slice_VIEW_STAGE).odb
+	$(call stamp,$(BUILD)/lane_slice/$(lane_slice_VIEW_STAGE).odb \
+	  $(wildcard $(BUILD)/lane_slice/$(lane_slice_VIEW_STAGE).spef) $(lane_slice_SDC) \
+	  flow/setup.tcl flow/rc.tcl flow/views.tcl,views $(lane_slice_VIEW_STAGE))
 # one session per corner, from the SDC without its port drivers
-$(BUILD)/lane_slice/views/lane_slice.lef: $(BUILD)/lane_slice/stamps/views.sum
+$(lane_slice_VIEW_DIR)/lane_slice.lef: $(BUILD)/lane_slice/stamps/views.sum
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(lane_slice_SDC) > $(@D)/views.sdc
 	for corner in slow typ fast; do \
-	  $(lane_slice_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_STAGE=4_cts \
+	  $(lane_slice_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_STAGE=$(lane_slice_VIEW_STAGE) \
 	    $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-$(BUILD)/lane_slice/views/lane_slice_slow.lib: $(BUILD)/lane_slice/views/lane_slice.lef
+$(lane_slice_VIEW_DIR)/lane_slice_slow.lib $(lane_slice_VIEW_DIR)/lane_slice_typ.lib \
+$(lane_slice_VIEW_DIR)/lane_slice_fast.lib: $(lane_slice_VIEW_DIR)/lane_slice.lef
+
+# layout, netlist, parasitics and constraints as built
+$(lane_slice_VIEW_DIR)/lane_slice.gds: $(BUILD)/lane_slice/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(lane_slice_VIEW_DIR)/lane_slice.v: $(BUILD)/lane_slice/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/lane_slice/6_final.v $@
+$(lane_slice_VIEW_DIR)/lane_slice.spef: $(BUILD)/lane_slice/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/lane_slice/6_final.spef $@
+$(lane_slice_VIEW_DIR)/lane_slice_%.sdc: constraints/lane_slice_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# whole sign-off of the partition on its final layout; one such run at a time
+.PHONY: lane_slice-signoff
+lane_slice-signoff: $(BUILD)/lane_slice/6_final.gds $(BUILD)/lane_slice/synth/lane_slice.v
+	signoff run signoff/lane_slice.toml --out $(BUILD)/signoff/lane_slice_full
 
 clean:
 	rm -rf $(BUILD)/lane_slice $(BUILD)/volume_assembler

@@ -126,10 +126,10 @@ set held_request [get_cells {*.request_write* *.request_addr* *.request_wdata*}]
 set_max_delay 6.0 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
-# Read data is held on core_clk until the acknowledge, and cfg_clk loads it
-# into cfg_rdata only after the synchronised acknowledge.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *cfg_rdata*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells *cfg_rdata*]
+# Read data is held on core_clk until the acknowledge, and cfg_clk copies it
+# into read_capture only after the synchronised acknowledge.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *read_capture*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells *read_capture*]
 
 # Scan chains change between cfg_clk and core_clk only at lockup latches.
 # With scan_en held low those paths are idle crossings: bound and no hold.

@@ -9,7 +9,6 @@ module column_correction (
     input  logic        pixel_valid,
     input  logic [11:0] pixel,
     input  logic [7:0]  pixel_column,
-    input  logic        unpack_idle,
 
     // corrected pixels
     output logic        out_valid,
@@ -34,7 +33,6 @@ module column_correction (
 );
 
     logic               grant;
-    logic               busy;
     logic               access_busy;
     logic               read_pending;
 
@@ -71,10 +69,10 @@ module column_correction (
     // Table port
     // ------------------------------------------------------------------------
 
-    // Register accesses use the table only between lines, so a write never
-    // changes the correction of a line already under way.
-    assign busy  = valid1 || valid2 || valid3 || valid4 || valid5 || out_valid;
-    assign grant = table_request && !access_busy && unpack_idle && !pixel_valid && !busy;
+    // A line reads the table in every one of its 256 cycles, so a register
+    // access takes a cycle with no pixel. Such cycles fall only between
+    // lines, and a write never changes a line already under way.
+    assign grant = table_request && !access_busy && !pixel_valid;
 
     assign table_men  = pixel_valid || grant;
     assign table_wen  = grant && table_write;

@@ -116,7 +116,6 @@ module lane_slice #(
     logic         start_taken;
     logic         flush_apply;
     logic         unpack_ready;
-    logic         unpack_idle;
     logic         underflow;
     logic         underflow_event;
     logic         pixel_valid;
@@ -337,7 +336,6 @@ module lane_slice #(
         .fifo_word       (deskew_head),
         .fifo_pop        (deskew_pop),
         .ready           (unpack_ready),
-        .idle            (unpack_idle),
         .underflow       (underflow),
         .underflow_event (underflow_event),
         .pixel_valid     (pixel_valid),
@@ -357,7 +355,6 @@ module lane_slice #(
         .pixel_valid   (pixel_valid),
         .pixel         (pixel),
         .pixel_column  (pixel_column),
-        .unpack_idle   (unpack_idle),
         .out_valid     (corrected_valid),
         .out_pixel     (corrected_pixel),
         .out_column    (corrected_column),

@@ -15,7 +15,6 @@ module pixel_unpack #(
     input  logic [15:0] fifo_word,
     output logic        fifo_pop,
     output logic        ready,
-    output logic        idle,
     output logic        underflow,
     output logic        underflow_event,
     output logic        pixel_valid,
@@ -50,7 +49,6 @@ module pixel_unpack #(
     // A start may arrive up to START_LEAD cycles before the current line ends, so the
     // alignment loop adds no gap between lines. A flush waits for the line to end.
     assign ready = !flush_pending && !start_pending && (!active || (column >= 8'(256 - START_LEAD)));
-    assign idle  = !flush_pending && !start_pending && !active;
 
     // Line sequencing
     always_ff @(posedge clk or negedge rst_n) begin

@@ -22,10 +22,11 @@ module register_port (
     input  logic [31:0] core_rdata
 );
 
-    logic       host_req;
-    logic       ack_synced;
-    logic       load_request;
-    logic [1:0] confirm_count;
+    logic        host_req;
+    logic        ack_synced;
+    logic [31:0] read_capture;
+    logic        load_request;
+    logic [1:0]  confirm_count;
 
     // input capture
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -65,19 +66,22 @@ module register_port (
     // The read data is copied when the acknowledge arrives, and the host sees
     // cfg_ack only if the acknowledge is still there two cycles later. A core
     // reset that clears the read data during the copy therefore leaves the
-    // request up, and the core serves it again once out of reset.
+    // request up, and the core serves it again once out of reset. cfg_rdata
+    // takes the copy on the edge that raises cfg_ack, so the previous read
+    // data holds until then.
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             request       <= 1'b0;
             cfg_ack       <= 1'b0;
             confirm_count <= '0;
+            read_capture  <= '0;
             cfg_rdata     <= '0;
         end else if (!request && !cfg_ack) begin
             request <= host_req && !ack_synced;
         end else if (request) begin
             if (confirm_count == 2'd0) begin
                 if (ack_synced) begin
-                    cfg_rdata     <= core_rdata;
+                    read_capture  <= core_rdata;
                     confirm_count <= 2'd1;
                 end
             end else if (confirm_count != 2'd3) begin
@@ -85,8 +89,9 @@ module register_port (
             end else begin
                 confirm_count <= 2'd0;
                 if (ack_synced) begin
-                    request <= 1'b0;
-                    cfg_ack <= 1'b1;
+                    request   <= 1'b0;
+                    cfg_ack   <= 1'b1;
+                    cfg_rdata <= read_capture;
                 end
             end
         end else if (!host_req && !ack_synced) begin
