@@ -12,10 +12,15 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ante
                  sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_IOPad*
 
 # layout: OpenROAD scripts
-LAYOUT         = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS   = $(CURDIR)/tools/layout_hooks.tcl
+LAYOUT         = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # The tree builder trades skew for slack unless it is bounded
 CTS_OPTIONS    = -max_skew 0.3
+
+# The partition's planned offsets are set as pin latencies, which the tree
+# builder turns into real skew with this option
+CTS_OPTIONS_lane_slice = -latency_as_skew
 
 # simulation
 SIMULATOR      = poppy
@@ -50,3 +55,11 @@ define EQUIVALENCE_RUN
 endef
 EQUIVALENCE_CLOCKS_lane_slice       = core_clk lane_clk
 EQUIVALENCE_CLOCKS_volume_assembler = core_clk cfg_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
+
+# ----------------------------------------------------------------------------
+# Project checks: four-state simulation of the RTL top
+# ----------------------------------------------------------------------------
+
+# $(1) top module, $(2) sources
+FOUR_STATE_RUN = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --seed 1 --threads 1 --build-threads 4 \
+                 --top $(1) $(2)
