@@ -11,7 +11,9 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 -include mk/ci.mk
+-include mk/checks.mk
 -include mk/verif.mk
+-include mk/model.mk
 
 BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))

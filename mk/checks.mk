@@ -1,0 +1,201 @@
+# ============================================================================
+# checks.mk : project checks beyond the sign-off command
+# ============================================================================
+
+CHECKS        := build/checks
+CHECK_THREADS := 4
+FLAT_SESSIONS := scripts/flat_sessions.sh
+FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=build/lane_slice/views
+FLAT_INPUTS    = $(CHECKS)/flat/lane_slice.spef $(CHECKS)/flat/volume_assembler.spef scripts/flat_design.tcl
+
+CHECK_TARGETS := check-flat-timing check-clock-tree check-gray-bus check-clock-slew \
+                 check-topmetal2 check-scan-shift check-four-state
+CHECK_CASES   := $(addsuffix -case,$(CHECK_TARGETS))
+
+.PHONY: checks check-cases $(CHECK_TARGETS) $(CHECK_CASES) check-flat-parasitics
+
+# Every check runs whatever the others did, and a miss fails the target
+checks:
+	@failed=0; \
+	for check in $(CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \
+	    else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# Each check must fail on its bad input
+check-cases:
+	@failed=0; \
+	for check in $(CHECK_CASES); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \
+	    else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics for flat timing
+# ----------------------------------------------------------------------------
+
+# The routed level's own netlist and extracted parasitics where they exist,
+# else the clock-tree database with wires estimated from the placement
+flat_source = $(firstword $(wildcard build/$(1)/6_final.spef) build/$(1)/4_cts.odb)
+
+check-flat-parasitics: $(CHECKS)/flat/lane_slice.spef $(CHECKS)/flat/volume_assembler.spef
+
+define flat_level
+$(CHECKS)/flat/$(1).spef: THREADS = $(CHECK_THREADS)
+$(CHECKS)/flat/$(1).spef: $(call flat_source,$(1)) scripts/flat_parasitics.tcl
+	@mkdir -p $$(@D)
+	if [ -f build/$(1)/6_final.spef ]; then \
+	  cp build/$(1)/6_final.v $(CHECKS)/flat/$(1).v; \
+	  cp build/$(1)/6_final.spef $$@.tmp; \
+	  echo "$(1) extracted from the routed layout build/$(1)/6_final" > $(CHECKS)/flat/$(1).source; \
+	else \
+	  FLAT_DB=build/$(1)/4_cts.odb FLAT_OUT=$(CHECKS)/flat/tmp_$(1) \
+	    $$(LAYOUT) scripts/flat_parasitics.tcl > $(CHECKS)/flat/$(1).log 2>&1 \
+	    || { tail -20 $(CHECKS)/flat/$(1).log; exit 1; }; \
+	  mv $(CHECKS)/flat/tmp_$(1)/$(1).v $(CHECKS)/flat/tmp_$(1)/$(1).source $(CHECKS)/flat/; \
+	  mv $(CHECKS)/flat/tmp_$(1)/$(1).spef $$@.tmp; \
+	  rmdir $(CHECKS)/flat/tmp_$(1); \
+	fi
+	mv $$@.tmp $$@
+	@cat $(CHECKS)/flat/$(1).source
+endef
+$(foreach level,lane_slice volume_assembler,$(eval $(call flat_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Flat timing, against the top's timing on the partition abstract
+# ----------------------------------------------------------------------------
+
+FLAT_JOBS := func:slow func:fast shift:slow shift:fast \
+             func:slow:abstract func:fast:abstract shift:slow:abstract shift:fast:abstract
+
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_summary.tcl
+	$(FLAT_ENV) $(FLAT_SESSIONS) scripts/flat_timing.tcl $(CHECKS)/flat_timing $(FLAT_JOBS)
+	FLAT_REPORTS=$(CHECKS)/flat_timing tclsh scripts/flat_timing_summary.tcl
+
+# a setup uncertainty of half the period must fail
+check-flat-timing-case: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/flat_timing_uncertainty.sdc
+	rm -rf $(CHECKS)/cases/flat_timing
+	$(FLAT_ENV) FLAT_TOP_SDC=tests/cases/flat_timing_uncertainty.sdc \
+	  $(FLAT_SESSIONS) scripts/flat_timing.tcl $(CHECKS)/cases/flat_timing \
+	  func:slow func:fast func:slow:abstract func:fast:abstract
+	! FLAT_REPORTS=$(CHECKS)/cases/flat_timing FLAT_MODES=func tclsh scripts/flat_timing_summary.tcl \
+	  > $(CHECKS)/cases/flat_timing.rpt
+	cat $(CHECKS)/cases/flat_timing.rpt
+	grep -Eq "^func +slow .* FAIL$$" $(CHECKS)/cases/flat_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew, Gray buses, clock-path slew
+# ----------------------------------------------------------------------------
+
+check-clock-tree: $(FLAT_INPUTS) scripts/clock_tree.tcl
+	$(FLAT_ENV) $(FLAT_SESSIONS) scripts/clock_tree.tcl $(CHECKS)/clock_tree func:slow func:fast
+
+check-clock-tree-case: $(FLAT_INPUTS) scripts/clock_tree.tcl tests/cases/clock_tree_faults.tcl
+	! $(FLAT_ENV) CHECK_FAULTS=tests/cases/clock_tree_faults.tcl \
+	  $(FLAT_SESSIONS) scripts/clock_tree.tcl $(CHECKS)/cases/clock_tree func:slow
+	grep -Eq "^slow +lane_clk2 +u_lane2 .* FAIL" $(CHECKS)/cases/clock_tree/func_slow.rpt
+	grep -Eq "^slow +core_clk +block .* FAIL" $(CHECKS)/cases/clock_tree/func_slow.rpt
+
+check-gray-bus: $(FLAT_INPUTS) scripts/gray_bus.tcl rtl/elastic_buffer.sv rtl/lane_slice.sv
+	$(FLAT_ENV) CHECK_RTL=rtl $(FLAT_SESSIONS) scripts/gray_bus.tcl $(CHECKS)/gray_bus func:slow func:fast
+
+check-gray-bus-case: $(FLAT_INPUTS) scripts/gray_bus.tcl tests/cases/gray_bus_faults.tcl
+	! $(FLAT_ENV) CHECK_RTL=rtl CHECK_FAULTS=tests/cases/gray_bus_faults.tcl \
+	  $(FLAT_SESSIONS) scripts/gray_bus.tcl $(CHECKS)/cases/gray_bus func:slow
+	grep -Eq "^slow +u_lane1 +u_elastic_buffer.u_write_pointer_sync .* FAIL" $(CHECKS)/cases/gray_bus/func_slow.rpt
+	grep -Eq "^slow +u_lane3 +u_elastic_buffer.u_read_pointer_sync .* FAIL" $(CHECKS)/cases/gray_bus/func_slow.rpt
+
+check-clock-slew: $(FLAT_INPUTS) scripts/clock_slew.tcl
+	$(FLAT_ENV) $(FLAT_SESSIONS) scripts/clock_slew.tcl $(CHECKS)/clock_slew \
+	  func:slow func:fast shift:slow shift:fast
+
+check-clock-slew-case: $(FLAT_INPUTS) scripts/clock_slew.tcl tests/cases/clock_slew_limit.sdc
+	! $(FLAT_ENV) FLAT_TOP_SDC=tests/cases/clock_slew_limit.sdc \
+	  $(FLAT_SESSIONS) scripts/clock_slew.tcl $(CHECKS)/cases/clock_slew func:slow
+	grep -Eq "^ +FAIL core_clk" $(CHECKS)/cases/clock_slew/func_slow.rpt
+
+# ----------------------------------------------------------------------------
+# TopMetal2 spacing on the final layout
+# ----------------------------------------------------------------------------
+
+# the final DEF, or before it the latest placed one, which the report names
+topmetal2_def = $(or $(lastword $(wildcard $(foreach stage,2_grid 3_place 3_resize 4_cts 5_2_route 5_3_eco 6_final,build/$(1)/$(stage).def))),build/$(1)/6_final.def)
+
+check-topmetal2: $(CHECKS)/topmetal2/lane_slice.rpt $(CHECKS)/topmetal2/volume_assembler.rpt
+	@cat $^
+
+define topmetal2_level
+$(CHECKS)/topmetal2/$(1).rpt: $(call topmetal2_def,$(1)) scripts/topmetal2.tcl
+	@mkdir -p $$(@D)
+	CHECK_DEF=$$< CHECK_LEFS="$$(call lefs,$(1))" CHECK_REPORT=$$@.tmp \
+	  $$(OPENROAD) scripts/topmetal2.tcl > $(CHECKS)/topmetal2/$(1).log 2>&1 \
+	  || { tail -5 $(CHECKS)/topmetal2/$(1).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach level,lane_slice volume_assembler,$(eval $(call topmetal2_level,$(level))))
+
+check-topmetal2-case: build/lane_slice/6_final.def scripts/topmetal2.tcl tests/cases/topmetal2_faults.tcl
+	@mkdir -p $(CHECKS)/cases
+	! CHECK_DEF=build/lane_slice/6_final.def CHECK_LEFS="$(call lefs,lane_slice)" \
+	  CHECK_FAULTS=tests/cases/topmetal2_faults.tcl CHECK_REPORT=$(CHECKS)/cases/topmetal2.rpt \
+	  $(OPENROAD) scripts/topmetal2.tcl > $(CHECKS)/cases/topmetal2.log 2>&1
+	cat $(CHECKS)/cases/topmetal2.rpt
+	grep -q "FAIL 3.00 um apart over 120.0 um" $(CHECKS)/cases/topmetal2.rpt
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the placed or routed netlists
+# ----------------------------------------------------------------------------
+
+CHECK_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_ENV     = SCAN_CELL_LIB=$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               SCAN_MACRO_LIBS="$(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 RM_IHPSG13_2P_256x16_c2_bm_bist,$(CHECK_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)"
+SCAN_SOURCES = scripts/scan_shift.sh scripts/scan_shifter.sv scripts/scan_clock_gates.sv
+
+check-scan-shift: $(FLAT_INPUTS) $(SCAN_SOURCES) scripts/scan_shift_lane_slice.sv \
+                  scripts/scan_shift_volume_assembler.sv
+	$(SCAN_ENV) scripts/scan_shift.sh lane_slice $(CHECKS)/scan/lane_slice $(CHECKS)/flat/lane_slice.v
+	$(SCAN_ENV) scripts/scan_shift.sh volume_assembler $(CHECKS)/scan/volume_assembler \
+	  $(CHECKS)/flat/lane_slice.v $(CHECKS)/flat/volume_assembler.v
+
+# the first scan flop of the partition loses its scan enable
+check-scan-shift-case: $(FLAT_INPUTS) $(SCAN_SOURCES) scripts/scan_shift_lane_slice.sv \
+                       tests/cases/scan_broken_chain.sed
+	@mkdir -p $(CHECKS)/cases/scan
+	sed -f tests/cases/scan_broken_chain.sed $(CHECKS)/flat/lane_slice.v > $(CHECKS)/cases/scan/lane_slice.v
+	! cmp -s $(CHECKS)/flat/lane_slice.v $(CHECKS)/cases/scan/lane_slice.v
+	! $(SCAN_ENV) scripts/scan_shift.sh lane_slice $(CHECKS)/cases/scan/run $(CHECKS)/cases/scan/lane_slice.v
+	grep -Eq "^ +[0-9]+ .* FAIL$$" $(CHECKS)/cases/scan/run/shift.rpt
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of the RTL top after reset
+# ----------------------------------------------------------------------------
+
+FOUR_STATE_MODELS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/, \
+                      RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                      RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                      RM_IHPSG13_2P_256x16_c2_bm_bist.v) \
+                    $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+four_state_rtl    = $(1)/va_pkg.sv $(filter-out $(1)/va_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+
+check-four-state: $(call four_state_rtl,rtl) scripts/four_state_tb.sv
+	@mkdir -p $(CHECKS)/four_state
+	$(call FOUR_STATE_RUN,four_state_tb,$(FOUR_STATE_MODELS) $(call four_state_rtl,rtl) \
+	  scripts/four_state_tb.sv) > $(CHECKS)/four_state/sim.log 2>&1 || true
+	grep -E "ns: |control outputs|FOUR-STATE" $(CHECKS)/four_state/sim.log
+	grep -q "^FOUR-STATE PASS" $(CHECKS)/four_state/sim.log
+
+# the stream's valid left out of the reset must show as unknown
+check-four-state-case: $(call four_state_rtl,rtl) scripts/four_state_tb.sv tests/cases/four_state_unreset.sed
+	rm -rf $(CHECKS)/cases/four_state && mkdir -p $(CHECKS)/cases/four_state/rtl
+	cp rtl/*.sv $(CHECKS)/cases/four_state/rtl/
+	sed -f tests/cases/four_state_unreset.sed rtl/record_output.sv > $(CHECKS)/cases/four_state/rtl/record_output.sv
+	! cmp -s rtl/record_output.sv $(CHECKS)/cases/four_state/rtl/record_output.sv
+	! $(call FOUR_STATE_RUN,four_state_tb,$(FOUR_STATE_MODELS) \
+	  $(patsubst rtl/%,$(CHECKS)/cases/four_state/rtl/%,$(call four_state_rtl,rtl)) scripts/four_state_tb.sv) \
+	  > $(CHECKS)/cases/four_state/sim.log 2>&1
+	grep -E "ns: |control outputs|FOUR-STATE" $(CHECKS)/cases/four_state/sim.log
+	grep -q "m_axis_tvalid is" $(CHECKS)/cases/four_state/sim.log
