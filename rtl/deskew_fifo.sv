@@ -6,6 +6,7 @@ module deskew_fifo #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        push,
     input  logic [15:0] push_word,
     input  logic        pop,
@@ -32,13 +33,22 @@ module deskew_fifo #(
     logic                  next_tag_valid;
     logic [6:0]            next_words_waiting;
 
-    // Entry array
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Entry array, clocked only in cycles that push
+    logic array_clk;
+
+    clock_gate u_array_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (array_clk)
+    );
+
+    always_ff @(posedge array_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < DESKEW_DEPTH; i++) begin
                 entries[i] <= '0;
             end
-        end else if (push) begin
+        end else begin
             entries[write_index] <= push_word;
         end
     end

@@ -10,6 +10,7 @@ module elastic_buffer
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     output logic        front_rst_n,
     input  logic        lane_enable,
     output logic        read_valid,
@@ -263,13 +264,25 @@ module elastic_buffer
         end
     end
 
-    // Entry array
-    always_ff @(posedge lane_clk or negedge lane_side_rst_n) begin
+    // Entry array, clocked only in cycles that write
+    logic array_write;
+    logic array_clk;
+
+    assign array_write = core_active_lane && write_request && !full;
+
+    clock_gate u_array_gate (
+        .clk         (lane_clk),
+        .enable      (array_write),
+        .test_enable (scan_en),
+        .gated_clk   (array_clk)
+    );
+
+    always_ff @(posedge array_clk or negedge lane_side_rst_n) begin
         if (!lane_side_rst_n) begin
             for (int i = 0; i < ENTRIES; i++) begin
                 entries[i] <= '0;
             end
-        end else if (core_active_lane && write_request && !full) begin
+        end else begin
             entries[write_binary[3:0]] <= write_entry;
         end
     end

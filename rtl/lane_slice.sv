@@ -271,6 +271,7 @@ module lane_slice #(
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .front_rst_n       (front_reset_n),
         .lane_enable       (enable),
         .read_valid        (buffer_valid),
@@ -305,6 +306,7 @@ module lane_slice #(
     ) u_deskew_fifo (
         .clk           (core_clk),
         .rst_n         (front_reset_n),
+        .scan_en       (scan_en),
         .push          (deskew_push),
         .push_word     (deskew_push_word),
         .pop           (deskew_pop),
