@@ -1,0 +1,212 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+##############################
+Volume Assembler Design Review
+##############################
+
+========
+1 Result
+========
+
+Each failing case found in the reviews of the design, with its severity, its fix
+and the test or run that covers it, is listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At DESKEW_DEPTH 32 and a skew of 30 words the leading lane holds 30 words
+       when the last marker arrives, and 3 to 4 more arrive during the start loop,
+       so 34 to 35 entries are needed in 32.
+     - high
+     - The next-line tag is held in a register beside the entries, a full deskew
+       FIFO holds off the elastic buffer's read, and the elastic buffer has 16
+       entries with 5-bit Gray pointers.
+     - ``test=workload`` at a skew of DESKEW_DEPTH − 2 with lanes at +200 and
+       −200 ppm, reporting occupancy. ``test=align`` at skews of DESKEW_DEPTH − 1,
+       DESKEW_DEPTH and DESKEW_DEPTH + 1, the last of which must count skew
+       errors, each followed by realignment at DESKEW_DEPTH − 2.
+
+   * - 2
+     - 256 one-pixel objects continuing through planes miss the eight active
+       labels on every run, and need 512 cycles of each single-port feature
+       macro in a 262-cycle plane.
+     - high
+     - Fills are issued from the walk ahead of the update. One run per cycle is
+       held up to 132 labels per plane that miss, past which the labeler holds
+       off runs and the row deadline truncates. The bound is a stated limitation
+       of the single-port macros.
+     - ``test=workload`` (dense phase of 256 runs per plane) and ``test=labels``
+       (200 continuing objects per plane, which must truncate and count, and 256
+       objects in one plane).
+
+   * - 3
+     - With m_axis_tready low the record queue fills and the labeler stalls, so
+       the extractor reads a slot that the writer has reused and mixes two planes.
+     - high
+     - A row unfinished at its deadline is truncated in every lane and counted,
+       and the labeler never waits on the host.
+     - ``test=backpressure`` (m_axis_tready random, and low for 1, 2 and 50
+       lines) and ``test=labels`` (256 objects closing in one plane), with the
+       counters compared against the reference model.
+
+   * - 4
+     - A plane of 256 objects leaves no label for the next plane's first new run,
+       which deadlocks the labeler. A long object that merges every plane keeps
+       every merged label until it closes.
+     - high
+     - Allocation never waits (the run is dropped and counted), and a merged label
+       that neither run list refers to is freed at the end of the plane.
+     - ``test=labels`` (label exhaustion), ``test=topology`` (merged features)
+       and ``make labeler-bench``. The labeling pipeline model checks that no
+       free label is named by a run list.
+
+   * - 5
+     - With shear 6, the first rows after a reset take some groups from lines that
+       were never written, so power-up SRAM contents make phantom runs and an
+       unknown m_axis_tvalid.
+     - high
+     - A row is extracted only when all its groups were written since the last
+       reset, enable, realign or shear write. Earlier rows are sent empty and
+       marked partial.
+     - ``test=lanes`` (largest shear from the first line after reset),
+       ``test=align`` (corrupted marker), ``test=resets``, and
+       ``make check-four-state`` (no control output unknown after reset).
+
+   * - 6
+     - The writer and the extractor meet on one ring bank eight times per lane
+       and line.
+     - high
+     - A one-word hold register delays a clashing write by one cycle.
+     - The shear writer's assertion that no bank sees a read and a write in one
+       cycle, active in every testbench run.
+
+   * - 7
+     - A lane with no run in a row sends nothing, so the plane never ends and a
+       finished object never gets its record.
+     - high
+     - Every enabled lane ends every row with an end-of-row record.
+     - ``test=lanes`` (three lanes empty, lane 1 disabled in mid-run).
+
+   * - 8
+     - A cell crossing a lane seam is joined into one run, which is walked only in
+       the western lane's region and misses its previous label, so one cell gives
+       two records.
+     - high
+     - The pieces stay separate runs in their own regions, and the seam stitcher
+       issues a union of their labels.
+     - ``test=topology`` (previous-plane runs on either side of every seam).
+
+   * - 9
+     - A registered u_merge output makes a depth-two find take five cycles, half
+       the required lookup rate, and the macro returns undefined data when port B
+       writes the address that port A reads.
+     - high
+     - Port A's output drives its own address through one compare and mux, and a
+       same-address port-B write is forwarded.
+     - The named path met at the slow corner after routing. ``make
+       labeler-bench`` (40 unions into one root and finds of the merged labels),
+       the forwarding assertion of the merge table and the labeling pipeline
+       model.
+
+   * - 10
+     - Rotated macros turn their Metal4 supply bars parallel to the Metal5 straps,
+       so nothing connects them.
+     - high
+     - Rotated macros are fed from the TopMetal1 straps through stacked vias, and
+       u_table is placed on the TopMetal1 pitch.
+     - ``make check`` (floorplan check on both levels) and the unconnected-supply
+       check of the placement flow, then the sign-off grid, macro and LVS checks.
+
+   * - 11
+     - An SRAM clock advance of 0.6 ns leaves 0.2 ns of block skew to the
+       registers, and the SRAM input hold is 0.9 to 1.4 ns, not 0.85 ns.
+     - medium
+     - The advance is 0.3 ns, the registers get 0.5 ns, whole-word write masks are
+       tied, and about 0.5 ns of hold padding per SRAM input is counted in the area.
+     - ``make check-clock-tree`` on the routed block, macros included, and hold
+       at the slow and fast corners.
+
+   * - 12
+     - cfg ports with 18 ns budgets that reach core_clk logic under a 6.0 ns
+       crossing bound fail by about 12 ns.
+     - medium
+     - Every cfg port is captured or launched by a cfg_clk flip-flop, and only the
+       handshake and the held address, data and read data cross.
+     - Sign-off slack and constraint checks in func mode, and ``test=resets``
+       (accesses in the first cycle after each reset and resets swept over a
+       register access).
+
+   * - 13
+     - A cell count below 14,000 at depth 32 moves DESKEW_DEPTH to 64 and adds
+       flip-flops.
+     - medium
+     - None. The depth is the sizing parameter within the accepted 16 to 64, and a
+       deeper FIFO tolerates more skew, which is its function.
+     - The first synthesis (DESKEW_DEPTH 64) and ``test=workload`` at a skew of
+       62 words.
+
+   * - 14
+     - Pixel words equal to the idle or marker code are dropped or taken as
+       markers.
+     - high
+     - Lines are framed on lane_clk by counting, and data words are never
+       examined. Lock needs four idles, a marker and a second marker after the
+       next gap. A false lock on data that imitates a whole gap stays a stated
+       limitation.
+     - ``test=workload`` (data words carrying both codes) and the lane alignment
+       model.
+
+   * - 15
+     - Two unions in flight can make two roots each other's parent.
+     - high
+     - One union at a time. The finds of a union start only after the previous
+       link is written.
+     - The labeling pipeline model, ``make labeler-bench`` and
+       ``test=topology``.
+
+   * - 16
+     - A merged label is freed while its features or links are still needed.
+     - high
+     - Features are merged into the winner at the union, the first overlap's root
+       wins, no member list is kept, and a merged label is freed only when neither
+       run list refers to it.
+     - The labeling pipeline model, ``make labeler-bench`` and ``test=topology``
+       (two large objects joined and continuing two planes after the join).
+
+   * - 17
+     - Lanes enabled between two markers sit at a legal skew, yet realign again on
+       every line.
+     - high
+     - A lane reports a skew error when its waiting words reach DESKEW_DEPTH − 1,
+       and the error counts only while some lane has no tag. At most two flushes
+       follow any disturbance.
+     - ``test=align`` (lanes enabled between the lanes' markers of one line) and
+       the lane alignment model.
+
+   * - 18
+     - Records are lost when many objects end in one plane, because 256 records
+       need 512 beats in a 262-cycle plane.
+     - high
+     - Closes wait in a pending map and are issued as the queue has room. Only a
+       close still pending when the next plane ends is dropped and counted. About
+       105 records leave per plane, which is a stated limitation.
+     - ``test=labels`` (twenty objects ending in one plane, all sent, and 256
+       closing together) and ``test=backpressure``.
+
+   * - 19
+     - Large or long-lived objects overflow the fields of the 128-bit record.
+     - medium
+     - Every field has a fixed width and saturates, and an overflow flag marks a
+       saturated field or an object spanning more than 256 planes.
+     - ``test=labels`` (an object of more than 65,535 voxels, and one over 262
+       planes across the wrap of the plane numbers), compared with the reference
+       model.

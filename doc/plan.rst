@@ -1,0 +1,1072 @@
+.. ============================================================================
+.. plan.rst : volume assembler specification, floorplan and clocking
+.. ============================================================================
+
+##############################
+Volume Assembler Specification
+##############################
+
+========
+1 Design
+========
+
+The volume assembler takes the pixel lines of four sensor lanes and sends one
+128-bit record for every object found in them to the host DMA. Each lane is
+corrected column by column and realigned against the others, runs of pixels
+above a threshold are extracted, and runs that touch within a plane or between
+consecutive planes are joined into objects. When an object ends, its voxel
+count, intensity sum, bounding box and centroid moments leave on a 64-bit
+AXI4-Stream. The block is built in IHP SG13G2 for a 133 MHz core clock, with
+about 72,000 cells and 17 SRAM macros.
+
+A plane is one deskewed sensor line of 1024 pixels. Lane k carries columns 256k
+to 256k+255, and lane 0 is at the north. Above-threshold pixels belong to one
+object when they connect within a plane, across a lane seam included, or when
+their runs in consecutive planes share at least one column.
+
+The design has two levels. The partition ``lane_slice`` holds one lane's
+receive and extraction path. It is hardened once and placed four times as
+``u_lane0`` to ``u_lane3``. The top ``volume_assembler`` holds the lane
+alignment, the labeling core, the record output, the register port, its own
+five macros and the four partitions.
+
+The data flow through both levels is shown below.
+
+::
+
+   lane_data{k} on lane_clk{k}                        lane_slice, once per lane
+     elastic_buffer > marker_detect > deskew_fifo > pixel_unpack
+     > column_correction (u_table) > shear_writer > u_ring0, u_ring1
+     > run_extractor > run_* ----------------------------+
+                                                          |
+   volume_assembler on core_clk                           v
+     lane_aligner <> align_* of every lane      run_arbiter > seam_stitcher
+     > labeler <> merge_table (u_merge), label_allocator, u_row_a, u_row_b
+     > feature_accumulator (u_feature_lo, u_feature_hi) > record_output
+     > m_axis_*
+     cfg_* on cfg_clk > register_port > register_file > reg_* of every lane
+
+=============
+2 Lane format
+=============
+
+Each lane PHY delivers decoded 16-bit words on its recovered clock lane_clk at
+100 MHz ±200 ppm. A line is one marker word, exactly 192 data words and then at
+least four idle words. The idle word is 0x50BC, and the marker word holds 0xF7
+in bits 15:8 and the 8-bit line tag in bits 7:0. Three data words carry four
+12-bit pixels, least significant bits first, so a line carries 256 pixels. The
+word and pixel layout is tabulated in the Volume Assembler Interface, section 3.
+
+All lanes start each line from the sensor's common line strobe. Their line
+rates are therefore equal whatever their clock offsets, and the idle count
+takes up the difference. Data words are never examined, so a pixel word may
+equal the idle or marker code.
+
+Lines are framed on lane_clk at the write side of the elastic buffer, before
+any word crosses into core_clk. The framer counts consecutive idle words up to
+four. It moves between the states below.
+
+=========== ================================ ======================================================
+State       Word seen                        Action
+=========== ================================ ======================================================
+HUNT        idle                             idle count increments, saturating at four
+HUNT        marker after four or more idles  a probation line starts, its 192 words are counted and
+                                             not written
+HUNT        any other word                   idle count cleared
+PROBATION   any word                         counted up to 192, then GAP
+LINE        any word                         counted up to 192 and written after the marker
+                                             entry, then GAP
+GAP         idle                             counted
+GAP         marker after four or more idles  LINE starts and the lane is locked, so this line and
+                                             every later one are written
+GAP         any other word, or a marker      framing error. The lane returns to HUNT and the word
+            after fewer than four idles      is examined as in HUNT.
+=========== ================================ ======================================================
+
+The words are registered at the pin before the framer sees them. Idle words are
+never written. A written line is therefore always complete, a marker entry
+followed by 192 data entries, and the first line written after a reset, an
+enable or a framing error is the second line whose marker follows four idles. A
+lane whose enable bit is low stays in HUNT. A disable takes effect between
+lines, so a line being written is finished first. A framing error is passed to
+core_clk as an event toggle, where it is counted (section 7).
+
+Lock needs four idle words and a marker in a row, and then a second marker after
+the next gap. Pixel data that imitates a whole gap and marker at the line period
+can still lock a hunting lane falsely. The next gap check catches it, unless the
+data also imitates that gap. This is a limitation of the lane format.
+
+A write into a full elastic buffer is dropped, and the framer returns to HUNT,
+so the rest of that line is not written and the lane relocks after a probation
+line. The buffer drains during the two relock lines, and the lanes realign after
+the resulting underflow or skew flush. Overflow is not counted as a framing
+error. Should a marker entry reach marker_detect inside a line, words were lost
+to an overflow. marker_detect then pushes zero words until the line has 192, so
+every queued line keeps its length, and the marker then starts the next line.
+
+The elastic buffer entry is 17 bits wide. A marker entry is {1, 0x00, tag} and
+a data entry is {0, word}.
+
+==========================
+3 Partition ``lane_slice``
+==========================
+
+3.1 Units
+---------
+
+The partition pipeline runs west to east through the units below.
+
+===================== ================= ================================================================
+Unit                  Clock             Function
+===================== ================= ================================================================
+``elastic_buffer``    lane_clk to       16 entries of 17 bits. Written by the framer, read on core_clk,
+                      core_clk          with 5-bit Gray pointers through ``sync_bits``. A write into a
+                                        full buffer is dropped, raises the overflow event and sends the
+                                        framer back to HUNT. Read-side occupancy is the synchronized
+                                        write pointer less the read pointer (0 to 16), with minimum and
+                                        maximum watermarks.
+``marker_detect``     core_clk          Pops one entry per cycle while the deskew FIFO has room. Data
+                                        entries are discarded until a marker is seen. A marker loads
+                                        the next-line tag register (``align_tag_valid``,
+                                        ``align_tag``), and the line's 192 data words are pushed.
+``deskew_fifo``       core_clk          DESKEW_DEPTH words of flip-flops, 64 (16 to 64 accepted).
+                                        It holds data words only. When full it holds off the
+                                        elastic buffer's read, so it never overflows.
+``pixel_unpack``      core_clk          After ``align_start``, pops 192 words in 256 cycles (three pops
+                                        in every four cycles) and emits one pixel and its column per
+                                        cycle.
+``column_correction`` core_clk          Reads u_table at the pixel's column and computes
+                                        (pixel − offset) × gain, rounded and clamped to 12 bits, with
+                                        the multiply in two stages.
+``shear_writer``      core_clk          Packs four pixels into a 64-bit word and writes group g of line
+                                        L into row slot (L + shear[g]) mod 8 of bank g mod 2. A one-word
+                                        hold register delays a write by one cycle when the extractor
+                                        reads the same bank in that cycle, and in the next cycle the
+                                        held word has the bank.
+``run_extractor``     core_clk          Reads the finished row at one word per cycle, alternating banks,
+                                        compares four pixels per cycle with the threshold, and queues
+                                        run records and one end-of-row record per row (eight records)
+                                        for the ``run_*`` port.
+``lane_registers``    core_clk          Threshold, shear, enable, table access, watermarks, flags and
+                                        counters of the lane.
+===================== ================= ================================================================
+
+The entry arrays of the elastic buffer and of the deskew FIFO are clocked through
+a ``clock_gate`` only in cycles that write them, and scan_en passes the clock in
+shift mode.
+
+The correction table entry holds the offset in bits 11:0 (unsigned) and the gain
+in bits 27:12 (unsigned Q4.12, so 0x1000 is a gain of 1.0). Bits 31:28 are kept
+as written and unused. The corrected pixel is
+((pixel − offset) × gain + 2048) >> 12, with pixel − offset a signed 13-bit
+value and an arithmetic shift, clamped to 0 to 4095.
+
+A ring word holds the pixels of one group of four columns. Pixel j of the word is
+in bits 16j+11 to 16j, and the upper four bits of each field are zero. Group g
+of a slot s lies at address s × 32 + g/2 of bank g mod 2. The shear of a group
+is 0 to 6 lines, and a programmed 7 is taken as 6. The writer counts lines
+itself, stepping L at the column-0 pixel of each line in the corrected stream,
+because a start can arrive while the previous line is still in the pipeline.
+
+A pixel is on when it is greater than the lane's 12-bit threshold. A run is a
+maximal sequence of on columns within the lane, and its record carries the start
+column (8 bits), the inclusive end column (8 bits) and the sum of its pixels
+(20 bits). A row sends at most 64 runs, and further runs are dropped (up to two
+per cycle) and counted. Every row ends with an end-of-row record whose flags are
+empty (no run of the row was queued), truncated (a run was dropped or the
+deadline hit) and partial.
+
+3.2 Ring slot timing
+--------------------
+
+At the start of line L the extractor begins the row in slot (L − 1) mod 8, which
+is plane L − 1. Its groups were written by lines L − 7 to L − 1, according to
+their shear. During line L the writer fills slots L to L + 6 (mod 8), so the
+slot being read is not a write target until line L + 1 starts. The extractor
+therefore has one line period, 262 core cycles, to read its 64 words and send
+its records.
+
+The row must be finished, its end-of-row record transferred, before the next
+start. A start that finds the row unfinished drops the row's records still in the
+queue and cancels its reads. In the next cycle it queues the end-of-row record
+with truncated set, partial as the row had it and empty when no run of the row
+was transferred, and counts the truncation. Only then does the next row begin.
+End-of-row records of earlier rows are kept and sent in order. The queue holds
+the end-of-row records of at most eight abandoned rows, so the top must never
+hold a lane's run_ready low for more than about seven lines.
+
+A row is extracted only when all its groups were written after the last restart
+of the lane. A restart is a core reset, a lane reset, a change of the lane's
+enable, any write to SHEAR0 to SHEAR7, or an ``align_flush``. A row is partial
+when fewer than seven lines have started since the restart, counted before its
+own line's start, so the rows of the first seven starts (planes −1 to 5) are
+partial. Such a row reads nothing from the ring and sends only its end-of-row
+record, with partial and empty set. No unwritten SRAM word therefore reaches a
+control decision. The restart of a register write comes one cycle after the
+write, so a start just before it can make one more row partial, never fewer.
+
+A disabled lane clears its extractor queue and row state at once and shows no
+record. A lane reset clears only the lane's front end. The extractor finishes
+its current row, the line cut by the reset is never extracted, and the partial
+count restarts.
+
+3.3 Pipeline
+------------
+
+Every core_clk port of the partition is registered inside, and every SRAM output
+is registered before any logic uses it. The pixel path is listed below in core
+cycles after the pixel leaves the unpacker.
+
+===== =================================================================
+Cycle Pixel path
+===== =================================================================
+0     pixel and column leave the unpacker, u_table read at the column
+1     table word registered
+2     pixel less offset
+3     products of the low and high gain bytes
+4     product sum
+5     rounding and clamp
+6     corrected pixel registered and packed into its group
+7     write register loaded after the group's fourth pixel
+8     ring write, one cycle later after a clash with a read
+===== =================================================================
+
+The row path is listed below in core cycles after ``align_start`` reaches the
+partition port (cycle a).
+
+======== ===========================================================
+Cycle    Row path
+======== ===========================================================
+a + 1    start captured in the input register and taken by the
+         unpacker
+a + 2    row start registered, first ring read issued
+a + 3    bank outputs registered
+a + 4    threshold compare and pair sums
+a + 5    segments of the word, earliest end-of-row record of a partial
+         row at the port
+a + 6    run forming
+a + 7    queue push
+a + 9    earliest run record at the port
+======== ===========================================================
+
+A start may reach the unpacker up to eight cycles before its current line ends
+(``START_LEAD``). It is taken at once and held, and the new line begins in the
+cycle after column 255, so the alignment loop adds no gap between back-to-back
+lines. A flush waits for the line to end. The extractor issues a ring read only
+while its queue has room for every record that the words in flight may still
+add, two per word. With run_ready high a full row takes about 80 cycles, plus
+one for each record beyond that.
+
+The partition holds three macros: ``u_table`` (RM_IHPSG13_1P_256x32_c2_bm_bist),
+and ``u_ring0`` and ``u_ring1`` (RM_IHPSG13_1P_256x64_c2_bm_bist).
+
+==========================
+4 Top ``volume_assembler``
+==========================
+
+4.1 Units
+---------
+
+The top's units are listed below.
+
+======================= =========== ==============================================================
+Unit                    Clock       Function
+======================= =========== ==============================================================
+``register_port``       cfg_clk     Four-phase handshake with the host. Every cfg port is captured
+                                    or launched by a cfg_clk flip-flop, and only the request, the
+                                    held address and data, the acknowledge and the held read data
+                                    cross to core_clk.
+``register_file``       core_clk    Global control, flags and counters, and a registered bus to the
+                                    four ``lane_registers``.
+``lane_aligner``        core_clk    Starts every enabled lane on the next line in one cycle, and
+                                    flushes and realigns after a fault.
+``run_arbiter``         core_clk    Round robin over the enabled lanes' run streams, one record per
+                                    cycle into the labeler.
+``seam_stitcher``       core_clk    Records the label given to a run at column 255 of lane k and to
+                                    a run at column 0 of lane k+1 in the same plane, and issues a
+                                    union of the two.
+``labeler``             core_clk    Walks the previous plane's runs, finds or allocates each run's
+                                    label, issues unions, writes the current run list, and closes
+                                    and frees labels at the end of a plane.
+``merge_table``         core_clk    Union-find over 256 labels in the two-port u_merge.
+``label_allocator``     core_clk    Free map of 256 labels with find-first.
+``feature_accumulator`` core_clk    Features of every label in u_feature_lo and u_feature_hi, with
+                                    eight active labels in registers.
+``record_output``       core_clk    Forms the 128-bit record of a closed label, queues up to four
+                                    records and sends each as two 64-bit beats.
+======================= =========== ==============================================================
+
+4.2 Alignment
+-------------
+
+Each lane reports its queued next-line tag as soon as the marker is popped, and
+reports itself ready once it can take a start, which is up to eight cycles
+before its current line ends. The aligner captures every lane's ``align_*``
+outputs in port registers. The enabled set is taken from the captured
+lane_enabled. The aligner takes at most one decision per cycle by the rules
+below.
+
+======== ============================================== ==========================================
+Rule     Condition                                      Action
+======== ============================================== ==========================================
+1        CTRL.realign written, the enabled set          flush pending, not counted. Taken at any
+         changed, or an enabled lane's underflow rose   time.
+2        some enabled lane has no tag, and an enabled   SKEW_ERROR_COUNT, flag, flush pending
+         lane reports a skew error
+3        every enabled lane holds a tag, not all equal  TAG_MISMATCH_COUNT, flag, flush pending
+4        every enabled lane holds the same tag and is   ``align_start`` to exactly the enabled
+         ready                                          lanes, PLANE_COUNT, STATUS updated
+======== ============================================== ==========================================
+
+Rules 2 to 4 are judged in that order, and only while no flush is pending, no
+hold-off runs and no flush is settling. Nothing starts and no error is judged
+while no lane is enabled. Once every enabled lane holds a tag, skew errors are
+ignored, because the leading lane keeps counting while the previous line
+finishes. The aligner latches the lanes that take part when it decides a start
+and pulses their ``align_start`` in the same cycle. A lane enabled after that
+decision is not started, and the change of the enabled set flushes and realigns
+once every lane is idle.
+
+A pending flush is sent once all four lanes, enabled or not, report ready. The
+``align_flush`` pulse reaches the four lanes in the same cycle. It empties the
+deskew FIFOs, clears the tags and sends the lanes back to hunting, and the line
+numbering restarts. A lane that receives the flush in the last eight columns of
+a line keeps it pending until the line ends. Decisions resume only after every
+lane reports ready again, at which point the old tags are already cleared.
+
+For six cycles after a start or a flush the captured lane status is ignored. The
+lane's status reflects the pulse five cycles after the aligner's own start or
+flush register, one port register on each side included, so one cycle of margin
+remains. A lane's ``align_*`` outputs must reflect a start or a flush by the
+fourth core_clk edge after its input register captures the pulse, and
+``lane_slice`` does so after the second.
+
+From the cycle in which the last lane pops its marker to the cycle in which its
+unpacker needs the first word, at least four core cycles must pass, because the
+unpacker needs three words in its first three cycles and three lane words arrive
+in four core cycles. The registered loop (lane tag register, top input register,
+aligner decision, top output register, lane input register) gives five.
+
+Any disturbance costs at most one skew error and two flushes. After a flush each
+lane takes the first marker that reaches it. If the lanes took different
+markers, the late lanes hold marker N while the early lanes wait for N + 1,
+which comes about 197 − s words later for a skew of s words. The late lanes
+reach DESKEW_DEPTH − 1 waiting words long before that, while the early lanes
+still have no tag, so rule 2 fires, not rule 3. That flush comes at least
+DESKEW_DEPTH − 1 words after the earliest late lane's marker, and with a legal
+skew every lane has passed marker N by then. All lanes take N + 1, and the next
+decision is a start. A tag mismatch with a legal skew follows only a different
+tag stream or a lost marker. A lane whose tags differ for good counts one
+mismatch per line.
+
+4.3 Labeling
+------------
+
+The run arbiter captures each lane's ``run_*`` ports in a register and queues two
+records per lane behind it. Each start pushes the plane number and the set of
+lanes started into a queue of four planes, and the head of that queue is the
+current plane. An end-of-row record marks its lane done, and its truncated flag
+marks the plane lossy. Runs are granted round robin among the lanes that take
+part and are not yet done, one item per cycle. Once every such lane is done, a
+plane-end item follows.
+
+The run lists in u_row_a and u_row_b swap at each plane end. Lane k owns
+addresses 64k to 64k+63, and an entry holds the start column in bits 7:0, the
+end column in bits 15:8, the label in bits 23:16 and a valid bit in bit 24, with
+lane columns. Runs are written in column order. The current list is only
+written and the previous list only read, and only entries below the previous
+plane's count for the lane are read.
+
+For each lane a window holds the next three unread entries of the previous list
+with their current roots. A prefetch reads one entry per cycle, registers it and
+looks up its root, which reaches the window six cycles after the read. The first
+three runs that each lane writes are also kept with their roots, and they become
+the window at the plane end, so a plane's first runs never wait for the
+prefetch. Every register that holds a root is corrected by the link written in
+the same cycle, so a root seen anywhere is never older than the merge table.
+
+A walk step takes the run at the head against the first two window entries of
+its lane. Two runs overlap when they share at least one column. An entry that
+ends at or before the run's end is consumed, and an entry that ends at or after
+it ends the walk. The first overlap's root is the winner, and each further
+overlap with a different root is unioned into it, at most one union per step.
+A run without an overlap takes the label offered by the allocator, and a run
+that finds none is dropped and counted, and its plane is marked lossy. The run
+is written to the current list with its label. A run that ends at column 255
+(lanes 0 to 2) or starts at column 0 (lanes 1 to 3) is also marked at its seam.
+
+Unions are carried out one at a time, and each compares two current roots in
+one cycle, so two unions can never make two roots each other's parent. The
+winner stays root, the loser's parent is set to the winner, the loser's features
+are added into the winner's, and the loser is marked merged. A label keeps no
+member list. For a seam union the root of the run in the western lane wins. The
+seam stitcher compares the two roots of each seam one cycle after both are
+known, and the plane end waits until every seam is settled.
+
+The walk performs one action per cycle, in this order: the next step of a run
+in progress, a seam union, a close, and the next item. Each action registers at
+most one feature operation, one u_merge port-B write and one list write for the
+following cycle.
+
+A plane end takes two cycles. In the first the lists swap, the windows load and
+the feature accumulator is told. In the second the label maps are updated as
+follows:
+
+* every live root that the finished plane's list does not refer to is closed and
+  enters the pending map
+* every merged label that the list does not refer to is freed
+* every label still pending from the previous plane end is dropped, counted and
+  freed.
+
+A live root that the list does not refer to got no run and won no union in that
+plane, because the winner of every union is referred to by the current list.
+Only merged labels that the list does not refer to are freed, so every label on
+a path from the previous list to its root stays allocated while that list is
+read, and a merged label lives at most until the end of the plane after the one
+that last referred to it. The pending map is drained in ascending label order,
+one close at a time, whenever the record output grants a credit. A close frees
+its label at once.
+
+A u_merge entry holds the parent in bits 7:0 and a root flag in bit 8, and its
+other bits are zero. An allocation writes {root, label} at the new label, and a
+union writes {0, winner} at the loser, both on port B. Port A does one parent
+lookup per cycle from a queue of eight requests, so a chain of depth d takes d
+cycles. Its data output drives its own address through the forwarding and
+root-bit multiplexers, without a register. This is the one unregistered SRAM
+output of the design (about 6.4 ns at the slow corner against 7.518 ns, an
+estimate until routed), and A_MEN and A_REN are kept out of the loop. The macro
+resolves no same-address conflict, so a port-B write to the address that port A
+read in that cycle is taken as the lookup result in the next cycle.
+
+4.4 Feature accumulator
+-----------------------
+
+The accumulator holds the 128 bits of every label in the record layout of
+section 5, the low half in u_feature_lo and the high half in u_feature_hi. Eight
+slots hold labels in registers. The front end takes one operation per cycle,
+assigns a victim slot to each label that misses, and queues a fill job that
+writes back the victim in one cycle and reads the new label in the next. Fills
+are thus issued as soon as the walk names a label, ahead of its update, and a
+hit never waits behind a miss. A new label reads nothing, and a merged or closed
+label gives up its slot without a write-back. Operations execute in order
+through three stages: ages and counts, products, and the read-modify-write of
+the slot or the forming of a record.
+
+One run per cycle is sustained while a plane touches at most 132 labels that
+are not resident. Each single-port macro serves one access per cycle, and a
+label that misses costs one write-back and one read, two cycles of each macro.
+A line of 197 words lasts 262 core cycles, so a plane fits 131 misses, and the
+victim policy keeps one more label resident across the line. The bound holds
+for misses spread among hits. A burst of k misses in a row costs about k − 3
+extra cycles. A plane of R runs with N labels that miss therefore needs about
+max(R, 2N) cycles when the misses are spread, and up to R + N − 3 when they all
+come together. A merge waits for the operations ahead on its
+slots, so k merges into one winner in a row take up to 3k cycles. Past the bound
+the labeler holds off runs and the row deadline of section 3.2 applies. This is
+a limitation of the single-port macros that the design requires.
+
+4.5 Record output
+-----------------
+
+A close forms the record of section 5 in the accumulator's last stage and
+passes it to a queue of four records. Each record leaves as two 64-bit beats,
+low half first, with m_axis_tlast on the second. A credit keeps the queued
+records and the closes in flight below four, so a record always finds room and
+the labeler never waits on the host.
+
+The latency from the close to the last beat is listed below for a close without
+contention. The close then finds the record queue and the output register empty,
+no record in flight and no other slot work in the feature accumulator, and
+m_axis_tready is high for the 12 cycles. An RTL assertion checks the bound under
+these conditions. Slot work for other labels ahead of the close can add a cycle
+or two.
+
+======================================= ==========
+Label of the close                      Cycles
+======================================= ==========
+resident in a slot                      7
+filled into a free slot                 10
+filled after a write-back               11
+bound                                   12
+======================================= ==========
+
+An object that ends in plane q (no run in plane q + 1) is closed at the end of
+plane q + 1 and sent during plane q + 2. Records leave in close order, which is
+ascending label order within a plane end.
+
+The top holds five macros: ``u_row_a`` and ``u_row_b``
+(RM_IHPSG13_1P_256x32_c2_bm_bist), ``u_merge`` (RM_IHPSG13_2P_256x16_c2_bm_bist),
+and ``u_feature_lo`` and ``u_feature_hi`` (RM_IHPSG13_1P_256x64_c2_bm_bist).
+Every macro, clock gate, clock mux and synchronizer is instantiated through its
+wrapper (``sram_1p_256x32``, ``sram_1p_256x64``, ``sram_2p_256x16``,
+``clock_gate``, ``clock_mux``, ``sync_bits``, ``reset_sync``). Inside its wrapper a
+macro is ``u_mem`` and a library cell is ``u_cell``.
+
+=============
+5 Cell record
+=============
+
+Each closed object gives one record of 128 bits. Its fields are listed below.
+
+========== ============== ===== ===========================================================
+Bits       Field          Width Content and limit
+========== ============== ===== ===========================================================
+15:0       count          16    voxels, saturating at 65,535
+43:16      sum            28    intensity sum, saturating at 2^28 − 1
+53:44      x_min          10    least global column, 0 to 1023
+63:54      x_max          10    greatest global column
+71:64      plane_first    8     number of the first plane, mod 256
+79:72      plane_last     8     number of the last plane, mod 256
+105:80     moment_x       26    sum of the column over all voxels, saturating
+125:106    moment_p       20    sum of (plane − plane_first) over all voxels, saturating
+126        overflow       1     a field saturated, or the object spans more than 256 planes
+127        lossy          1     the object had a run in a plane with a drop or truncation
+========== ============== ===== ===========================================================
+
+The widths keep sum and moment_x from saturating before count does, because
+4095 × 65,535 is below 2^28 and 1023 × 65,535 is below 2^26. moment_p can
+saturate first (an object of about 4,100 voxels at a plane offset of 255), and the
+overflow flag marks that case. The centroid is moment_x / count in columns and
+plane_first + moment_p / count in planes, and it is exact when overflow is clear.
+
+A new label starts from its first run. A run of length n from column s to e in
+plane P adds n to count, its pixel sum to sum, (s + e) × n / 2 in global columns
+to moment_x and n × (P − plane_first) mod 256 to moment_p. It widens x_min and
+x_max and sets plane_last to P. The span test sets overflow when an object's
+first run in a plane lands on its plane_first again, which is its 257th plane.
+
+A union merges the loser's fields into the winner's. Count, sum and moment_x are
+added with saturation, x_min takes the lesser and x_max the greater value,
+plane_first takes the older plane and plane_last the later one, moment_p is
+re-based to the older plane_first (the younger set's count times the age
+difference is added), and the flags are ORed. Ages are taken modulo 256 from the
+plane of the operation.
+
+A plane is lossy when one of its end-of-row records is marked truncated or one
+of its runs found no free label. Truncation is known only at the plane's end,
+so the accumulator keeps the lossy flags of the last four planes and applies
+them to an object at its next update, merge or close. An object that loses
+every run of a plane to a truncated row has no run in that plane, so it closes
+early without the lossy flag. Its record describes only the part before the
+truncation, and TRUNCATE_COUNT shows that such records may exist.
+
+For an object that spans more than 256 planes, overflow is set and plane_first,
+plane_last and moment_p are not meaningful, because ages are taken modulo 256.
+
+Plane numbers count from 0 at the first ``align_start`` after a reset or a
+flush. The row extracted at the start of line L belongs to plane L − 1.
+
+==============
+6 Register map
+==============
+
+Registers are 32 bits wide and addressed by word on cfg_addr. The global
+registers are at 0x00 to 0x09, and lane k's registers are at
+0x40 + 0x20 × k plus the offset. Fields, reset values and side effects are given
+in the Volume Assembler Interface, section 5. The map is given below.
+
+======= ======= ==================== =========================
+Address Offset  Register             Access
+======= ======= ==================== =========================
+0x00            ID                   read only
+0x01            CTRL                 read and write
+0x02            STATUS               read only
+0x03            FLAGS                write 1 to clear
+0x04            TAG_MISMATCH_COUNT   read only, write clears
+0x05            SKEW_ERROR_COUNT     read only, write clears
+0x06            LABEL_DROP_COUNT     read only, write clears
+0x07            RECORD_DROP_COUNT    read only, write clears
+0x08            PLANE_COUNT          read only, write clears
+0x09            RECORD_COUNT         read only, write clears
+lane k  0x00    LANE_CTRL            read and write
+lane k  0x01    THRESHOLD            read and write
+lane k  0x02    SHEAR0 to SHEAR7     read and write
+        to 0x09
+lane k  0x0A    TABLE_ADDR           read and write
+lane k  0x0B    TABLE_DATA           read and write
+lane k  0x0C    WATERMARK            read only, write restarts
+lane k  0x0D    LANE_FLAGS           write 1 to clear
+lane k  0x0E    FRAMING_ERROR_COUNT  read only, write clears
+lane k  0x0F    RUN_DROP_COUNT       read only, write clears
+lane k  0x10    TRUNCATE_COUNT       read only, write clears
+lane k  0x11    LINE_COUNT           read only, write clears
+lane k  0x12    LANE_STATUS          read only
+======= ======= ==================== =========================
+
+=====================
+7 Errors and overload
+=====================
+
+The lanes cannot be stalled, so every overload ends in a counted drop and never
+in a wait that could overwrite a ring slot. Every counter and sticky flag can be
+read through the register port, and the record's lossy and overflow flags mark
+the objects that a drop or a saturation may have affected. The rules are listed
+below.
+
+=============================== ================================ ========================== ===============
+Event                           Action                           Counter                    Flag
+=============================== ================================ ========================== ===============
+Framing error on a lane         lane returns to HUNT             FRAMING_ERROR_COUNT        framing_error
+Skew error (see below)          all deskew FIFOs flushed,        SKEW_ERROR_COUNT           skew_error
+                                realign on the next equal tags
+Unequal tags from all lanes     flush and realign                TAG_MISMATCH_COUNT         tag_mismatch
+Deskew FIFO empty when the      word taken as zero, line         none                       eb_underflow
+unpacker needs a word           finishes, then flush and realign
+More than 64 runs in a row      excess runs dropped, row         RUN_DROP_COUNT             run_drop
+                                marked truncated
+Row unfinished at its deadline  row truncated in every lane      TRUNCATE_COUNT             truncated
+No free label                   run dropped, plane lossy         LABEL_DROP_COUNT           label_drop
+Close still pending when the    record dropped                   RECORD_DROP_COUNT          record_drop
+next plane ends
+A feature field saturates       record flagged overflow          none                       feature_overflow
+Elastic buffer full at a write  entry dropped, framer to HUNT    none                       eb_overflow
+=============================== ================================ ========================== ===============
+
+The 16-bit counters saturate at 65,535. A plane that has any run drop, label
+drop or truncation is lossy, and every object with a run in it carries the lossy
+flag.
+
+A lane counts ``words_waiting``, the data words pushed after its queued marker
+while that line is not started, and raises ``align_skew_error`` when the count
+reaches DESKEW_DEPTH − 1. The aligner counts a skew error only while some
+enabled lane has not yet queued its tag. Because each crossing is resolved to one
+core cycle, a skew of s words gives the leading lane a count of s or s − 1 when
+the last lane's tag is queued. A skew of at most DESKEW_DEPTH − 2
+words therefore never reports an error, and a skew of DESKEW_DEPTH words or more
+always does. At exactly DESKEW_DEPTH − 1 the outcome depends on the clock phases.
+This rule keeps a lane that was enabled between two markers, and so sits at a
+legal skew, from being realigned again on every line.
+
+An underflow cannot occur within the lane format (section 13.4). A row deadline
+miss comes only from the label bound of section 4.4. A plane closing many
+objects cannot send them all in one plane period (256 records need 512 beats in
+262 cycles), so closes wait in the pending map, and only those still pending at
+the end of the next plane are dropped. With m_axis_tready high about 105 records
+leave per plane, because four credits meet a fill and execute latency of about
+ten cycles, so a plane in which more objects end drops the rest. The drops of a
+plane end are counted one per cycle, starting two cycles after it.
+
+=============================
+8 Clocks, modes and crossings
+=============================
+
+The clocks are listed below. The periods are the values constrained in the
+timing constraints, and the hold uncertainty is 0.05 ns on every clock.
+
+=============== =========================================== ============ ============ ============
+Clock           Source                                      func         shift        Setup
+                                                                                      uncertainty
+=============== =========================================== ============ ============ ============
+core_clk        north pin, chip clock generator, 133 MHz    7.518 ns     40.0 ns      0.25 ns
+lane_clk0 to    west pins, recovered by each PHY,           9.998 ns     core_clk     0.30 ns
+lane_clk3       100 MHz ±200 ppm
+cfg_clk         north pin, configuration controller,        40.0 ns      core_clk     1.0 ns
+                25 MHz
+=============== =========================================== ============ ============ ============
+
+Inside a partition the clocks are called core_clk and lane_clk. The lane
+clocks, cfg_clk and core_clk are asynchronous to one another. Setup is signed
+off at the slow corner (1.08 V, 125 C), and hold at the slow and fast corners.
+
+The design has two modes. In ``func`` every clock runs from its pin. In
+``shift``, test_mode and scan_en are 1, and every flip-flop is clocked from the
+core_clk pin at 25 MHz through a ``clock_mux`` at each lane_clk and at cfg_clk.
+Clock gates pass the clock, and the reset synchronizers pass the raw reset.
+
+Scan chains stay inside each partition instance. There are four chains per
+partition and four at the top, on scan_in[19:0] and scan_out[19:0], and partition
+k uses bits 4k+3 to 4k. A chain changes clock tree only through a lockup latch
+(sg13g2_dllrq_1), and no chain ends on the first stage of a synchronizer.
+
+The crossings are listed below. Each has a set_max_delay -ignore_clock_latency
+of 6.0 ns and a set_false_path -hold, and nothing else crosses.
+
+======================================= =================== ===================
+Crossing                                From                To
+======================================= =================== ===================
+Elastic buffer write pointer (Gray)     lane_clk            core_clk
+and the entries it qualifies
+Elastic buffer read pointer (Gray)      core_clk            lane_clk
+Lane enable and core reset state        core_clk            lane_clk
+Lock state, framing and overflow        lane_clk            core_clk
+event toggles
+Register request with held address,     cfg_clk             core_clk
+write flag and write data
+Register acknowledge and held read      core_clk            cfg_clk
+data
+======================================= =================== ===================
+
+Every Gray bus must arrive at its first synchronizer flops with a bit-to-bit
+spread of at most 1.0 ns, and within 6.0 ns of its launch, in every instance and
+at both corners.
+
+========
+9 Resets
+========
+
+9.1 Reset domains
+-----------------
+
+The resets are core_rst_n, cfg_rst_n and lane_rst_n0 to lane_rst_n3. All are
+active low, asserted asynchronously and released through a ``reset_sync`` in each
+domain at each level. Each partition receives the raw core_rst_n and its own
+lane_rst_n. A reset empties every crossing that its domain owns, the peer side
+holds until the crossing is clear, and no port accepts a transfer while the logic
+behind it is in reset. What a reset of one domain alone does is listed below.
+
+=============== ==================================================================
+Reset           Effect when asserted alone
+=============== ==================================================================
+core_rst_n      Clears the core domain of every level: the registers (lanes
+                disabled), the alignment, the labeling core, the record queue
+                and the core sides of the elastic buffers and of the register
+                port. Records not yet sent are lost. Each lane's write side
+                clears its pointer and stays in HUNT until a restart handshake
+                with the core side completes, which needs lane_clk running, and
+                then the enable is low. A register access pending at the cfg
+                side is served after the reset ends. The SRAM contents are kept
+                but not used until rewritten.
+cfg_rst_n       Clears the cfg side of the register port, and cfg_ack falls. The
+                core side drops an access whose request disappears before it is
+                decoded, and otherwise completes it and then drops its
+                acknowledge when it sees the request low. The cfg side takes no
+                new request until that acknowledge is low. Imaging continues.
+lane_rst_nk     Clears the lane domain of partition k and, through a core-domain
+                ``reset_sync``, the read side of its elastic buffer and its
+                marker detect, deskew and unpack state. The lane loses its line,
+                which is never extracted, and relocks after a probation line.
+                Meanwhile the other lanes' waiting words raise skew errors,
+                which flush and realign every lane. The lane's registers and
+                extractor keep running.
+=============== ==================================================================
+
+9.2 Minimum reset lengths
+-------------------------
+
+A reset must be held for at least four cycles of the slowest clock whose logic
+or crossing it has to clear. The longest chain of each is a handshake through a
+two-stage synchronizer and one output register in the peer domain, three peer
+cycles, and the fourth cycle covers the unknown phase between the domains. The
+minimum lengths are derived below.
+
+=============== ======================== ============== ============= ==========
+Reset           Slowest clock it clears  Cycle          Four cycles   Minimum
+=============== ======================== ============== ============= ==========
+core_rst_n      cfg_clk (acknowledge)    40.0 ns        160 ns        200 ns
+cfg_rst_n       cfg_clk (own domain)     40.0 ns        160 ns        200 ns
+lane_rst_nk     lane_clk (−200 ppm)      10.002 ns      40 ns         100 ns
+=============== ======================== ============== ============= ==========
+
+The minimum includes one further cfg_clk cycle of margin for the two resets that
+touch the register port. The lane reset minimum is rounded up to ten lane cycles,
+which also covers two core-domain synchronizer stages with margin. The release of
+every reset adds two cycles of its own domain in the ``reset_sync``, so the first
+cycle in which a domain's logic can act is two cycles after the pin rises.
+
+============
+10 Floorplan
+============
+
+10.1 Regions
+------------
+
+The outline is rectangular. The four partitions stack along the west edge, lane 0
+at the north, all in the same orientation (R0), so that one abstract serves the
+four places. Plain channels of 20 um lie between them, within the 30 um
+allowed. The top's logic and its five macros sit in a strip to the
+east. The regions are listed below. Their sizes are estimates from about
+19 um² per cell (section 13.6). The first synthesis replaces them, and the
+outline is fixed at RTL freeze.
+
+================= ===================== ==================================================
+Region            Size (estimate)       Content
+================= ===================== ==================================================
+``lane_slice``    1,080 by 710 um       Elastic buffer and deskew at the west pins, then
+                                        correction, writer and extractor eastward between
+                                        the ring banks. Runs leave on the east edge.
+top strip         about 360 um wide     Logic on the west side, facing the partitions' east
+                                        pins. Five macros in one column on the east side.
+core              at least 2,990 um     The macro column is 2,822 um of macros, three
+                  tall                  gaps of 26 um and a 90 um gap for the stream pins.
+die               1,520 by 2,980 um
+================= ===================== ==================================================
+
+Partition utilization starts at 56%. It is counted as the standard-cell area of
+the scan-inserted, placed netlist before timing repair, over the core area less
+the macros and their halos of 12 um. The partition's outline keeps the aspect
+ratio of the estimate and grows until its rows give that utilization. The top
+strip is sized for its cells at 42% of its rows and is at least 150 um wide. At
+50% the padded cells filled the rows to the placement density and spread
+evenly, and the strip ran out of vertical tracks. A channel of 40 um without
+cells east of the partitions carries the core_clk trunk, and one of 24 um lies
+in front of the macro column.
+
+The partition's west third holds u_table, and a channel of rows at least 20 um
+wide stays between u_table and the ring banks, so that the supply rails join the
+west part of the partition to the rest.
+
+10.2 Macro placement
+--------------------
+
+The SRAM pins lie on one long edge of the unrotated macro, the south edge. The
+macros are placed and oriented as below, so that every pin edge faces the logic.
+
+================= ======================================= ============== ==========
+Macro             Place                                   Pins face      Rotated
+================= ======================================= ============== ==========
+``u_ring0``       partition north edge, east-justified    south          no (R0)
+``u_ring1``       partition south edge, east-justified    north          no (MX)
+``u_table``       upright in the west third of the        east           yes (R90)
+                  partition, on the TopMetal1 pitch
+``u_feature_lo``  top macro column, first from north      west           yes (R270)
+``u_row_a``       top macro column, second                west           yes (R270)
+``u_merge``       top macro column, third                 west           yes (R270)
+``u_row_b``       top macro column, fourth                west           yes (R270)
+``u_feature_hi``  top macro column, fifth                 west           yes (R270)
+================= ======================================= ============== ==========
+
+10.3 Pins
+---------
+
+The block's pins are placed by edge as below. The partition's pins are lane_clk,
+lane_rst_n and lane_data[15:0] on its west edge, and every core_clk port, the
+scan and test pins, core_clk and core_rst_n on its east edge.
+
+======= ==============================================================================
+Edge    Pins
+======= ==============================================================================
+west    lane_clk{k}, lane_rst_n{k} and lane_data{k}[15:0], each level with its
+        partition pin at partition k's mid-height
+north   core_clk above the boundary between the partitions and the top strip, and
+        core_rst_n, cfg_clk, cfg_rst_n, cfg_*, test_mode, scan_en, scan_in and
+        scan_out over the top strip
+east    m_axis_*, in the gap between u_merge and u_row_b
+======= ==============================================================================
+
+10.4 Routing and power
+----------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+TopMetal2 is not used, because it belongs to the chip. A partition's TopMetal1
+straps are its supply pins, on the pitch and offset of the top's TopMetal1
+straps, which run across the die and join them by overlap.
+
+The SRAM supply pins are vertical Metal4 bars in the unrotated macro. The ring
+banks are crossed by the horizontal Metal5 straps. In the rotated macros the bars
+run parallel to Metal5, so u_table and the five top macros are fed from the
+vertical TopMetal1 straps through stacked vias to their bars, the VDDARRAY band
+included. This is why u_table is placed on the TopMetal1 pitch.
+
+The static IR drop is at most 3% per rail. Because the drops of the two levels
+add, the limit is shared as 1.5% inside the partition and 1.5% in the top's grid.
+
+=============
+11 Clock plan
+=============
+
+core_clk enters on the north edge above the boundary between the partitions and
+the top strip. A trunk runs south in the 40 um channel east of the partitions
+to each partition's core_clk pin, at mid-height on its east edge, and taps the
+top's own tree. The
+four partitions sit at different distances along the trunk, so the top's tree
+balances each partition pin against the partition's internal insertion read from
+its abstract. The budgets are below.
+
+=================================== ============
+core_clk budget                     Limit
+=================================== ============
+insertion inside the partition      1.6 ns
+insertion to the partition pin      3.3 ns
+insertion to every flop and macro   5.1 ns
+skew across the block               0.8 ns
+SRAM clock pins ahead of registers  0.3 ns
+=================================== ============
+
+The SRAM clock pins are taken 0.3 ns ahead of the register tree. That leaves
+0.5 ns of the 0.8 ns skew to the registers, and the SRAM inputs still need about
+0.5 ns of hold padding (about 200 cells per partition, counted in the area),
+because the SRAMs' input hold is 0.9 to 1.4 ns at the slow corner.
+
+Each lane_clk goes straight from its west pin into its partition and builds a
+tree of at most 2.7 ns insertion and 0.5 ns skew. The 16 lane input flip-flops
+sit at the west pins on the tree's first branch, so that the 0.8 ns minimum input
+delay needs the fewest hold buffers. cfg_clk reaches only the register port's
+flip-flops at the north edge.
+
+===============
+12 Port budgets
+===============
+
+Port delays count from the mean clock arrival at the port registers, except the
+lane inputs, which are timed against lane_clk at the pin. Each partition port on
+core_clk is registered on both sides. The partition's constraints give the
+outside 65% of the period and keep its own port paths within 35%. The budgets
+are below.
+
+======================== ========= =========== ============== ==============
+Port group               Mode      Clock       Outside        Inside
+======================== ========= =========== ============== ==============
+lane_data{k}             func      lane_clk{k} 0.8 ns min,    6.198 ns setup,
+                                               3.5 ns max     0.75 ns hold
+m_axis_* out             func      core_clk    3.4 ns         3.868 ns
+m_axis_tready in         func      core_clk    3.4 ns         3.868 ns
+cfg_* in and out         func      cfg_clk     18.0 ns        21.0 ns
+scan_in, scan_out        func      core_clk    3.759 ns       3.509 ns
+every data port          shift     core_clk    20.0 ns        19.75 ns
+partition core_clk       func      core_clk    4.887 ns       2.381 ns
+ports
+partition core_clk       shift     core_clk    26.0 ns        13.75 ns
+ports
+partition lane_data      func      lane_clk    0.8 ns min,    6.098 ns setup,
+                                               3.6 ns max     0.75 ns hold
+resets                   all       own clock   asynchronous   6.0 ns
+======================== ========= =========== ============== ==============
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. For the lane inputs the hold figure is the minimum input delay less
+the hold uncertainty, against which the capture flop's clock insertion and hold
+time must be padded. The top's wire from a lane pin to the partition pin is a
+short straight run, and 0.1 ns is added for it to the partition's maximum lane
+input delay. The resets are asynchronous inputs, bounded by a 6.0 ns maximum
+delay from the pin with the hold check cut. Every input is driven by an
+sg13g2_buf_4 and every output loads 10 fF, with a maximum transition of 1.0 ns,
+a maximum fanout of 8 and derates of 5% on cells and nets.
+
+============================
+13 Derived sizes and margins
+============================
+
+13.1 Line rate
+--------------
+
+A line is at least 197 lane words. At the nominal lane clock that is 1,970 ns,
+or 262 core cycles of 7.518 ns. The core takes one pixel per cycle in each lane,
+so a line's pixels occupy 256 cycles, and at most six cycles per line are left
+for overhead. The alignment loop is a latency and not a cost per line, because
+each lane reports the next tag as soon as its marker is popped and the next start
+is decided while the current line is unpacked. The most the lanes can offer is
+1024 pixels in 262.1 cycles (3.907 pixels per cycle), and the sustained workload
+must reach 3.85.
+
+13.2 Ring and extraction
+------------------------
+
+Eight row slots hold a shear of up to six lines with one slot being read. The
+extractor reads 64 words per row and has 262 cycles for it (section 3.2). The
+labeler takes one record per cycle, and a plane brings at most 256 runs and four
+end-of-row records, 260 records in 262 cycles.
+
+13.3 Labels and records
+-----------------------
+
+A plane holds at most 64 runs per lane, 256 in all, which matches the 256 labels
+of u_merge and the 64-entry lane regions of the run lists. The feature
+accumulator sustains one run per cycle up to 132 labels per plane that miss its
+slots (section 4.4). With 256 runs per plane over a few resident objects, a
+262-cycle line needs 256 run cycles and one plane-end cycle and leaves five idle,
+so 0.977 runs per cycle can be offered against the 0.95 required. A record leaves within 12 core cycles of its close
+(section 4.5), and about 105 records leave per plane period (section 7).
+
+13.4 Elastic buffer and deskew
+------------------------------
+
+The deskew FIFO and the elastic buffer are sized for the alignment loop at the
+largest legal skew, DESKEW_DEPTH − 2 words. The leading lane then holds
+DESKEW_DEPTH − 2 data words when the last marker is queued, because its own
+marker sits in the tag register. The loop from that marker to the start takes
+five core cycles (section 4.2), 37.6 ns, in which up to four more words arrive.
+The leading lane therefore needs DESKEW_DEPTH + 2 words, and the two that do not
+fit wait in the elastic buffer, because a full FIFO holds off its read. With the
+words in the synchronizer the elastic buffer holds about six entries at most, so
+its 16 entries leave about ten words of margin. At DESKEW_DEPTH 64 this is a
+skew of 62 words and 66 words held in all.
+
+The trailing lane starts with the loop's words in hand, at least the three that
+its first three cycles need (section 4.2). The unpacker consumes 0.75 words per
+core cycle (99.76 Mwords/s), which is slower than the slowest lane delivers
+(99.98 Mwords/s), so it falls no further behind during a line and never finds
+its FIFO empty. An underflow can only follow a fault. The elastic buffer empties
+between lines, so its minimum watermark reads zero in normal operation.
+
+13.5 Macros and cells
+---------------------
+
+There are 17 macros, three in each partition and five at the top. The top
+column holds two 256x64 macros of 784.48 um, two 256x32 macros of 416.64 um and
+the 256x16 two-port macro of 419.95 um along their rotated length, 2,822 um in
+all.
+
+13.6 Area
+---------
+
+The planned sizes are 14,000 cells per partition and 16,000 at the top, about
+72,000 in all, counted as synthesized logic cells. At about 19 um² per cell a
+partition has 266,000 um² of cells, which at 56% needs 475,000 um² of rows. Its
+three macros take 236,000 um² before their halos, which gives the estimated
+1,080 by 710 um. Four partitions with three channels are 2,930 um tall, which
+holds the top's macro column and its gaps.
+
+DESKEW_DEPTH is set once at the first synthesis, within 16 to 64, to bring
+``lane_slice`` nearest 14,000 cells. That synthesis gave 9,485, 10,508 and
+12,545 logic cells at depths 16, 32 and 64, so DESKEW_DEPTH is 64. The lane skew
+tolerated, and the skew of the sustained run, is therefore 62 words.
+
+===================
+14 Measured figures
+===================
+
+The figures below rest on the implementation and are entered from the runs named
+beside them. Until then the estimates above apply.
+
+================================== ==================================== ================================
+Figure                             Value                                Source
+================================== ==================================== ================================
+DESKEW_DEPTH                       64                                   cell count of ``lane_slice``
+``lane_slice`` cells               to be set at RTL freeze              synthesis report
+``volume_assembler`` own cells     to be set at RTL freeze              synthesis report
+``lane_slice`` size                to be fixed at RTL freeze            floorplan
+die and core size                  to be fixed at RTL freeze            floorplan
+partition utilization              to be set at the first placement     floorplan check
+elastic buffer occupancy,          to be set by the sustained run       sustained workload
+minimum and maximum
+core_clk insertion and skew        to be set after routing              flat timing, both corners
+lane_clk insertion and skew        to be set after routing              flat timing, both corners
+Gray-bus spread and delay          to be set after routing              flat timing, every instance
+static IR drop per level           to be set after routing              power grid analysis
+================================== ==================================== ================================
+
+===================
+15 Protocol models
+===================
+
+The lane alignment protocol and the labeling pipeline are model-checked at the
+smallest sizes at which their requests collide. The models run outside CI. They
+are listed below with what each checks.
+
+==================== ============================================ ============================================
+Model                Size                                         Checks
+==================== ============================================ ============================================
+lane alignment       Two lanes at equal word rates, one lagging   A started line is the same line in every
+                     by two words. Lines of three data words and  lane. No elastic buffer or deskew FIFO
+                     at least two idles, a deskew depth of four,  overflows. Lines keep starting in both
+                     an elastic buffer of three entries and four  lanes. Lanes are enabled at any word and
+                     tags. One step is one lane word, and each    in any order, one marker may be corrupted,
+                     crossing may take one extra step.            and a data word may carry either code.
+labeling pipeline    Two lanes of three columns, four labels, a   No run list names a free label. A merged
+                     two-entry feature cache, two runs per row    label points to an allocated label. A label
+                     and a record queue of one. One step is one   is cached once. No voxel is lost or counted
+                     core cycle, with the port-A lookup and the   twice. The labeler returns to idle with
+                     forwarding of u_merge.                       nothing pending.
+==================== ============================================ ============================================
+
+The alignment model fixed four rules. A skew error counts only while some lane
+has no tag, the start goes only to the lanes latched at the decision, and at
+least four core cycles pass from the last marker's pop to the first word needed
+(section 4.2). The lock rule's limitation stated in section 2 was also found
+there.
+
+The alignment model leaves out unequal lane clock rates, the pixel values, data
+that imitates a whole gap and marker, and the register port. The labeling model
+holds voxel counts modulo four as its only feature, so saturation and the other
+record fields are left to the testbench, and it leaves out the ring, the
+extractor and the record stream's timing.
