@@ -18,9 +18,10 @@ LAYOUT         = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -thread
 # The tree builder trades skew for slack unless it is bounded
 CTS_OPTIONS    = -max_skew 0.3
 
-# The partition's planned offsets are set as pin latencies, which the tree
-# builder turns into real skew with this option
-CTS_OPTIONS_lane_slice = -latency_as_skew
+# The planned offsets (the SRAMs' clock advance) are set as pin latencies,
+# which the tree builder turns into real skew with this option
+CTS_OPTIONS_lane_slice       = -latency_as_skew
+CTS_OPTIONS_volume_assembler = -latency_as_skew
 
 # simulation
 SIMULATOR      = poppy
