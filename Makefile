@@ -147,7 +147,7 @@ $$($(1)_DIR)/reports/3_resize_congestion.log: $$($(1)_DIR)/3_resize.odb flow/con
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $$($(1)_DIR)/stamps/cts.sum: FORCE $$($(1)_DIR)/3_resize.odb
 	$$(call stamp,$$($(1)_DIR)/3_resize.odb $$($(1)_SDC) $(COMMON_FLOW) flow/cts.tcl \
-	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/clock_skew.tcl) tools/tools.mk,$(1))
+	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/clock_skew.tcl flow/$(1)/clock_tree.tcl) tools/tools.mk,$(1))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sum
 	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS) $(CTS_OPTIONS_$(1))" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
@@ -179,12 +179,17 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route.sum
 # repair of the last violations on the routed design
 $(1)-eco: $$($(1)_DIR)/5_3_eco.odb
 $$($(1)_DIR)/stamps/eco.sum: FORCE $$($(1)_DIR)/5_2_route.odb
-	$$(call stamp,$$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) $(COMMON_FLOW) flow/eco.tcl \
-	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/eco.tcl),$(1))
+	$$(call stamp,$$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
+	  flow/eco.tcl flow/checks.tcl tools/layout_hooks.tcl flow/$(1)/settings.tcl \
+	  $$(wildcard flow/$(1)/eco.tcl),$(1))
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco.sum
 	$$($(1)_ENV) $(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/eco.log; exit 1; }
-	@grep -E "^ECO" $$($(1)_DIR)/eco.log; cat $$($(1)_DIR)/reports/5_3_eco_func.rpt
+	$$($(1)_ENV) MODE=shift MODE_SDC=$$($(1)_SHIFT_SDC) \
+	  $(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco_shift.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/eco_shift.log; exit 1; }
+	@grep -E "^ECO" $$($(1)_DIR)/eco.log $$($(1)_DIR)/eco_shift.log
+	@cat $$($(1)_DIR)/reports/5_3_eco_func.rpt $$($(1)_DIR)/reports/5_3_eco_shift.rpt
 
 # fill, final database, netlist and parasitics
 $(1)-final: $$($(1)_DIR)/6_final.odb

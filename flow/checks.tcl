@@ -81,3 +81,13 @@ proc check_supplies {} {
     }
     puts "CHECK: every supply pin connected"
 }
+
+# Rule markers of the routed layout, as the router's checker finds them
+proc route_markers {report} {
+    drt::check_drc -output_file $report
+    set category [[ord::get_db_block] findMarkerCategory DRC]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}

@@ -9,11 +9,21 @@ set_routing_layers -signal $signal_layers
 load_constraints
 estimate_parasitics -placement
 
+# planned offsets of the level, if it has any
+if {[file exists $flow_dir/$level/clock_skew.tcl]} {
+    source $flow_dir/$level/clock_skew.tcl
+}
+
 # Trees of the kit's buffers. The cells' fan-out limit of eight binds the
-# tree as well, so clusters at the leaves hold eight sinks at most.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -balance_levels {*}$::env(CTS_OPTIONS)
+# tree as well, so clusters at the leaves hold eight sinks at most. A level
+# with a clock structure of its own builds it in its clock_tree.tcl.
+if {[file exists $flow_dir/$level/clock_tree.tcl]} {
+    source $flow_dir/$level/clock_tree.tcl
+} else {
+    clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+        -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+        -balance_levels {*}$::env(CTS_OPTIONS)
+}
 detailed_placement
 
 # Port budgets count from the mean arrival of the built tree, so the

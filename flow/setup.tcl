@@ -14,11 +14,15 @@ set_thread_count $threads
 set pdk       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_dir  $pdk/sg13g2_stdcell
 set sram_dir  $pdk/sg13g2_sram
-set tech_lef  $cell_dir/lef/sg13g2_tech.lef
-set cell_lef  $cell_dir/lef/sg13g2_stdcell.lef
+# The flow's platform views of the cells, which sign-off reads too: the
+# kit's own technology LEF names its top via rules differently
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef  $platform/lef/sg13g2_tech.lef
+set cell_lef  $platform/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib(typ)  $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
 set sram_corner(typ)  typ_1p20V_25C
@@ -55,6 +59,11 @@ foreach corner $corners {
 # cells the flow never adds
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
               sg13g2_fill_* sg13g2_decap_* sg13g2_dlh* sg13g2_dll* sg13g2_sdf*}
+
+# steps on the layout tool's own commands
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 # proc shared by the stages
 proc load_constraints {} {

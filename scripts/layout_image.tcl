@@ -14,5 +14,9 @@ gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Layers/*" visible true
-save_image -width 2000 $png_file
+set width 2000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $png_file
 exit

@@ -84,9 +84,32 @@ proc build_outline {width height} {
     for {set x [expr {$core_left + $tm1_offset}]} {$x < $core_right} {set x [expr {$x + $tm1_pitch}]} {
         lappend straps $x
     }
-    set table_x [place_on_straps $table R90 [snap $target $site_width] $table_y \
-                 [expr {$core_left + $macro_halo}] $straps $tm1_width]
-    puts [format "FLOORPLAN: table at x %.3f" $table_x]
+    # The rails of the channel are the only join between the west part of
+    # the grid and the rest, and a rail joins the grid only where a strap
+    # of its own net crosses it. The table moves west until the channel
+    # holds a VDD and a VSS strap.
+    set channel_east [expr {$ring_x - $macro_halo}]
+    set target [snap $target $site_width]
+    while 1 {
+        set table_x [place_on_straps $table R90 $target $table_y \
+                     [expr {$core_left + $macro_halo}] $straps $tm1_width]
+        set channel_west [expr {$table_x + $table_depth + $macro_halo}]
+        set nets_in_channel 0
+        foreach shift [list 0.0 [expr {$tm1_pitch / 2.0}]] {
+            foreach strap $straps {
+                set x [expr {$strap + $shift}]
+                if {$x - $tm1_width / 2.0 >= $channel_west && $x + $tm1_width / 2.0 <= $channel_east} {
+                    incr nets_in_channel
+                    break
+                }
+            }
+        }
+        if {$nets_in_channel == 2} {
+            break
+        }
+        set target [expr {$table_x - $site_width}]
+    }
+    puts [format "FLOORPLAN: table at x %.3f, rail channel %.2f to %.2f um" $table_x $channel_west $channel_east]
 
     # keep-outs: no rows under a macro or its halo
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10

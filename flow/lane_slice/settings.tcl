@@ -26,3 +26,7 @@ set scan_clock_port  core_clk
 
 # clock tree and repair
 set hold_margin      0.1
+set setup_margin     0.15
+
+# sinks reported apart from the rest of their clock
+set clock_report_groups [list {lane_clk inputs} {u_elastic_buffer.data_q*/CLK}]

@@ -1,0 +1,30 @@
+name,figure,value
+lane_slice,bench_cycles,20443
+lane_slice,bench_eb_max_occupancy_lane0,3
+lane_slice,bench_eb_max_occupancy_lane1,1
+lane_slice,bench_eb_max_occupancy_lane2,1
+lane_slice,bench_eb_max_occupancy_lane3,1
+lane_slice,bench_eb_min_occupancy_lane0,0
+lane_slice,bench_eb_min_occupancy_lane1,0
+lane_slice,bench_eb_min_occupancy_lane2,0
+lane_slice,bench_eb_min_occupancy_lane3,0
+lane_slice,bench_lane_skew_words,61.9
+lane_slice,bench_pixels_per_cycle,3.907
+lane_slice,bench_rows_truncated_at_132_labels,2
+lane_slice,bench_runs_per_cycle,0.977
+lane_slice,bench_skew_63_words_measured,62.9
+lane_slice,bench_skew_64_words_measured,63.9
+lane_slice,bench_skew_65_words_measured,64.9
+lane_slice,cell_area_um2,306975
+lane_slice,core_area_um2,760669
+lane_slice,die_area_um2,783821
+lane_slice,excepted_endpoints,5966
+lane_slice,exceptions,15
+lane_slice,hold_slack_ns,0.149014
+lane_slice,max_delays_ns,6
+lane_slice,period_ns,7.518
+lane_slice,power_mw,14.8543
+lane_slice,setup_slack_ns,0.161521
+lane_slice,synth_cells,13500
+lane_slice,timed_endpoints,18135
+lane_slice,wire_length_um,852313
