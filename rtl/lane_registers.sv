@@ -168,9 +168,14 @@ module lane_registers
                 threshold <= reg_wdata[11:0];
             end
 
-            if (shear_write) begin
-                for (int j = 0; j < 8; j++) begin
-                    shear[3*(8*32'(shear_index) + j) +: 3] <= reg_wdata[4*j +: 3];
+            // Each shear word is written through constant slices. A variable
+            // part-select on the left becomes a shift wider than its source in
+            // the elaborated netlist, which some simulators read as all unknown.
+            for (int i = 0; i < 8; i++) begin
+                if (shear_write && (shear_index == 3'(i))) begin
+                    for (int j = 0; j < 8; j++) begin
+                        shear[3*(8*i + j) +: 3] <= reg_wdata[4*j +: 3];
+                    end
                 end
             end
 
