@@ -14,6 +14,7 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/verif.mk
 -include mk/model.mk
+-include mk/release.mk
 
 BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))

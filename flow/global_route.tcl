@@ -13,9 +13,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 
-# Lower layers lose more to pin access and the grid's vias. A level whose
-# cells fill less of its rows may keep back less of Metal2.
-set_global_routing_layer_adjustment Metal2 [expr {[info exists metal2_adjustment] ? $metal2_adjustment : 0.65}]
+# Lower layers lose more to pin access and the grid's vias
+set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

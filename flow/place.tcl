@@ -17,7 +17,11 @@ source $flow_dir/checks.tcl
 check_constraints $::env(SDC)
 source $flow_dir/rc.tcl
 
-global_placement -incremental -density $place_density -pad_left 1 -pad_right 1 -skip_io
+# second placement, with the level's own aims where it has them
+if {![info exists place_aims]} {
+    set place_aims -skip_io
+}
+global_placement -incremental -density $place_density -pad_left 1 -pad_right 1 {*}$place_aims
 detailed_placement
 check_placement -verbose
 check_macros

@@ -13,32 +13,6 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# A port wired straight to a partition pin needs no buffer of the top's,
-# since the partition buffers its own ports, and a buffer there would sit
-# in the top strip, far from both pins
-set block [ord::get_db_block]
-set direct {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set iterms [$net getITerms]
-    set partition_only [expr {[llength $iterms] > 0}]
-    foreach iterm $iterms {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            set partition_only 0
-        }
-    }
-    if {$partition_only} {
-        lappend direct [$net getName]
-    }
-}
-if {[llength $direct] > 0} {
-    set_dont_touch [get_nets $direct]
-    puts "RESIZE: [llength $direct] port nets run straight to partitions and keep no buffer"
-}
-
 # Buffers at the ports keep the partition's port timing independent of
 # the top's wires. Slew, capacitance and fan-out are repaired here, timing
 # only once the clock tree is built.

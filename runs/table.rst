@@ -42,9 +42,43 @@ and missed the shift mode's reset bound, and ls-09 is the flow with the
 shift pass of the ECO stage and its whole sign-off. The layout of ls-09 is
 the one handed off.
 
-2. Files
+2. volume_assembler
+===================
+
+Runs va-01 and va-02 start from the netlist of 39,009 cells and stop at the
+global routing estimate before the clock tree, and runs va-03 to va-05 go
+through global routing. Runs va-06 to va-09 are the whole flow to GDS on the
+netlist of 39,066 cells, with the routed partition's views. Slack is from
+sign-off (its slack and electrical groups only) where it ran, else from the
+flow's last report. Overflow is after the clock tree from va-03 on. Cell
+area counts the top's standard cells without fill.
+
+.. table::
+
+   =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
+   Run    Record                                  Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2
+   =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
+   va-01  ``volume_assembler_01_congestion.rst``  placement           -1.492  -290.8  -0.217   920       n/a  741,168
+   va-02  ``volume_assembler_01_congestion.rst``  placement           -0.701  -223.8  -0.220   11        n/a  740,393
+   va-03  ``volume_assembler_02_clocks.rst``      global route        +0.589  0.000   -0.016   820       n/a  762,834
+   va-04  ``volume_assembler_01_congestion.rst``  global route        +0.719  0.000   +0.045   10        n/a  764,396
+   va-05  ``volume_assembler_01_congestion.rst``  global route        +0.257  0.000   +0.072   9         n/a  766,731
+   va-06  ``volume_assembler_03_route.rst``       GDS, timing checks  -0.259  -8.3    +0.107   0         0    774,533
+   va-07  ``volume_assembler_03_route.rst``       GDS                 +0.028  0.000   +0.139   2         0    771,387
+   va-08  ``volume_assembler_03_route.rst``       GDS, timing checks  -0.138  -0.37   +0.149   0         0    770,663
+   va-09  ``volume_assembler_03_route.rst``       GDS, timing checks  +0.131  0.000   +0.145   0         0    780,602
+   =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
+
+Run va-09 is the top's current layout. It passes sign-off's slack and
+electrical groups and the flat check of the clock plan's insertion and
+skew. DRC counts the router's markers only, since the kit's deck has not
+run on the top.
+
+3. Files
 ========
 
-``lane_slice_routed.png`` is written by ``make lane_slice-routed-image``
-from the final DEF, and ``signoff.csv`` by the sign-off command run with
-``--record`` on the final layout.
+``lane_slice_routed.png`` and ``volume_assembler_routed.png`` are written
+by ``make LEVEL-routed-image`` from the final DEF, and
+``volume_assembler_placed.png`` by ``scripts/layout_image.tcl`` from the
+placed DEF at a width of 640 pixels. ``signoff.csv`` is written by the
+sign-off command run with ``--record`` on the final layout.

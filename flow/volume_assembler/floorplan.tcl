@@ -79,8 +79,14 @@ proc build_outline {width height} {
     global block margin_x margin_y flow_dir site_width row_height macro_halo
     global partitions column column_names part_width part_height partition_channel
     global macro_gap stream_gap macro_depth strap_offset tm1_pitch tm1_width least_strip
-    global core_left core_bottom core_right core_top tm1_offset_top partition_x
+    global core_left core_bottom core_right core_top tm1_offset_top partition_x trunk_channel column_channel
+    global input_column
 
+    # The channels of an earlier pass go first, since cut_rows would cut
+    # the rails at them
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
     initialize_floorplan -site CoreSite \
         -die_area  [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] \
         -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
@@ -97,7 +103,7 @@ proc build_outline {width height} {
     foreach inst [concat $partitions $column] {
         $inst setPlacementStatus NONE
     }
-    set partition_x [snap $core_left $site_width]
+    set partition_x [snap [expr {$core_left + $input_column}] $site_width]
     for {set k 0} {$k < 4} {incr k} {
         set y [expr {$core_top - ($k + 1) * $part_height - $k * $partition_channel}]
         set y [expr {floor(($y - $core_bottom) / $row_height) * $row_height + $core_bottom}]
@@ -141,6 +147,29 @@ proc build_outline {width height} {
     # keep-outs round partitions and macros
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
+    # Channels of routing alone: east of the partitions, where the clock
+    # trunk runs at its east side and the wires to the partitions' east pins
+    # run north and south, and in front of the macro column, whose pins
+    # face west. Rows stay under them for the rails that join the
+    # partitions' straps to the grid.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set partition_east [expr {$partition_x + $part_width}]
+    set channels [list $partition_east [expr {$partition_east + $trunk_channel}] \
+                       [expr {$common - $column_channel}] $common]
+    set channel_rows 0.0
+    foreach {west east} $channels {
+        set west [expr {round($west * $dbu)}]
+        set east [expr {round($east * $dbu)}]
+        odb::dbBlockage_create $block $west [$core yMin] $east [$core yMax]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set overlap [expr {min([$box xMax], $east) - max([$box xMin], $west)}]
+            if {$overlap > 0} {
+                set channel_rows [expr {$channel_rows + double($overlap) * [$box dy] / $dbu / $dbu}]
+            }
+        }
+    }
+
     # Rows left east of the narrower macros cross no strap, so they go
     set column_x [expr {round($common * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     foreach row [$block getRows] {
@@ -148,7 +177,15 @@ proc build_outline {width height} {
             odb::dbRow_destroy $row
         }
     }
-    return [row_area]
+    # rows of the lane input buffers, which the strip's cells do not use
+    set input_rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= round($partition_x * $dbu)} {
+            set input_rows [expr {$input_rows + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+        }
+    }
+    return [expr {[row_area] - $channel_rows - $input_rows}]
 }
 
 # The core is as tall as the taller of the partition stack and the macro
@@ -216,9 +253,10 @@ if {[llength $lane_pins] > 0} {
     set_io_pin_constraint -pin_names $lane_pins -region left:*
 }
 
-# core_clk on the north edge above the boundary of partitions and top strip
-set boundary [expr {$partition_x + $part_width + $partition_channel / 2.0}]
-set boundary [expr {round($boundary / 0.48) * 0.48}]
+# core_clk on the north edge above the channel between the partitions and
+# the top strip, where the clock trunk starts
+set partition_east [expr {$partition_x + $part_width}]
+set boundary [expr {round(($partition_east + $trunk_channel / 2.0) / 0.48) * 0.48}]
 place_pin -pin_name core_clk -layer Metal2 -location [list $boundary $die_height] -pin_size [list $pin_width $pin_depth] \
     -force_to_die_boundary
 
@@ -226,21 +264,38 @@ place_pin -pin_name core_clk -layer Metal2 -location [list $boundary $die_height
 set merge_bottom [to_um [[[lindex $column 2] getBBox] yMin]]
 set row_b_top    [to_um [[[lindex $column 3] getBBox] yMax]]
 set stream_pins {}
+set channel_pins {}
 set north_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] ne "SIGNAL" || [string match lane_* $name] || $name eq "core_clk"} {
         continue
     }
+    set partition_only 1
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[lsearch -exact $partitions [$iterm getInst]] < 0} {
+            set partition_only 0
+        }
+    }
     if {[string match m_axis_* $name]} {
         lappend stream_pins $name
+    } elseif {$partition_only} {
+        lappend channel_pins $name
     } else {
         lappend north_pins $name
     }
 }
 set_io_pin_constraint -pin_names $stream_pins -region right:[expr {$row_b_top + 5}]-[expr {$merge_bottom - 5}]
 
-# register port, resets and scan on the north edge over the top strip
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$boundary + 10}]-[expr {$die_width - 20}]
+# Pins wired to the partitions alone (their scan chains) above the
+# channel on either side of core_clk, so that their wires run south in it
+set half [expr {[llength $channel_pins] / 2}]
+set_io_pin_constraint -pin_names [lrange $channel_pins 0 [expr {$half - 1}]] \
+    -region top:[expr {$partition_east + 1}]-[expr {$boundary - 1.5}]
+set_io_pin_constraint -pin_names [lrange $channel_pins $half end] \
+    -region top:[expr {$boundary + 1.5}]-[expr {$partition_east + $trunk_channel - 1}]
+
+# register port, resets and the top's scan chains over the top strip
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$partition_east + $trunk_channel + 10}]-[expr {$die_width - 20}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84 -corner_avoidance 10

@@ -45,7 +45,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
     -offset $offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two columns of cuts join each rail to a strap. Stacks as wide as the
+# strap closed about seven Metal2 and Metal4 tracks under every strap, and
+# the strip's north-to-south wiring needs them.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Rotated SRAMs: bars east to west, fed straight from TopMetal1
 define_pdn_grid -macro -name rotated -instances $rotated -halo {0 0 0 0}
