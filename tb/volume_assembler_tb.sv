@@ -261,6 +261,11 @@ module volume_assembler_tb;
 
     localparam int  CFG_TIMEOUT_CYCLES = 600;
 
+    // input delays and PHY clock-to-out of the specification
+    localparam real CFG_INPUT_DELAY_NS   = 18.0;
+    localparam real TREADY_DELAY_NS      = 3.4;
+    localparam real LANE_CLOCK_TO_OUT_NS = 2.0;
+
     // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
@@ -444,7 +449,7 @@ module volume_assembler_tb;
                     tx_position[k] = -1;
                 end
             end
-            lane_data[k] <= word;
+            lane_data[k] <= #(LANE_CLOCK_TO_OUT_NS) word;
             words_sent[k]++;
             if (model != null && lane_rst_n[k] && core_rst_n)
                 model.push_word(k, word, $realtime);
@@ -462,6 +467,8 @@ module volume_assembler_tb;
     int        zero_column_to = 0;
     int        zero_column = 0;
     int        inject_codes = 0;
+    int        injected_idle = 0;
+    int        injected_markers = 0;
     int        corrupt_marker_lane = 0;
     int        corrupt_marker_sequence = 0;
     int        corrupt_tag_lane = 0;
@@ -536,7 +543,13 @@ module volume_assembler_tb;
                     int position;
                     position = $urandom_range(0, 5) == 0 ? ($urandom_range(0, 1) ? 0 : LINE_WORDS - 1)
                                                          : $urandom_range(0, LINE_WORDS - 1);
-                    words[position] = $urandom_range(0, 1) ? IDLE_CODE : {MARKER_CODE, 8'($urandom)};
+                    if ($urandom_range(0, 1)) begin
+                        words[position] = IDLE_CODE;
+                        injected_idle++;
+                    end else begin
+                        words[position] = {MARKER_CODE, 8'($urandom)};
+                        injected_markers++;
+                    end
                 end
             end
             line.words[0] = {MARKER_CODE, 8'(line_number)};
@@ -653,7 +666,10 @@ module volume_assembler_tb;
     // ------------------------------------------------------------------------
     // Register port host
     // ------------------------------------------------------------------------
-    // one process drives every access, in ticket order
+    // One process drives every access, in ticket order. It samples and drives
+    // the port at the specified input delay after the cfg_clk edge, never on
+    // the edge itself, so that no simulator can order a pin change before the
+    // port's own flops sample it.
     bit        host_write = 0;
     bit [7:0]  host_address = 0;
     bit [31:0] host_wdata = 0;
@@ -678,6 +694,7 @@ module volume_assembler_tb;
             @(posedge cfg_clk);
             while (!cfg_rst_n)
                 @(posedge cfg_clk);
+            #(CFG_INPUT_DELAY_NS);
             cfg_req   <= 1;
             cfg_write <= host_write;
             cfg_addr  <= host_address;
@@ -685,6 +702,7 @@ module volume_assembler_tb;
             guard = 0;
             forever begin
                 @(posedge cfg_clk);
+                #(CFG_INPUT_DELAY_NS);
                 guard++;
                 if (!cfg_rst_n || cfg_ack || guard > CFG_TIMEOUT_CYCLES)
                     break;
@@ -702,6 +720,7 @@ module volume_assembler_tb;
                 guard = 0;
                 forever begin
                     @(posedge cfg_clk);
+                    #(CFG_INPUT_DELAY_NS);
                     guard++;
                     if (!cfg_rst_n || !cfg_ack)
                         break;
@@ -838,7 +857,10 @@ module volume_assembler_tb;
     scene_map    scene;
     record_board board;
 
-    always @(posedge core_clk) begin
+    // The sink samples mid-cycle what the next edge takes, and drives tready
+    // at the specified input delay, so no beat depends on the order of events
+    // within one edge.
+    always @(negedge core_clk) begin
         if (!core_rst_n) begin
             if (m_axis_tvalid === 1'b1)
                 fail("m_axis_tvalid high during core reset");
@@ -866,10 +888,13 @@ module volume_assembler_tb;
             stalled_data = m_axis_tdata;
             stalled_last = m_axis_tlast;
         end
+    end
+
+    always @(posedge core_clk) begin
         case (ready_mode)
-            READY_HIGH:   m_axis_tready <= 1'b1;
-            READY_RANDOM: m_axis_tready <= ($urandom_range(0, 99) < ready_percent);
-            default:      m_axis_tready <= 1'b0;
+            READY_HIGH:   m_axis_tready <= #(TREADY_DELAY_NS) 1'b1;
+            READY_RANDOM: m_axis_tready <= #(TREADY_DELAY_NS) ($urandom_range(0, 99) < ready_percent);
+            default:      m_axis_tready <= #(TREADY_DELAY_NS) 1'b0;
         endcase
     end
 
@@ -1282,6 +1307,9 @@ module volume_assembler_tb;
         $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
         $display("FIGURE runs_per_cycle %0.3f", runs_per_cycle);
         $display("FIGURE cycles %0d", cycles_after - cycles_before);
+        note($sformatf("pixel words equal to a code: %0d idle, %0d marker", injected_idle, injected_markers));
+        if (injected_idle == 0 || injected_markers == 0)
+            fail("no idle or no marker code was sent inside a line");
         if (pixels_per_cycle < 3.85)
             fail($sformatf("pixels_per_cycle %0.3f below 3.85", pixels_per_cycle));
         if (runs_per_cycle < 0.95)
@@ -1456,6 +1484,73 @@ module volume_assembler_tb;
         traffic_with_objects(16);
         drain();
         check_counters("after reset sweeps", 0, 0, 0);
+
+        test_mode_clocks();
+    endtask
+
+    // In test mode every lane front end runs from core_clk. The lane clock
+    // pins stop and the lanes present dark lines on core_clk, one word a
+    // cycle, which is faster than the unpacker drains them.
+    task automatic test_mode_clocks();
+        bit [31:0] value;
+        lane_hold = '{1, 1, 1, 1};
+        #(4 * slow_lane_period);
+        test_mode = 1;
+        for (int k = 0; k < LANES; k++)
+            reg_write(lane_address(k, LREG_FLAGS), 32'h1F);
+        for (int line = 0; line < 3; line++) begin
+            for (int i = 0; i < 8 + LINE_WORDS + 1; i++) begin
+                @(posedge core_clk);
+                #(LANE_CLOCK_TO_OUT_NS);
+                for (int k = 0; k < LANES; k++)
+                    lane_data[k] = (i < 8) ? IDLE_CODE : (i == 8) ? {MARKER_CODE, 8'(200 + line)} : 16'h0000;
+            end
+        end
+        for (int k = 0; k < LANES; k++)
+            lane_data[k] = IDLE_CODE;
+        repeat (20) @(posedge core_clk);
+        for (int k = 0; k < LANES; k++) begin
+            reg_read(lane_address(k, LREG_FLAGS), value);
+            if (!value[0])
+                fail($sformatf("lane %0d front end did not run from core_clk in test mode (LANE_FLAGS 0x%02h)", k, value));
+            reg_read(lane_address(k, LREG_STATUS), value);
+            if (value[23:16] < 200 || value[23:16] > 202)
+                fail($sformatf("lane %0d queued no marker of the test-mode lines (LANE_STATUS 0x%08h)", k, value));
+        end
+
+        // back to functional clocks: a WATERMARK write forgets the test-mode fill
+        test_mode = 0;
+        lane_hold = '{0, 0, 0, 0};
+        #(4 * slow_lane_period);
+        for (int k = 0; k < LANES; k++) begin
+            reg_read(lane_address(k, LREG_WATERMARK), value);
+            if (value[12:8] < 8)
+                fail($sformatf("lane %0d WATERMARK 0x%08h: lines at one word a cycle did not fill the buffer", k, value));
+            reg_write(lane_address(k, LREG_WATERMARK), 0);
+        end
+        settle_alignment(6);
+        for (int k = 0; k < LANES; k++) begin
+            reg_read(lane_address(k, LREG_WATERMARK), value);
+            if (value[12:8] >= 8)
+                fail($sformatf("lane %0d WATERMARK 0x%08h still holds the test-mode fill after a restart", k, value));
+        end
+
+        // then every reset at once
+        core_rst_n = 0;
+        cfg_rst_n  = 0;
+        lane_rst_n = '{0, 0, 0, 0};
+        model.reset_core();
+        #(LANE_RESET_NS);
+        lane_rst_n = '{1, 1, 1, 1};
+        #(CORE_RESET_NS - LANE_RESET_NS);
+        core_rst_n = 1;
+        cfg_rst_n  = 1;
+        reconfigure_after_core_reset(4'hF);
+        clear_counters();
+        settle_alignment(10);
+        traffic_with_objects(18);
+        drain();
+        check_counters("after test mode", -1, -1, 0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1625,6 +1720,17 @@ module volume_assembler_tb;
         send_lines(10);
         drain();
         check_counters("twenty objects closing in one plane", 0, 0, 0);
+        check_equal("records of twenty objects closing in one plane", board.received_count - base_received, 20);
+        clear_counters();
+
+        // sixty one-plane specks in each of eight planes walk the labels through every group
+        first = line_sequence;
+        for (int p = 0; p < 8; p++)
+            for (int i = 0; i < 60; i++)
+                scene.set(first + 2 + p, 256 * (i % 4) + 16 * (i / 4) + 8 * (p % 2), 256 * (i % 4) + 16 * (i / 4) + 8 * (p % 2) + 1);
+        send_lines(14);
+        drain();
+        check_counters("480 specks in eight planes", 0, 0, 0);
         clear_counters();
 
         // 256 one-plane objects close together
@@ -1639,6 +1745,20 @@ module volume_assembler_tb;
             reg_read(REG_RECORD_DROP, drops);
             note($sformatf("256 closes in one plane: %0d records sent, %0d dropped", 256 - drops, drops));
         end
+        clear_counters();
+
+        // 232 specks hold the low labels while eight two-plane objects start at the lane
+        // edges, so those take the highest labels and their closes are drained alone
+        first = line_sequence;
+        for (int k = 0; k < LANES; k++) begin
+            for (int t = 0; t < 58; t++)
+                scene.set(first + 3, 256 * k + 4 * t + 8, 256 * k + 4 * t + 9);
+            scene.rect(first + 4, first + 5, 256 * k, 256 * k + 1);
+            scene.rect(first + 4, first + 5, 256 * k + 4, 256 * k + 5);
+        end
+        send_lines(10);
+        drain();
+        check_counters("closes of the highest labels", 0, 0, 1);
         clear_counters();
 
         // label exhaustion: a long bar, 255 single runs beside it, then ten runs that find no label
@@ -1671,7 +1791,41 @@ module volume_assembler_tb;
         send_lines(70);
         drain();
         check_counters("object over 65535 voxels", 0, 0, 0);
+        check_equal("records with the overflow bit after 67584 voxels", board.overflow_count - base_overflow, 1);
         clear_counters();
+
+        // feature-accumulator bound: 131 labels in every plane keep one run per cycle
+        begin
+            int        truncations;
+            bit [31:0] value;
+            feature_bound_scene(131, truncations);
+            check_counters("131 labels per plane", 0, 0, 0);
+            clear_counters();
+
+            // one more label than the bound: rows are truncated at the deadline and counted
+            board.tolerant = 1;
+            feature_bound_scene(132, truncations);
+            board.check("132 labels per plane", 1);
+            board.tolerant = 0;
+            $display("FIGURE rows_truncated_at_132_labels %0d", truncations);
+            if (truncations == 0)
+                fail("132 labels per plane truncated no row");
+            for (int k = 0; k < LANES; k++) begin
+                bit [31:0] count;
+                reg_read(lane_address(k, LREG_TRUNCATE), count);
+                reg_read(lane_address(k, LREG_FLAGS), value);
+                if (value[4] != (count != 0))
+                    fail($sformatf("lane %0d LANE_FLAGS.truncated %0b with TRUNCATE_COUNT %0d", k, value[4], count));
+            end
+            if (board.tolerated == 0)
+                fail("132 labels per plane changed no record");
+            else if (board.tolerated_lossy == 0)
+                fail("no record of the truncated planes carries the lossy flag");
+            board.tolerated       = 0;
+            board.tolerated_lossy = 0;
+            settle_alignment(6);
+            clear_counters();
+        end
 
         // 200 objects continuing in every plane touch more labels than the feature macros serve
         first = line_sequence;
@@ -1707,6 +1861,22 @@ module volume_assembler_tb;
         traffic_with_objects(20);
         drain();
         check_counters("after label tests", 0, 0, 0);
+    endtask
+
+    // continuing objects spread over the four lanes, ending over three planes
+    task automatic feature_bound_scene(int labels, output int truncations);
+        int        first;
+        bit [31:0] value;
+        first = line_sequence;
+        for (int i = 0; i < labels; i++)
+            scene.rect(first + 2, first + 8 + (i % 3), 256 * (i % 4) + 4 * (i / 4), 256 * (i % 4) + 4 * (i / 4) + 1);
+        send_lines(16);
+        drain();
+        truncations = 0;
+        for (int k = 0; k < LANES; k++) begin
+            reg_read(lane_address(k, LREG_TRUNCATE), value);
+            truncations += value;
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1944,6 +2114,17 @@ module volume_assembler_tb;
         check_counters("lane 2 alone", 0, 0, 0);
         reg_read(REG_STATUS, value);
         check_equal("STATUS lanes enabled", value[3:0], 4'b0100);
+
+        // every lane but lane 2
+        enable_lanes(4'b1011);
+        settle_alignment(9);
+        drain();
+        clear_counters();
+        traffic_with_objects(18);
+        drain();
+        check_counters("lanes 0, 1 and 3", 0, 0, 0);
+        reg_read(REG_STATUS, value);
+        check_equal("STATUS lanes enabled", value[3:0], 4'b1011);
         enable_lanes(4'hF);
         settle_alignment(9);
         drain();
