@@ -41,7 +41,7 @@ and the test or run that covers it, is listed in the table below.
        macro in a 262-cycle plane.
      - high
      - Fills are issued from the walk ahead of the update. One run per cycle is
-       held up to 132 labels per plane that miss, past which the labeler holds
+       held up to 131 labels per plane, past which the labeler holds
        off runs and the row deadline truncates. The bound is a stated limitation
        of the single-port macros.
      - ``test=workload`` (dense phase of 256 runs per plane) and ``test=labels``

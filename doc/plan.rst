@@ -452,11 +452,11 @@ label gives up its slot without a write-back. Operations execute in order
 through three stages: ages and counts, products, and the read-modify-write of
 the slot or the forming of a record.
 
-One run per cycle is sustained while a plane touches at most 132 labels that
-are not resident. Each single-port macro serves one access per cycle, and a
-label that misses costs one write-back and one read, two cycles of each macro.
-A line of 197 words lasts 262 core cycles, so a plane fits 131 misses, and the
-victim policy keeps one more label resident across the line. The bound holds
+One run per cycle is sustained while a plane touches at most 131 labels. Each
+single-port macro serves one access per cycle, and a label that misses costs one
+write-back and one read, two cycles of each macro. A line of 197 words lasts 262
+core cycles, so a plane fits 131 misses. The ``test=labels`` run holds 131
+labels a plane with no truncation and truncates at 132 (seeds 1, 2, 3, 5). The bound holds
 for misses spread among hits. A burst of k misses in a row costs about k − 3
 extra cycles. A plane of R runs with N labels that miss therefore needs about
 max(R, 2N) cycles when the misses are spread, and up to R + N − 3 when they all
@@ -961,8 +961,7 @@ end-of-row records, 260 records in 262 cycles.
 
 A plane holds at most 64 runs per lane, 256 in all, which matches the 256 labels
 of u_merge and the 64-entry lane regions of the run lists. The feature
-accumulator sustains one run per cycle up to 132 labels per plane that miss its
-slots (section 4.4). With 256 runs per plane over a few resident objects, a
+accumulator sustains one run per cycle up to 131 labels per plane (section 4.4). With 256 runs per plane over a few resident objects, a
 262-cycle line needs 256 run cycles and one plane-end cycle and leaves five idle,
 so 0.977 runs per cycle can be offered against the 0.95 required. A record leaves within 12 core cycles of its close
 (section 4.5), and about 105 records leave per plane period (section 7).
