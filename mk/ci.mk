@@ -10,9 +10,10 @@ CI_LOGS := build/ci
 
 CI_CHECKS := ci-bench ci-place ci-equivalence ci-early-lane_slice ci-early-volume_assembler ci-floorplan
 
-# bench on the RTL, with the locked limits and the design file
+# bench on the RTL with the locked limits and the design file, then its
+# coverage and the mutants it must catch
 ci-bench:
-	signoff run signoff/volume_assembler.toml --only lock,design,bench
+	signoff run signoff/volume_assembler.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # partition through global placement; the stage stops on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply
@@ -27,8 +28,10 @@ ci-equivalence:
 ci-early-lane_slice:
 	signoff run signoff/lane_slice.toml --early build/lane_slice/3_resize.def
 
+# The top's synthesis takes the partition's views from its clock-tree stage
+# here, so CI does not route the partition; make signoff uses the final ones.
 ci-early-volume_assembler:
-	$(MAKE) volume_assembler-synth
+	$(MAKE) volume_assembler-synth lane_slice_VIEW_STAGE=4_cts
 	signoff run signoff/volume_assembler.toml --early build/volume_assembler/synth/volume_assembler.v
 
 # utilization, keep-outs, pin sides, macro orientation, chains, routing layers
