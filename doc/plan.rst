@@ -1021,18 +1021,23 @@ beside them. Until then the estimates above apply.
 Figure                             Value                                Source
 ================================== ==================================== ================================
 DESKEW_DEPTH                       64                                   cell count of ``lane_slice``
-``lane_slice`` cells               to be set at RTL freeze              synthesis report
-``volume_assembler`` own cells     to be set at RTL freeze              synthesis report
-``lane_slice`` size                to be fixed at RTL freeze            floorplan
-die and core size                  to be fixed at RTL freeze            floorplan
-partition utilization              to be set at the first placement     floorplan check
-elastic buffer occupancy,          to be set by the sustained run       sustained workload
-minimum and maximum
-core_clk insertion and skew        to be set after routing              flat timing, both corners
-lane_clk insertion and skew        to be set after routing              flat timing, both corners
-Gray-bus spread and delay          to be set after routing              flat timing, every instance
-static IR drop per level           to be set after routing              power grid analysis
+``lane_slice`` cells               13,500 (12,512 logic, 2,938 flops)   synthesis, run ls-09
+``volume_assembler`` own cells     39,066                               synthesis, run va-09
+``lane_slice`` die and core        1081.44 x 725.76, 1070.40 x 710.64   floorplan, run ls-09
+``volume_assembler`` die           1861 x 3009 um                       floorplan, run va-09
+partition utilization              56.0 %                               floorplan check, run ls-09
+elastic buffer occupancy,          0 and 3 of 16 (lane 0), 0 and 1      ``test=workload``
+minimum and maximum                (lanes 1 to 3)
+core_clk insertion and skew        2.660 and 0.418 ns slow,             ``make check-clock-tree``,
+                                   1.204 and 0.209 ns fast              runs ls-09 and va-09
+lane_clk insertion and skew        1.20 and 0.41 ns slow                ``make check-clock-tree``
+Gray-bus spread and delay          at most 0.073 and 0.587 ns, slow     ``make check-gray-bus``
+static IR drop, ``lane_slice``     0.042 %                              sign-off, run ls-09
 ================================== ==================================== ================================
+
+The sizes of section 10.1 are the plan's estimates. The top's die is wider than
+estimated because its own logic is 39,066 cells against the 16,000 estimated.
+The top's static IR drop is given by its whole sign-off run (``runs/``).
 
 ===================
 15 Protocol models
@@ -1051,11 +1056,12 @@ lane alignment       Two lanes at equal word rates, one lagging   A started line
                      an elastic buffer of three entries and four  lanes. Lanes are enabled at any word and
                      tags. One step is one lane word, and each    in any order, one marker may be corrupted,
                      crossing may take one extra step.            and a data word may carry either code.
-labeling pipeline    Two lanes of three columns, four labels, a   No run list names a free label. A merged
-                     two-entry feature cache, two runs per row    label points to an allocated label. A label
-                     and a record queue of one. One step is one   is cached once. No voxel is lost or counted
-                     core cycle, with the port-A lookup and the   twice. The labeler returns to idle with
-                     forwarding of u_merge.                       nothing pending.
+labeling pipeline    Lanes of three and two columns, three        No run list names a free label. A merged
+                     labels, a two-entry feature cache, two runs  label points to an allocated label. A label
+                     a row, a record queue of one and every       is cached once. No voxel is lost or counted
+                     sequence of four planes. One step is one     twice. The labeler returns to idle with
+                     core cycle, with the port-A lookup and the   nothing pending.
+                     forwarding of u_merge.
 ==================== ============================================ ============================================
 
 The alignment model fixed four rules. A skew error counts only while some lane
@@ -1066,6 +1072,6 @@ there.
 
 The alignment model leaves out unequal lane clock rates, the pixel values, data
 that imitates a whole gap and marker, and the register port. The labeling model
-holds voxel counts modulo four as its only feature, so saturation and the other
+holds voxel counts modulo two as its only feature, so saturation and the other
 record fields are left to the testbench, and it leaves out the ring, the
 extractor and the record stream's timing.
