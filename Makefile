@@ -45,7 +45,7 @@ volume_assembler_BLOCKS = lane_slice
 COMMON_FLOW = flow/setup.tcl flow/rc.tcl flow/report.tcl
 
 .PHONY: all synth floorplan place abstract cts check images congestion ci clean FORCE
-all: place check images congestion cts
+all: place check images congestion cts handoff
 
 synth:     lane_slice-synth volume_assembler-synth
 floorplan: lane_slice-floorplan volume_assembler-floorplan
@@ -262,49 +262,54 @@ lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$($(1)_SRAMS),$(SRAM_LEF)/$(m).lef) \
 $(foreach level,lane_slice volume_assembler,$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Partition views for the top
+# Hand-off views of each level
 # ----------------------------------------------------------------------------
 
-# The views come from the final layout. The top can take them from an
-# earlier stage for trials, for example lane_slice_VIEW_STAGE=4_cts.
-lane_slice_VIEW_STAGE ?= 6_final
-lane_slice_VIEW_DIR    = $(BUILD)/lane_slice/views
-lane_slice_HANDOFF     = $(addprefix $(lane_slice_VIEW_DIR)/lane_slice,.lef _slow.lib _typ.lib _fast.lib \
-                           .gds .v .spef _func.sdc _shift.sdc)
+# The views come from the final layout. The top can take the partition's
+# from an earlier stage for trials, for example lane_slice_VIEW_STAGE=4_cts.
+define view_rules
+$(1)_VIEW_STAGE ?= 6_final
+$(1)_VIEW_DIR    = $(BUILD)/$(1)/views
+$(1)_HANDOFF     = $$(addprefix $$($(1)_VIEW_DIR)/$(1),.lef _slow.lib _typ.lib _fast.lib \
+                     .gds .v .spef _func.sdc _shift.sdc)
 
-.PHONY: lane_slice-views
-lane_slice-abstract: $(lane_slice_VIEW_DIR)/lane_slice.lef
-lane_slice-views: $(lane_slice_HANDOFF)
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_HANDOFF)
 
-$(BUILD)/lane_slice/stamps/views.sum: FORCE $(BUILD)/lane_slice/$(lane_slice_VIEW_STAGE).odb
-	$(call stamp,$(BUILD)/lane_slice/$(lane_slice_VIEW_STAGE).odb \
-	  $(wildcard $(BUILD)/lane_slice/$(lane_slice_VIEW_STAGE).spef) $(lane_slice_SDC) \
-	  flow/setup.tcl flow/rc.tcl flow/views.tcl,views $(lane_slice_VIEW_STAGE))
+$(BUILD)/$(1)/stamps/views.sum: FORCE $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb
+	$$(call stamp,$(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb \
+	  $$(wildcard $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).spef) $$($(1)_SDC) \
+	  flow/setup.tcl flow/rc.tcl flow/views.tcl,views $$($(1)_VIEW_STAGE))
 # one session per corner, from the SDC without its port drivers
-$(lane_slice_VIEW_DIR)/lane_slice.lef: $(BUILD)/lane_slice/stamps/views.sum
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(lane_slice_SDC) > $(@D)/views.sdc
+$$($(1)_VIEW_DIR)/$(1).lef: $(BUILD)/$(1)/stamps/views.sum
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$($(1)_SDC) > $$(@D)/views.sdc
 	for corner in slow typ fast; do \
-	  $(lane_slice_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_STAGE=$(lane_slice_VIEW_STAGE) \
-	    $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  $$($(1)_ENV) VIEW_CORNER=$$$$corner VIEW_SDC=$$(@D)/views.sdc VIEW_STAGE=$$($(1)_VIEW_STAGE) \
+	    $(LAYOUT) flow/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
-$(lane_slice_VIEW_DIR)/lane_slice_slow.lib $(lane_slice_VIEW_DIR)/lane_slice_typ.lib \
-$(lane_slice_VIEW_DIR)/lane_slice_fast.lib: $(lane_slice_VIEW_DIR)/lane_slice.lef
+$$($(1)_VIEW_DIR)/$(1)_slow.lib $$($(1)_VIEW_DIR)/$(1)_typ.lib \
+$$($(1)_VIEW_DIR)/$(1)_fast.lib: $$($(1)_VIEW_DIR)/$(1).lef
 
 # layout, netlist, parasitics and constraints as built
-$(lane_slice_VIEW_DIR)/lane_slice.gds: $(BUILD)/lane_slice/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(lane_slice_VIEW_DIR)/lane_slice.v: $(BUILD)/lane_slice/6_final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/lane_slice/6_final.v $@
-$(lane_slice_VIEW_DIR)/lane_slice.spef: $(BUILD)/lane_slice/6_final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/lane_slice/6_final.spef $@
-$(lane_slice_VIEW_DIR)/lane_slice_%.sdc: constraints/lane_slice_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$$($(1)_VIEW_DIR)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_VIEW_DIR)/$(1).v: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.v $$@
+$$($(1)_VIEW_DIR)/$(1).spef: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.spef $$@
+$$($(1)_VIEW_DIR)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,lane_slice volume_assembler,$(eval $(call view_rules,$(level))))
+
+lane_slice-abstract: $(lane_slice_VIEW_DIR)/lane_slice.lef
 
 # whole sign-off of the partition on its final layout; one such run at a time
 .PHONY: lane_slice-signoff

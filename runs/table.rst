@@ -47,11 +47,11 @@ the one handed off.
 
 Runs va-01 and va-02 start from the netlist of 39,009 cells and stop at the
 global routing estimate before the clock tree, and runs va-03 to va-05 go
-through global routing. Runs va-06 to va-09 are the whole flow to GDS on the
+through global routing. Runs va-06 to va-11 are the whole flow to GDS on the
 netlist of 39,066 cells, with the routed partition's views. Slack is from
-sign-off (its slack and electrical groups only) where it ran, else from the
-flow's last report. Overflow is after the clock tree from va-03 on. Cell
-area counts the top's standard cells without fill.
+sign-off where it ran (its slack and electrical groups only up to va-09),
+else from the flow's last report. Overflow is after the clock tree from
+va-03 on. Cell area counts the top's standard cells without fill.
 
 .. table::
 
@@ -66,13 +66,18 @@ area counts the top's standard cells without fill.
    va-06  ``volume_assembler_03_route.rst``       GDS, timing checks  -0.259  -8.3    +0.107   0         0    774,533
    va-07  ``volume_assembler_03_route.rst``       GDS                 +0.028  0.000   +0.139   2         0    771,387
    va-08  ``volume_assembler_03_route.rst``       GDS, timing checks  -0.138  -0.37   +0.149   0         0    770,663
-   va-09  ``volume_assembler_03_route.rst``       GDS, timing checks  +0.131  0.000   +0.145   0         0    780,602
+   va-09  ``volume_assembler_03_route.rst``       GDS, layout checks  +0.131  0.000   +0.145   0         0    780,602
+   va-10  ``volume_assembler_04_signoff.rst``     sign-off, failed    +0.004  0.000   +0.153   3         0    776,632
+   va-11  ``volume_assembler_04_signoff.rst``     full sign-off       +0.004  0.000   +0.153   3         0    776,632
    =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
 
-Run va-09 is the top's current layout. It passes sign-off's slack and
-electrical groups and the flat check of the clock plan's insertion and
-skew. DRC counts the router's markers only, since the kit's deck has not
-run on the top.
+Run va-09 passed sign-off's slack and electrical groups and the kit's DRC
+deck, and failed LVS on wires of the top that touched the partition's pin
+jogs. Run va-10 is the whole flow again from synthesis on the partition's
+corrected abstract, and va-11 makes the supply straps over the partitions
+pins of the top, with the same placement and wiring. DRC counts the
+router's markers up to va-08 and the kit's deck, extra rules included,
+from va-09 on. Run va-11 is the top's current layout.
 
 3. Files
 ========

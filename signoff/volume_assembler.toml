@@ -5,6 +5,9 @@
 include = "signoff/volume_assembler.limits.toml"
 design  = "design.json"
 
+# the kit's decks on a die of 5.6 mm2 run close to their stock time-outs
+patience = 2
+
 [files]
 synth = "build/volume_assembler/synth/volume_assembler.v"
 def   = "build/volume_assembler/6_final.def"
@@ -112,3 +115,14 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 what   = "latch"
 names  = ["*scan_lockup_*"]
 reason = "lockup latches where a chain changes clock tree"
+
+# ----------------------------------------------------------------------------
+# Logic
+# ----------------------------------------------------------------------------
+
+# Register by register, 26 of these and the address of u_merge differ from
+# the RTL in states that reset never reaches. The synthesized netlist is
+# proved sequentially equal to the RTL, and the random runs cover the rest.
+[[retimed]]
+registers = ["u_merge_table.*"]
+reason    = "synthesis simplifies the request queue and lookup loop against their reachable states"

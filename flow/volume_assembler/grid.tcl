@@ -70,12 +70,20 @@ foreach name $partitions {
     set column_right [expr {max($column_right, [$box xMax])}]
 }
 set half [expr {round($tm1_width * $dbu / 2.0)}]
+
+# They are supply pins as well, as the generator's straps are, so that the
+# level above feeds the partitions along their straps. Fed only where the
+# generator's pieces reach the south edge, u_lane0 lay 2.6 mm from its feed.
 foreach {net shift} [list VDD 0.0 VSS [expr {$tm1_pitch / 2.0}]] {
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set bterm [lindex [[$block findNet $net] getBTerms] 0]
     set x [expr {[$core xMin] + round(($offset + $shift) * $dbu)}]
     for {} {$x < $column_right} {incr x [expr {round($tm1_pitch * $dbu)}]} {
         if {$x - $half >= $column_left} {
             odb::dbSBox_create $wire $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax] STRIPE
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
+            $bpin setPlacementStatus FIRM
         }
     }
 }
