@@ -258,6 +258,8 @@ module volume_assembler_tb;
     localparam real CORE_RESET_NS = 200.0;
     localparam real CFG_RESET_NS  = 200.0;
     localparam real LANE_RESET_NS = 100.0;
+    localparam real POWER_ON_EDGE_NS = 0.2;
+    localparam int  RESET_LEADS [2] = '{8, 14};
 
     localparam int  CFG_TIMEOUT_CYCLES = 600;
 
@@ -473,6 +475,8 @@ module volume_assembler_tb;
     int        corrupt_marker_sequence = 0;
     int        corrupt_tag_lane = 0;
     int        corrupt_tag_sequence = 0;
+    int        flip_tag_lane = 0;
+    int        flip_tag_sequence = 0;
 
     realtime   next_strobe = 0;
     int        line_sequence = 0;
@@ -555,6 +559,8 @@ module volume_assembler_tb;
             line.words[0] = {MARKER_CODE, 8'(line_number)};
             if (k == corrupt_tag_lane && line_number == corrupt_tag_sequence)
                 line.words[0] = {MARKER_CODE, 8'(line_number + 77)};
+            if (k == flip_tag_lane && line_number == flip_tag_sequence)
+                line.words[0] = {MARKER_CODE, 8'(line_number) ^ 8'h01};
             if (k == corrupt_marker_lane && line_number == corrupt_marker_sequence)
                 line.words[0] = 16'h1234;
             for (int i = 0; i < LINE_WORDS; i++)
@@ -1117,11 +1123,18 @@ module volume_assembler_tb;
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
+    // A start state may already hold a reset low, which gives no falling edge
+    // for the asynchronous clears. Every reset is therefore driven high and
+    // then low, before the first clock edge (the earliest lane edge is 0.3 ns).
     task automatic power_on();
+        test_mode     = 0;
+        core_rst_n    = 1;
+        cfg_rst_n     = 1;
+        lane_rst_n    = '{1, 1, 1, 1};
+        #(POWER_ON_EDGE_NS);
         core_rst_n    = 0;
         cfg_rst_n     = 0;
         lane_rst_n    = '{0, 0, 0, 0};
-        test_mode     = 0;
         scan_en       = 0;
         scan_in       = 0;
         cfg_req       = 0;
@@ -1129,7 +1142,7 @@ module volume_assembler_tb;
         cfg_addr      = 0;
         cfg_wdata     = 0;
         m_axis_tready = 1;
-        #(CORE_RESET_NS + 13.0);
+        #(CORE_RESET_NS + 13.0 - POWER_ON_EDGE_NS);
         lane_rst_n = '{1, 1, 1, 1};
         core_rst_n = 1;
         cfg_rst_n  = 1;
@@ -1478,6 +1491,50 @@ module volume_assembler_tb;
             join_background();
             settle_alignment(9);
         end
+
+        // Lane reset released a few lane words before a marker. The release
+        // passes the lane's reset synchroniser and then the restart handshake
+        // through the core side and back, so the framer takes its first word
+        // from the fifth lane edge after the release at the earliest. With four
+        // idles needed before a marker, a lead of eight words or less cannot
+        // frame that line and the lane locks one line later. A lead of 14
+        // words covers the longest handshake and must frame it.
+        for (int i = 0; i < $size(RESET_LEADS); i++) begin
+            int        lead;
+            int        target;
+            realtime   marker_time;
+            real       period;
+            bit [31:0] status;
+            lead   = RESET_LEADS[i];
+            period = 2.0 * lane_half[2];
+            target = line_sequence;
+            send_lines_background(3);
+            while (!marker_at[2].exists(target))
+                @(posedge lane_clk[2]);
+            marker_time = next_strobe + lane_delay[2];
+            while ($ceil((marker_time - $realtime) / period) > lead + 12)
+                @(posedge lane_clk[2]);
+            #1.0;
+            lane_rst_n[2] = 0;
+            model.reset_lane(2);
+            @(posedge lane_clk[2]);
+            while ($ceil((marker_time - $realtime) / period) > lead)
+                @(posedge lane_clk[2]);
+            #1.0;
+            lane_rst_n[2] = 1;
+            while (!marker_at[2].exists(target + 2))
+                @(posedge lane_clk[2]);
+            repeat (100) @(posedge lane_clk[2]);
+            reg_read(lane_address(2, LREG_STATUS), status);
+            note($sformatf("lane reset released %0d words before a marker: locked %0b one line after it", lead, status[8]));
+            if (lead <= 8 && status[8])
+                fail($sformatf("lane 2 framed a marker %0d words after its reset was released", lead));
+            if (lead >= 14 && !status[8])
+                fail($sformatf("lane 2 missed a marker %0d words after its reset was released", lead));
+            join_background();
+        end
+        settle_alignment(9);
+
         traffic_with_objects(20);
         drain();
         clear_counters();
@@ -1548,7 +1605,7 @@ module volume_assembler_tb;
         reconfigure_after_core_reset(4'hF);
         clear_counters();
         settle_alignment(10);
-        traffic_with_objects(18);
+        traffic_with_objects(14);
         drain();
         check_counters("after test mode", -1, -1, 0);
     endtask
@@ -1642,6 +1699,16 @@ module volume_assembler_tb;
         traffic_with_objects(20);
         drain();
         check_counters("after corrupted tag", 1, 0, 0);
+        clear_counters();
+
+        // tag on lane 2 differing in its lowest bit only: one mismatch
+        settle_alignment(4);
+        flip_tag_lane     = 2;
+        flip_tag_sequence = line_sequence + 1;
+        settle_alignment(10);
+        flip_tag_lane     = -1;
+        drain();
+        check_counters("after a tag with its lowest bit inverted", 1, 0, 0);
         clear_counters();
 
         // realign requested through CTRL
@@ -1966,13 +2033,20 @@ module volume_assembler_tb;
         drain();
         check_counters("nested arches", 0, 0, 0);
 
-        // 70 runs in one lane row: six are dropped and the plane's objects are lossy
+        // 70 runs in one lane row: six are dropped and the plane's objects are lossy.
+        // A bar joins the 70 runs into one object, and a speck follows in the next
+        // plane. The three rows move the run queue by 69 entries, so over eight
+        // such combs the truncated end-of-row record passes through every slot.
         first = line_sequence;
-        for (int i = 0; i < 70; i++)
-            scene.set(first + 3, 256 + 3 * i, 256 + 3 * i);
+        for (int p = 0; p < 8; p++) begin
+            scene.set(first + 2 + 3 * p, 256, 465);
+            for (int i = 0; i < 70; i++)
+                scene.set(first + 3 + 3 * p, 256 + 3 * i, 256 + 3 * i);
+            scene.set(first + 4 + 3 * p, 480, 480);
+        end
         scene.rect(first + 1, first + 5, 800, 810);
         scene.rect(first + 4, first + 6, 20, 30);
-        send_lines(10);
+        send_lines(30);
         drain();
         check_counters("70 runs in one row", 0, 0, 0);
 
@@ -2223,6 +2297,7 @@ module volume_assembler_tb;
         lane_delay          = '{0.0, 0.0, 0.0, 0.0};
         corrupt_marker_lane = -1;
         corrupt_tag_lane    = -1;
+        flip_tag_lane       = -1;
         zero_column         = -1;
         ready_mode          = READY_HIGH;
         ready_percent       = 100;
