@@ -32,6 +32,7 @@ kit's KLayout deck where it ran.
    ls-07  ``lane_slice_04_signoff.rst``  full sign-off       +0.976  0.000   +0.109   0         0    305,191
    ls-08  ``lane_slice_05_shift.rst``    GDS, shift failed   -0.163  -4.036  +0.073   0         0    305,217
    ls-09  ``lane_slice_06_signoff.rst``  full sign-off       +0.162  0.000   +0.149   0         0    306,975
+   ls-10  ``lane_slice_07_signoff.rst``  sign-off, PASS      +0.162  0.000   +0.149   0         0    306,975
    =====  =============================  ==================  ======  ======  =======  ========  ===  ========
 
 Runs ls-02 and ls-03 differ only in the clock tree (ls-03 has the planned
@@ -40,7 +41,8 @@ and ls-06 is the whole sign-off run on that layout. Run ls-07 is the same
 flow and sign-off on the changed RTL. Run ls-08 took the clock-gated RTL
 and missed the shift mode's reset bound, and ls-09 is the flow with the
 shift pass of the ECO stage and its whole sign-off. The layout of ls-09 is
-the one handed off.
+the one handed off, and ls-10 is its whole sign-off with the final
+testbench, which passes.
 
 2. volume_assembler
 ===================
