@@ -71,6 +71,7 @@ va-03 on. Cell area counts the top's standard cells without fill.
    va-09  ``volume_assembler_03_route.rst``       GDS, layout checks  +0.131  0.000   +0.145   0         0    780,602
    va-10  ``volume_assembler_04_signoff.rst``     sign-off, failed    +0.004  0.000   +0.153   3         0    776,632
    va-11  ``volume_assembler_04_signoff.rst``     full sign-off       +0.004  0.000   +0.153   3         0    776,632
+   va-12  ``volume_assembler_05_signoff.rst``     full sign-off       +0.004  0.000   +0.153   3         0    776,632
    =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
 
 Run va-09 passed sign-off's slack and electrical groups and the kit's DRC
@@ -79,7 +80,8 @@ jogs. Run va-10 is the whole flow again from synthesis on the partition's
 corrected abstract, and va-11 makes the supply straps over the partitions
 pins of the top, with the same placement and wiring. DRC counts the
 router's markers up to va-08 and the kit's deck, extra rules included,
-from va-09 on. Run va-11 is the top's current layout.
+from va-09 on. Run va-11 is the top's current layout, and va-12 is its whole sign-off
+after the partition's passed, which gives SIGNOFF PASS.
 
 3. Files
 ========
