@@ -32,6 +32,12 @@ modes          = ["func"]
 period_ns      = 9.998
 uncertainty_ns = [0.05, 0.30]
 
+# outline fixed at RTL freeze: die 1080.00 x 725.76 um, core 1070.40 x 710.64 um
+# at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 783821
+
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"

@@ -84,6 +84,11 @@ min    = 3.85
 figure = "bench_runs_per_cycle"
 min    = 0.95
 
+# outline fixed at RTL freeze: die 1861.44 x 3008.88 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5600850
+
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"

@@ -38,7 +38,7 @@ lassign [master_size $ring_north] ring_width ring_height
 lassign [master_size $table] table_length table_depth
 
 # ----------------------------------------------------------------------------
-# Outline from the scan-inserted cell area
+# Outline and the scan-inserted cell area
 # ----------------------------------------------------------------------------
 
 set cell_area [scan_cell_area]
@@ -117,24 +117,17 @@ proc build_outline {width height} {
     return [row_area]
 }
 
-# First guess from the macro footprints, then the core grows or shrinks in
-# its aspect ratio until the rows give the target utilization
-set macro_area [expr {2 * ($ring_width + $macro_halo) * ($ring_height + $macro_halo) \
-                      + ($table_depth + 2 * $macro_halo) * ($table_length + 2 * $macro_halo)}]
-set row_target [expr {$cell_area / $target_utilization}]
-set core_area  [expr {$row_target + $macro_area}]
-set least_height [expr {max(2 * ($ring_height + $macro_halo), $table_length + 2 * $macro_halo) + 40.0}]
-set least_width  [expr {$ring_width + $table_depth + 4 * $macro_halo + $rail_channel + 40.0}]
-for {set pass 0} {$pass < 5} {incr pass} {
-    set core_height [snap [expr {max(sqrt($core_area / $aspect_ratio), $least_height)}] $row_height]
-    set core_width  [snap [expr {max($core_area / $core_height, $least_width)}] $site_width]
-    set row_area [build_outline $core_width $core_height]
-    puts [format "FLOORPLAN: pass %d, core %.2f x %.2f um, rows %.0f um2, utilization %.2f %%" \
-          $pass $core_width $core_height $row_area [expr {100 * $cell_area / $row_area}]]
-    if {abs($row_area - $row_target) < 0.004 * $row_target} {
-        break
-    }
-    set core_area [expr {$core_width * $core_height + $row_target - $row_area}]
+# The outline was fixed at RTL freeze. A change of cell area must fit it,
+# so the floorplan stops where the rows could not take the cells at the
+# placement density.
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set row_area [build_outline $core_width $core_height]
+set utilization [expr {$cell_area / $row_area}]
+puts [format "FLOORPLAN: core %.2f x %.2f um, rows %.0f um2, utilization %.2f %%" \
+      $core_width $core_height $row_area [expr {100 * $utilization}]]
+if {$utilization > $place_density} {
+    error [format "cells of %.0f um2 do not fit the fixed outline at a density of %.2f" $cell_area $place_density]
 }
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,10 @@ set sram_masters  {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bi
 set block_masters {}
 
 # floorplan
+# outline fixed at RTL freeze, sized then for 56% utilization
+set die_width          1080.00
+set die_height         725.76
 set target_utilization 0.56
-set aspect_ratio       [expr {1080.0 / 710.0}]
 set margin_x           4.8
 set margin_y           7.56
 set macro_halo         12.0

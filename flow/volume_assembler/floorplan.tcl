@@ -188,34 +188,21 @@ proc build_outline {width height} {
     return [expr {[row_area] - $channel_rows - $input_rows}]
 }
 
-# The core is as tall as the taller of the partition stack and the macro
-# column, and as wide as the top's cells need at the strip's utilization
-set core_height [snap [expr {max($stack_height, $column_height)}] $row_height]
-set row_target [expr {$cell_area / $strip_utilization}]
-set least_width [expr {$part_width + $partition_channel + $least_strip + 2 * $macro_halo + $macro_depth + $tm1_pitch}]
-set core_width [snap [expr {max($least_width, $part_width + $partition_channel + $row_target / $core_height \
-                                 + 2 * $macro_halo + $macro_depth)}] $site_width]
-# The macro column moves in steps of the strap windows, so the row area
-# jumps and the search keeps the width that came nearest
-set best_width ""
-for {set pass 0} {$pass < 5} {incr pass} {
-    set rows [build_outline $core_width $core_height]
-    puts [format "FLOORPLAN: pass %d, core %.2f x %.2f um, rows %.0f um2, utilization %.2f %%" \
-          $pass $core_width $core_height $rows [expr {100 * $cell_area / $rows}]]
-    if {$best_width eq "" || abs($rows - $row_target) < $best_error} {
-        set best_width $core_width
-        set best_error [expr {abs($rows - $row_target)}]
-    }
-    set next_width [snap [expr {max($least_width, $core_width + ($row_target - $rows) / $core_height)}] $site_width]
-    if {abs($rows - $row_target) < 0.004 * $row_target || $next_width == $core_width} {
-        break
-    }
-    set core_width $next_width
+# The outline was fixed at RTL freeze. The partition stack and the macro
+# column must fit its height, and the top's cells its strip at the
+# placement density.
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+if {$core_height < max($stack_height, $column_height)} {
+    error [format "the partitions (%.2f um) or the macro column (%.2f um) do not fit the core height %.2f um" \
+           $stack_height $column_height $core_height]
 }
-if {$core_width != $best_width} {
-    set rows [build_outline $best_width $core_height]
-    puts [format "FLOORPLAN: kept core %.2f x %.2f um, rows %.0f um2, utilization %.2f %%" \
-          $best_width $core_height $rows [expr {100 * $cell_area / $rows}]]
+set rows [build_outline $core_width $core_height]
+set utilization [expr {$cell_area / $rows}]
+puts [format "FLOORPLAN: core %.2f x %.2f um, rows %.0f um2, utilization %.2f %%" \
+      $core_width $core_height $rows [expr {100 * $utilization}]]
+if {$utilization > $place_density} {
+    error [format "cells of %.0f um2 do not fit the fixed outline at a density of %.2f" $cell_area $place_density]
 }
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,9 @@ set sram_masters  {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bi
                    RM_IHPSG13_2P_256x16_c2_bm_bist}
 set block_masters {lane_slice}
 
-# floorplan
+# floorplan: outline fixed at RTL freeze
+set die_width          1861.44
+set die_height         3008.88
 set margin_x           4.8
 set margin_y           7.56
 
@@ -23,12 +25,12 @@ set macro_gap          26.0
 set stream_gap         90.0
 set least_strip        150.0
 
-# The strip is sized for its cells at 0.42 of the rows. With the placer's
-# padding they then fill about 0.51, so a density of 0.60 leaves the placer
-# room to keep logic together, and the strip enough Metal2 and Metal4
-# tracks for its north-to-south wiring. At 0.50 the padded cells filled the
-# rows to the density itself and spread evenly, and global routing overflowed.
-set strip_utilization  0.42
+# The strip was sized at RTL freeze for its cells at 0.42 of the rows. With
+# the placer's padding they then fill about 0.51, so a density of 0.60
+# leaves the placer room to keep logic together, and the strip enough
+# Metal2 and Metal4 tracks for its north-to-south wiring. At 0.50 the padded
+# cells filled the rows to the density itself and spread evenly, and global
+# routing overflowed.
 
 # placement and routing
 set signal_layers      Metal2-Metal5
