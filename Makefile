@@ -128,7 +128,7 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place.sum
 # port buffers and electrical repair
 $$($(1)_DIR)/stamps/resize.sum: FORCE $$($(1)_DIR)/3_place.odb
 	$$(call stamp,$$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
-	  flow/resize.tcl flow/report_mode.tcl flow/$(1)/settings.tcl,$(1))
+	  flow/resize.tcl flow/reset_tree.tcl flow/report_mode.tcl flow/$(1)/settings.tcl,$(1))
 $$($(1)_DIR)/3_resize.odb: $$($(1)_DIR)/stamps/resize.sum
 	$$($(1)_ENV) $(LAYOUT) flow/resize.tcl > $$($(1)_DIR)/resize.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/resize.log; exit 1; }

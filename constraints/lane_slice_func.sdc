@@ -72,9 +72,11 @@ set_output_delay {*}$core_outside -min 0.0          $core_outputs
 # ----------------------------------------------------------------------------
 
 # Both resets are asserted asynchronously and released through reset_sync
-# in each domain, so the raw ports carry no clock: bound their wires like
-# any crossing and leave out the removal side.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+# in each domain. In this mode the raw ports reach only the synchronisers,
+# so their wires are bounded like a crossing and the removal side is left
+# out. The partition keeps 4.0 ns of the block's 6.0 ns, the top's wire to
+# the pins the other 2.0 ns.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -64,7 +64,10 @@ set_output_delay {*}$core_outside -min 0.0          $core_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# With the synchronisers bypassed the raw resets reach every flop. They are
-# asserted asynchronously: bound their wires and leave out the removal side.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
+# With the synchronisers bypassed the raw resets reach every flop, and the
+# tester drives them on the shift clock. They are timed for recovery and
+# removal against core_clk like the other ports, with 65% of the period
+# outside the partition.
+set reset_ports [get_ports {core_rst_n lane_rst_n}]
+set_input_delay {*}$core_outside -max $core_budget $reset_ports
+set_input_delay {*}$core_outside -min 0.0          $reset_ports

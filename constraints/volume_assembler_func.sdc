@@ -106,8 +106,10 @@ foreach lane {0 1 2 3} {
 
 # Every reset is asserted asynchronously and released through reset_sync in
 # its domain at each level: bound its wires like any crossing and leave out
-# the removal side.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
+# the removal side. The partitions keep 4.0 ns of the 6.0 ns for their own
+# wires, so the resets that enter them get 2.0 ns here.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n*}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
 
 # ----------------------------------------------------------------------------

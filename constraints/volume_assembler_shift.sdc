@@ -62,11 +62,9 @@ set_output_delay {*}$core_outside -min 0.0          $core_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# The partition views check the resets as data against core_clk, so each
-# takes a zero delay from it to start its paths.
-set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
-
-# With the synchronisers bypassed the raw resets reach every flop. They are
-# asserted asynchronously: bound their wires and leave out the removal side.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
+# With the synchronisers bypassed the raw resets reach every flop, and the
+# tester drives them on the shift clock. They are timed for recovery and
+# removal against core_clk, with the tester's half of the period.
+set reset_ports [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
+set_input_delay {*}$core_outside -max $core_budget $reset_ports
+set_input_delay {*}$core_outside -min 0.0          $reset_ports

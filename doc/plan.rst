@@ -763,6 +763,58 @@ which also covers two core-domain synchronizer stages with margin. The release o
 every reset adds two cycles of its own domain in the ``reset_sync``, so the first
 cycle in which a domain's logic can act is two cycles after the pin rises.
 
+9.3 Reset timing
+----------------
+
+In func mode a raw reset pin reaches only the ``reset_sync`` flops of its domain
+at each level. Its assertion is asynchronous, so the wire is bounded like a
+crossing, by 6.0 ns from the block pin with the removal check cut. That is less
+than one core cycle, so every synchronizer of a domain sees the assertion in the
+same cycle, far inside the minimum lengths of section 9.2. The synchronized
+reset leaves the second ``reset_sync`` stage on its domain's clock and reaches
+every flop of the domain through a buffer tree. Its release is timed as any
+register path, by recovery and removal against the domain's clock in the same
+cycle.
+
+In shift mode the synchronizers are bypassed and the raw pins drive every flop
+through the same trees. The tester drives the resets on the shift clock like
+its other inputs, so they are timed by recovery and removal against core_clk
+with the tester's budget. The 6.0 ns bound does not apply there, since it
+would leave the removal check cut for a signal that the tester does change
+next to a clock edge.
+
+The partitions share the bound with the top as follows.
+
+========================== ====== ================================= ===========================
+Reset                      Mode   Top                               Partition
+========================== ====== ================================= ===========================
+core_rst_n, lane_rst_nk    func   2.0 ns from the block pin to the  4.0 ns from its pin to every
+                                  partition pin                     ``reset_sync``
+cfg_rst_n                  func   6.0 ns, top only                  none
+every raw reset            shift  input delay 20.0 ns (half the     input delay 26.0 ns (65% of
+                                  period) at the block pin          the period) at its pin
+every synchronized reset   func   recovery and removal against the  recovery and removal against
+                                  domain's clock                    the domain's clock
+========================== ====== ================================= ===========================
+
+The top's share in func covers its longest reset wire, from the north pin to
+u_lane3 at the south (1.1 ns in the final layout). In shift the 6.0 ns between
+the two input delays is the top's wire to the partition pins, and the partition
+keeps 13.75 ns for its tree, less the recovery time. Flat timing of the routed
+block holds the sum at both corners.
+
+Every synchronized reset with more than eight loads is built as a buffer tree
+after placement. Its loads are split by halves along the wider side of their
+spread until a group fits one buffer, which is placed at the group's centre.
+The tree of a partition's core domain has three levels. A chain of slew-repair
+buffers on the same net gave 5.27 ns to its last load.
+
+The entries of the deskew FIFO and the elastic buffer keep their reset, although
+the pointers alone qualify them. Every flop of the cell library has a reset pin,
+and a flop without reset takes a tie cell of its own after tie repair (about
+1,300 per partition, 9,400 um2), where the tree spends about 185 buffers
+(2,700 um2) on the same loads.
+
 ============
 10 Floorplan
 ============
@@ -919,7 +971,11 @@ partition core_clk       shift     core_clk    26.0 ns        13.75 ns
 ports
 partition lane_data      func      lane_clk    0.8 ns min,    6.098 ns setup,
                                                3.6 ns max     0.75 ns hold
-resets                   all       own clock   asynchronous   6.0 ns
+resets                   func      own clock   asynchronous   6.0 ns at the
+                                                              block, 4.0 ns
+                                                              in a partition
+resets                   shift     core_clk    20.0 ns        19.75 ns
+partition resets         shift     core_clk    26.0 ns        13.75 ns
 ======================== ========= =========== ============== ==============
 
 The inside figure is the period less the outside delay and the setup
@@ -927,8 +983,9 @@ uncertainty. For the lane inputs the hold figure is the minimum input delay less
 the hold uncertainty, against which the capture flop's clock insertion and hold
 time must be padded. The top's wire from a lane pin to the partition pin is a
 short straight run, and 0.1 ns is added for it to the partition's maximum lane
-input delay. The resets are asynchronous inputs, bounded by a 6.0 ns maximum
-delay from the pin with the hold check cut. Every input is driven by an
+input delay. In func mode the resets are asynchronous inputs, bounded by a
+maximum delay from the pin with the hold check cut, and in shift mode they are
+timed like the other inputs (section 9.3). Every input is driven by an
 sg13g2_buf_4 and every output loads 10 fF, with a maximum transition of 1.0 ns,
 a maximum fanout of 8 and derates of 5% on cells and nets.
 
@@ -1023,7 +1080,7 @@ Figure                             Value                                Source
 DESKEW_DEPTH                       64                                   cell count of ``lane_slice``
 ``lane_slice`` cells               13,500 (12,512 logic, 2,938 flops)   synthesis, run ls-09
 ``volume_assembler`` own cells     39,066                               synthesis, run va-09
-``lane_slice`` die and core        1081.44 x 725.76, 1070.40 x 710.64   floorplan, run ls-09
+``lane_slice`` die and core        1080.00 x 725.76, 1070.40 x 710.64   floorplan, run ls-09
 ``volume_assembler`` die           1861 x 3009 um                       floorplan, run va-09
 partition utilization              56.0 %                               floorplan check, run ls-09
 elastic buffer occupancy,          0 and 3 of 16 (lane 0), 0 and 1      ``test=workload``

@@ -17,6 +17,7 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 # the top's wires. Slew, capacitance and fan-out are repaired here, timing
 # only once the clock tree is built.
 buffer_ports
+source $flow_dir/reset_tree.tcl
 repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement

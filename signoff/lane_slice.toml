@@ -57,6 +57,12 @@ name      = ["lane_data*"]
 modes     = ["shift"]
 input_pct = [0.0, 65.0]
 
+# In scan shift the tester drives the raw resets on core_clk
+[[timing.port]]
+name      = ["core_rst_n", "lane_rst_n"]
+modes     = ["shift"]
+input_pct = [0.0, 65.0]
+
 # Registered on both sides; the top takes 65% of the period
 [[timing.port]]
 name       = ["align_*", "run_*", "reg_*", "lane_enabled", "scan_in*", "scan_out*"]
