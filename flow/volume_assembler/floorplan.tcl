@@ -272,7 +272,20 @@ foreach bterm [$block getBTerms] {
         lappend north_pins $name
     }
 }
-set_io_pin_constraint -pin_names $stream_pins -region right:[expr {$row_b_top + 5}]-[expr {$merge_bottom - 5}]
+# The stream pins are spread evenly over the whole gap, in bit order from
+# the north. Left to the pin placer they bunched at its south end, where the
+# wires that turn into them overfilled the last column of gcells.
+set stream_pins [lsort -dictionary -decreasing $stream_pins]
+set stream_low  [expr {$row_b_top + 5}]
+set stream_high [expr {$merge_bottom - 5}]
+set stream_step [expr {($stream_high - $stream_low) / ([llength $stream_pins] - 1)}]
+set index 0
+foreach name $stream_pins {
+    set y [expr {round(($stream_high - $index * $stream_step) / 0.42) * 0.42}]
+    place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size [list $pin_depth $pin_width] \
+        -force_to_die_boundary
+    incr index
+}
 
 # Pins wired to the partitions alone (their scan chains) above the
 # channel on either side of core_clk, so that their wires run south in it
