@@ -107,9 +107,12 @@ foreach lane {0 1 2 3} {
 # Every reset is asserted asynchronously and released through reset_sync in
 # its domain at each level: bound its wires like any crossing and leave out
 # the removal side. The partitions keep 4.0 ns of the 6.0 ns for their own
-# wires, so the resets that enter them get 2.0 ns here.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n*}]
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# wires, so the wires to their reset pins get 2.0 ns here. In flat timing
+# of the whole block those pins lie inside the path, and the 6.0 ns bound
+# from the block pin holds alone.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n*}] \
+    -to [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n lane_rst_n*}]
 
 # ----------------------------------------------------------------------------
