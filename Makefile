@@ -243,12 +243,27 @@ $(1)-check-case: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 	  grep -q "^FAIL $$$$item " $$($(1)_DIR)/reports/check_faults.rpt || { echo "not caught: $$$$item"; exit 1; }; \
 	done
 
-# placed scan netlist against the RTL
+# Scan netlists against the RTL. A hardened block is a box of the top's
+# reference and compared at its pins through its slow Liberty view.
+$(1)_EQUIVALENCE_LIBS = $(CELL_LIB) $$(foreach m,$$($(1)_SRAMS),$(SRAM_LIB)/$$(m)_slow_1p08V_125C.lib) \
+                        $$(abspath $$(filter %.lib,$$($(1)_VIEWS)))
+
+# placed
 $(1)-equivalence: $$($(1)_DIR)/3_resize.odb flow/equivalence_netlist.tcl
-	$$($(1)_ENV) EQUIVALENCE_NETLIST=$$($(1)_DIR)/equivalence_netlist.v \
-	  $(LAYOUT) flow/equivalence_netlist.tcl > $$($(1)_DIR)/equivalence_netlist.log 2>&1
+	$$($(1)_ENV) EQUIVALENCE_STAGE=3_resize EQUIVALENCE_NETLIST=$$($(1)_DIR)/equivalence_netlist.v \
+	  $(LAYOUT) flow/equivalence_netlist.tcl > $$($(1)_DIR)/equivalence_netlist.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/equivalence_netlist.log; exit 1; }
 	$$(call EQUIVALENCE_RUN,$(1),$$($(1)_DIR)/equivalence_netlist.v,$$($(1)_DIR)/equivalence,\
-	  $(CELL_LIB) $$(foreach m,$$($(1)_SRAMS),$(SRAM_LIB)/$$(m)_slow_1p08V_125C.lib),scan_out)
+	  $$($(1)_EQUIVALENCE_LIBS),scan_out)
+
+# final, routed with the chains stitched
+.PHONY: $(1)-final-equivalence
+$(1)-final-equivalence: $$($(1)_DIR)/6_final.odb flow/equivalence_netlist.tcl
+	$$($(1)_ENV) EQUIVALENCE_STAGE=6_final EQUIVALENCE_NETLIST=$$($(1)_DIR)/equivalence_final_netlist.v \
+	  $(LAYOUT) flow/equivalence_netlist.tcl > $$($(1)_DIR)/equivalence_final_netlist.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/equivalence_final_netlist.log; exit 1; }
+	$$(call EQUIVALENCE_RUN,$(1),$$($(1)_DIR)/equivalence_final_netlist.v,$$($(1)_DIR)/equivalence_final,\
+	  $$($(1)_EQUIVALENCE_LIBS),scan_out)
 
 # picture of the placed layout
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/3_resize.odb scripts/layout_image.tcl

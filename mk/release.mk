@@ -7,9 +7,12 @@
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the partition and the block
 handoff: lane_slice-views volume_assembler-views
 
-# One whole sign-off run at a time, the partition first, since the top
-# reads its views and its verdict. The project's own checks follow.
+# Equivalence of each level's final netlist with the RTL, then one whole
+# sign-off run at a time, the partition first, since the top reads its
+# views and its verdict. The project's own checks follow.
 signoff: handoff
+	$(MAKE) lane_slice-final-equivalence
+	$(MAKE) volume_assembler-final-equivalence
 	$(MAKE) signoff-lane_slice
 	$(MAKE) signoff-volume_assembler
 	$(MAKE) checks
