@@ -26,22 +26,24 @@ CTS_OPTIONS_volume_assembler = -latency_as_skew
 # simulation
 SIMULATOR      = poppy
 
-# Equivalence of a placed netlist with the RTL, in a folder of its own
-# under its real path, with the inputs one folder below.
+# Equivalence of a scan netlist with the RTL, in a folder of its own under
+# its real path, with the inputs one folder below. The job names each
+# Liberty file by its real path, since eqcheck runs in another folder.
 # $(1) level, $(2) netlist, $(3) folder, $(4) Liberty files, $(5) scan outputs
 EQUIVALENCE    = eqcheck
 define EQUIVALENCE_RUN
 	rm -rf $(3) && mkdir -p $(3)/in
 	cp $(2) $(3)/in/netlist.v
 	gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
-	  --threads $(THREADS) -o $(3)/in/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1
+	  --threads $(THREADS) -o $(3)/in/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1 \
+	  || { tail -20 $(3)/reference.log; exit 1; }
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
 	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(or $(realpath $(lib)),$(abspath $(lib)))'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
@@ -51,8 +53,8 @@ define EQUIVALENCE_RUN
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1200" \
 	  "report_json: report.json" > $(3)/job.yaml
-	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; \
-	  status=$$?; tail -5 equivalence.log; exit $$status
+	cd $$(realpath $(3)) && { $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 && status=0 || status=$$?; \
+	  tail -5 equivalence.log; exit $$status; }
 endef
 EQUIVALENCE_CLOCKS_lane_slice       = core_clk lane_clk
 EQUIVALENCE_CLOCKS_volume_assembler = core_clk cfg_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
