@@ -44,8 +44,10 @@ module merge_table #(
 
     // request queue
     logic [7:0]             queue_label [QUEUE_DEPTH];
-    logic                   queue_skip  [QUEUE_DEPTH];
     logic [TAG_WIDTH-1:0]   queue_tag   [QUEUE_DEPTH];
+    // The skip flags are a packed word, so that bit i is entry i for every
+    // reader; a flattened unpacked array numbers its bits from the far end.
+    logic [QUEUE_DEPTH-1:0] queue_skip;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] next_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer;

@@ -115,14 +115,3 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 what   = "latch"
 names  = ["*scan_lockup_*"]
 reason = "lockup latches where a chain changes clock tree"
-
-# ----------------------------------------------------------------------------
-# Logic
-# ----------------------------------------------------------------------------
-
-# Register by register, 26 of these and the address of u_merge differ from
-# the RTL in states that reset never reaches. The synthesized netlist is
-# proved sequentially equal to the RTL, and the random runs cover the rest.
-[[retimed]]
-registers = ["u_merge_table.*"]
-reason    = "synthesis simplifies the request queue and lookup loop against their reachable states"
