@@ -15,6 +15,7 @@ include tools/tools.mk
 -include mk/verif.mk
 -include mk/model.mk
 -include mk/release.mk
+-include mk/reports.mk
 
 BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -12,63 +12,250 @@ Volume Assembler Integration Notes
 
 The volume assembler sits between the four sensor-lane PHYs and the host DMA,
 one per chip. It is delivered as one hard block, ``volume_assembler``, that
-contains four placements of the hard partition ``lane_slice``. Lanes enter on the
-west edge, lane 0 at the north, the register port, clocks, resets and scan pins
-on the north edge, and the AXI4-Stream on the east edge. Ports and registers are
-specified in the Volume Assembler Interface.
+contains four placements of the hard partition ``lane_slice`` (``u_lane0`` to
+``u_lane3``) beside the top's own logic and its five SRAM macros. Lanes enter on
+the west edge, lane 0 at the north, the register port, clocks, resets and scan
+pins on the north edge, and the AXI4-Stream leaves on the east edge. Ports and
+registers are specified in the Volume Assembler Interface, and the behaviour
+behind them in the Volume Assembler Specification.
 
-========
-2 Clocks
-========
+Every figure below is taken from the design's files and from the final
+layouts, ``lane_slice`` run ls-09 and ``volume_assembler`` run va-11, which
+the whole sign-off runs ls-10 and va-12 passed.
+
+==========
+2 Outline
+==========
+
+The block is a rectangle, built and timed in orientation R0 (north up). Its
+outline and that of the partition are listed below, in um.
+
+==================== ================== ================== =====================
+Level                Die                Core               Core margin (x, y)
+==================== ================== ================== =====================
+``volume_assembler`` 1861.44 x 3008.88  1851.84 x 2993.76  4.80, 7.56
+``lane_slice``       1080.00 x 725.76   1070.40 x 710.64   4.80, 7.56
+==================== ================== ================== =====================
+
+The four partitions are placed R0 in one column along the west edge, at the
+lower-left corners below. The channels between them are 22.68, 18.90 and
+18.90 um from the north, and the top's logic and its macro column fill the
+strip east of x = 1108.80 um.
+
+============ ===================== ============
+Partition    Lower-left (um)       Orientation
+============ ===================== ============
+``u_lane0``  28.80, 2275.56        R0
+``u_lane1``  28.80, 1527.12        R0
+``u_lane2``  28.80, 782.46         R0
+``u_lane3``  28.80, 37.80          R0
+============ ===================== ============
+
+The views describe the block in R0, and the pin sides and strap directions
+below hold for that orientation.
+
+=======
+3 Pins
+=======
+
+Every signal pin lies on the die edge. The pins are grouped below by edge, with
+their layer and their place along the edge, in um from the south-west corner.
+
+====== ========================================== ======== =====================================
+Edge   Pins                                       Layer    Place along the edge
+====== ========================================== ======== =====================================
+west   lane_clk0, lane_rst_n0, lane_data0[15:0]   Metal3   y 2619.54 to 2697.66, clock at 2638.44
+west   lane_clk1, lane_rst_n1, lane_data1[15:0]   Metal3   y 1871.10 to 1949.22, clock at 1890.00
+west   lane_clk2, lane_rst_n2, lane_data2[15:0]   Metal3   y 1126.44 to 1204.56, clock at 1145.34
+west   lane_clk3, lane_rst_n3, lane_data3[15:0]   Metal3   y 381.78 to 459.90, clock at 400.68
+north  scan_en, scan_in[19:0], scan_out[15:0],    Metal2   x 1110.72 to 1152.00, core_clk at
+       core_clk                                            1132.80
+north  cfg_req, cfg_write, cfg_addr, cfg_wdata,   Metal2   x 1167.36 to 1242.24, cfg_clk at
+       cfg_ack, cfg_rdata, cfg_clk, cfg_rst_n,             1208.64
+       core_rst_n, test_mode
+north  scan_out[19:16]                            Metal2   x 1716.48 to 1719.36
+east   m_axis_tdata[63:0], m_axis_tlast,          Metal3   y 1243.62 to 1299.06
+       m_axis_tready, m_axis_tvalid
+====== ========================================== ======== =====================================
+
+Each lane's pins face the middle of its partition, so the chip's wire from a
+lane pin into the partition stays a short straight run. The west pins are
+1.0 by 0.2 um, the east pins 0.72 by 0.2 um and the north pins 0.2 by 0.72 um
+(core_clk 0.2 by 1.0 um). The supply pins are described in section 5.
+
+==============================
+4 Routing layers and keep-outs
+==============================
+
+The layers inside the outline are used as below.
+
+============== ============================================================
+Layer          Use over the block
+============== ============================================================
+Metal1         cell pins and rails, closed to the chip
+Metal2-Metal5  the block's signal wiring, closed to the chip
+TopMetal1      the block's supply straps only, closed to the chip
+TopMetal2      free for the chip, with no shape of the block on it
+============== ============================================================
+
+The chip places no cell inside the outline and leaves room to reach each
+signal pin on its own layer from outside the edge. The block contains no
+TopMetal2 or TopVia2 shape, as ``make check-topmetal2`` measures on both final
+layouts. TopMetal2 over the block belongs to the chip, which must keep the
+kit's rule TM2.bR there: 5 um between TopMetal2 lines where one of them is
+wider than 5 um and they run side by side for more than 50 um. The rule holds
+for the chip's supply straps and rings over the block too.
+
+=========
+5 Power
+=========
+
+5.1 Supply pins
+---------------
+
+The block has one supply, VDD and VSS, at 1.2 V nominal, and is timed at
+1.08 V (slow) and 1.32 V (fast). The SRAMs' array supply is joined to VDD
+inside the block. The supply pins are vertical
+TopMetal1 straps 3.2 um wide that run over the whole die height, on a pitch of
+60 um with VSS half a pitch east of VDD. Their centers are listed below.
+
+====== =========================================== ==========
+Net    Strap centers, x in um                      Straps
+====== =========================================== ==========
+VDD    8.20, and 48.60 + 60 k for k = 0 to 30      32
+VSS    14.76, and 78.60 + 60 k for k = 0 to 29     31
+====== =========================================== ==========
+
+The straps at 8.20 and 14.76 um run from y 18.27 to 3001.54 um and from 18.68
+to 3001.95 um, and every other strap runs from 0 to 3008.88 um. The chip
+joins the supply by TopMetal2 straps that cross the TopMetal1 straps east to
+west, through TopVia2 onto them. Inside the block, the top's TopMetal1 straps
+run on over the partitions' own TopMetal1 supply straps, which lie on the same
+pitch and offset, and feed them along their length.
+
+5.2 IR drop and power
+---------------------
+
+The block's static IR-drop limit of 3% per rail is shared between its two
+levels, because their drops add. The drop is measured from the TopMetal1
+straps, so the chip's own drop to the straps is not part of it and comes on top.
+The shares and the measured drops are below.
+
+==================== ============ ============================== ==============
+Level                Share        Worst static drop (sign-off)    Run
+==================== ============ ============================== ==============
+``lane_slice``       1.5 %        0.042 % (0.50 mV)               ls-10
+``volume_assembler`` 1.5 %        0.145 % (1.74 mV)               va-12
+==================== ============ ============================== ==============
+
+In the sustained workload at the typical corner the whole block takes
+108.06 mW, of which each partition takes 14.85 mW.
+
+=========
+6 Clocks
+=========
 
 The chip provides the clocks below. They are asynchronous to one another, and no
-phase relation is assumed.
+phase relation is assumed. The periods are those constrained.
 
-=============== ================= ============= ===========================================
-Clock           Frequency         Source        Notes
-=============== ================= ============= ===========================================
-core_clk        133 MHz           chip clock    north edge. Also the scan shift clock at
-                                  generator     25 MHz in shift mode.
-lane_clk0 to 3  100 MHz ±200 ppm  lane PHY k    west edge, at lane k's mid-height. Data is
-                                                launched 0.8 to 3.5 ns after this clock.
-cfg_clk         25 MHz            configuration north edge
-                                  controller
-=============== ================= ============= ===========================================
+=============== ================== ========== =========== =========== =====================
+Clock           Frequency          Period     Setup       Hold        Pin and source
+                                              uncertainty uncertainty
+=============== ================== ========== =========== =========== =====================
+core_clk        133 MHz            7.518 ns   0.25 ns     0.05 ns     north, chip clock
+                                                                      generator
+core_clk, shift 25 MHz             40.0 ns    0.25 ns     0.05 ns     north, tester
+lane_clk0 to 3  100 MHz ±200 ppm   9.998 ns   0.30 ns     0.05 ns     west, lane PHY k
+cfg_clk         25 MHz             40.0 ns    1.0 ns      0.05 ns     north, configuration
+                                                                      controller
+=============== ================== ========== =========== =========== =====================
 
-The four lanes must start each line from the sensor's common line strobe, and
-their markers may arrive up to 62 words (620 ns) apart. A line is at least 197
-words long.
+The block builds its own clock trees. The insertion delays and skews measured
+by ``make check-clock-tree`` on the final layouts, flat with the four
+partition placements, are below.
 
-The host DMA's AXI4-Stream registers must be clocked by the same core_clk, with
-3.4 ns of the period allowed outside the block in each direction. Every clock
-must be running while its resets are asserted and released, because a reset
-clears the crossings that its domain shares with the others.
+============================ ========= ========= =========
+Figure                       Slow      Fast      Limit
+============================ ========= ========= =========
+core_clk insertion, to every 2.732 ns  1.227 ns  5.1 ns
+flop and macro
+core_clk skew, whole block   0.493 ns  0.209 ns  0.8 ns
+lane_clk insertion, each     1.202 ns  0.528 ns  2.7 ns
+partition
+lane_clk skew, each          0.373 ns  0.165 ns  0.5 ns
+partition
+============================ ========= ========= =========
 
-========
-3 Resets
-========
+Each lane PHY must launch lane_data{k} 0.8 to 3.5 ns after lane_clk{k} as
+seen at the block pins, so the chip's wires from the PHY must keep the data
+and its clock matched within that window. The four lanes must start each line
+from the sensor's common line strobe, and their markers may arrive up to 62
+words (620 ns) apart. A line is at least 197 words long. Every clock must be
+running while its resets are asserted and released, because a reset clears
+the crossings that its domain shares with the others.
 
-The four resets are active low and asserted asynchronously. Each is released
-inside the block through a synchronizer, so they can be released in any order
-and at any time. The minimum lengths are below.
+=========
+7 Resets
+=========
 
-=============== ============ =================================================
+The resets are active low and asserted asynchronously. Each is released inside
+the block through a synchronizer in each domain that it clears, so the resets
+can be released in any order and at any time. The minimum lengths are below.
+
+=============== ============ ==================================================
 Reset           Minimum      Clears
-=============== ============ =================================================
-core_rst_n      200 ns       the core domain, registers included
+=============== ============ ==================================================
+core_rst_n      200 ns       the core domain of both levels, registers included
 cfg_rst_n       200 ns       the register port's cfg_clk side
 lane_rst_n0..3  100 ns       one lane's receive path
-=============== ============ =================================================
+=============== ============ ==================================================
 
-At power-up all resets are asserted together with the clocks running, and
-released together. A lane reset alone can be used when a PHY relocks, and the
-block then realigns every lane by itself. A core reset alone clears every
-register, so the programming sequence of section 4 must be repeated after it.
-The correction table is not cleared by any reset, but its contents are undefined
-after power-up.
+At power-up all resets are asserted together with the clocks running, each for
+at least its minimum, and released in any order. The first cycle in which a
+domain acts is two cycles of its clock after its pin rises. A lane reset alone
+can be used when a PHY relocks, and the block then realigns every lane by
+itself. A core reset alone clears every register, so the programming sequence
+of section 9 must be repeated after it. The correction table is not cleared by
+any reset, and its contents are undefined after power-up. What each reset does
+alone is given in the Volume Assembler Specification, section 9.
+
+In shift mode the synchronizers pass the raw resets to the flops, so every
+reset must be held high while the chains shift.
+
+===============
+8 Port budgets
+===============
+
+Port delays count from the mean clock arrival at the port registers, except the
+lane inputs, which are timed against lane_clk{k} at the pin. The chip's side of
+each port may use the outside figure below, and the block keeps its own paths
+within the inside figure.
+
+======================== ====== =========== ================== ==================
+Ports                    Mode   Clock       Outside            Inside
+======================== ====== =========== ================== ==================
+lane_data{k}             func   lane_clk{k} 0.8 ns min,        6.198 ns setup,
+                                            3.5 ns max         0.75 ns hold
+m_axis_* outputs         func   core_clk    3.4 ns             3.868 ns
+m_axis_tready            func   core_clk    3.4 ns             3.868 ns
+cfg_* inputs and outputs func   cfg_clk     18.0 ns            21.0 ns
+scan_in, scan_out        func   core_clk    3.759 ns           3.509 ns
+every data port          shift  core_clk    20.0 ns            19.75 ns
+resets                   all    none        asynchronous       6.0 ns, hold not
+                                                               checked
+======================== ====== =========== ================== ==================
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. A reset is bounded from its pin to the synchronizers in func mode
+and to every flop in shift mode. Flat timing of the final layouts misses that
+bound in shift mode by 0.655 ns, on core_rst_n into ``u_lane3``, which is an open
+item of the block. The views assume that every input is driven by a cell like
+sg13g2_buf_4 and that every output drives at most 10 fF, with transitions of
+at most 1.0 ns. The host DMA's AXI4-Stream registers must be clocked by the same
+core_clk. In shift mode the lane clocks and cfg_clk are held low.
 
 ======================
-4 Start-up programming
+9 Start-up programming
 ======================
 
 The block starts with every lane disabled. Imaging is started by the sequence
@@ -92,77 +279,109 @@ table or shear change during imaging is possible at any time. A table write take
 effect from the next line, and a shear write blanks the lane's rows for seven
 lines.
 
-====================
-5 What the host sees
-====================
+=================
+10 Record stream
+=================
 
 The host receives one record of 128 bits per closed object, as two 64-bit beats
 with m_axis_tlast on the second. The fields are given in the Volume Assembler
 Specification, section 5. An object's record arrives during the second plane
 after its last one, and records of one plane end arrive in no particular object
-order. The block never waits for the host. At most about 105 records leave per
-plane period, and a host that holds m_axis_tready low for longer than about one
-plane period loses records. RECORD_DROP_COUNT counts every lost record.
+order. The block never waits for the host. A host should read FLAGS,
+LANE_FLAGS and the counters periodically. After a reset, a PHY relock or a
+change of the enabled lanes it should expect a few skew errors or a tag
+mismatch to be counted while the lanes relock and realign.
 
-The records' lossy and overflow flags mark objects whose figures may be
-incomplete. FLAGS, LANE_FLAGS and the counters tell why. A host should read them
-periodically. After a reset, a PHY relock or a change of the enabled lanes it
-should expect a few skew errors or a tag mismatch to be counted while the lanes
-relock and realign.
-
-======
-6 Scan
-======
+=========
+11 Scan
+=========
 
 Scan uses full scan with clock gating. In shift mode test_mode and scan_en are
 1, core_clk carries the 25 MHz shift clock, and every flip-flop is clocked from
-it through the clock muxes at the lane clocks and cfg_clk. The reset
-synchronizers then pass the raw resets, so the resets must be held inactive.
-test_mode is static and may change only with the clocks stopped.
+it through the clock muxes at the lane clocks and cfg_clk, whose pins are held
+low. Clock gates pass the clock. test_mode is static and may change only with
+the clocks stopped. In functional mode test_mode and scan_en are 0.
 
-There are 20 chains. Partition k drives scan_in and scan_out bits 4k+3 to 4k, and
-the top's own logic uses bits 19 to 16. Every chain starts and ends on core_clk
-flip-flops, and chains change clock tree only through lockup latches. The chain
-lengths are given in the scan report of the hand-off.
+There are 20 chains, each from scan_in[n] to scan_out[n]. Every chain starts
+and ends on core_clk flip-flops, and a chain changes clock tree only through a
+lockup latch (sg13g2_dllrq_1). The chains of the final layouts are below.
 
-===================
-7 Power and IR drop
-===================
+=========================== ============== ================= ==============
+Chains                      Owner          Flip-flops each   Lockup latches
+=========================== ============== ================= ==============
+4k and 4k + 2, k = 0 to 3   ``u_lane{k}``  735               none
+4k + 1, k = 0 to 3          ``u_lane{k}``  734               none
+4k + 3, k = 0 to 3          ``u_lane{k}``  734               2 on each
+16 to 18                    top            1614              none
+19                          top            1614              2
+=========================== ============== ================= ==============
 
-The block's grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
-The chip connects its supply to the block's TopMetal1 straps. The block's static
-IR-drop limit of 3% per rail is shared as 1.5% inside the partitions and 1.5% in
-the top's grid, measured from the TopMetal1 straps, so the chip's own drop to
-those straps is not part of it. Signal routing stays on Metal1 to Metal5, so the
-chip can route over the block on TopMetal2.
+The chains hold 18,208 scan flip-flops in all, and ``make check-scan-shift``
+shifts a pattern through each of them in a gate-level simulation of the final
+netlists. Only the shift itself is a timed mode. A capture cycle with test_mode
+at 1 and scan_en at 0 is not among the modes that were timed.
 
-================
-8 Hand-off views
-================
+=======================
+12 Known limitations
+=======================
 
-The Makefile builds the views below for the block and for the partition
-(``make lane_slice-views`` for the partition's). Figures
-that rest on an abstract or a typical-only SRAM model are marked as estimates in
-the reports.
+The limitations below are part of the design. Each is shown by a counter or a
+flag that the host can read through the register port.
 
-================= =====================================================================
-View              Content
-================= =====================================================================
-GDS               layout of ``lane_slice`` and of ``volume_assembler`` with its four
-                  partition placements merged
-LEF               abstract of each, with pins, blockages and the TopMetal1 supply straps
-Liberty           timing views of each, at the slow, typical and fast corners
-netlist           scan-inserted, routed Verilog netlist of each level
-SPEF              extracted parasitics of each level, per corner
-SDC               constraints in func and shift mode for each level
-Gray-bus report   bit-to-bit spread and launch-to-capture delay of every Gray bus,
-                  every instance, both corners (``make check-gray-bus``)
-occupancy report  minimum and maximum elastic buffer occupancy of every lane from the
-                  sustained run (``test=workload``)
-scan report       the chains of each level and a shift simulation through every chain
-                  (``make check-scan-shift``)
-================= =====================================================================
+=================================== ============================================== ==============================
+Limitation                          Effect                                         Shown by
+=================================== ============================================== ==============================
+Records per plane period            With m_axis_tready high about 105 records      RECORD_DROP_COUNT (0x07),
+                                    leave per plane period. Closes beyond that     FLAGS.record_drop
+                                    wait, and those still pending when the next
+                                    plane ends are dropped. A host that holds
+                                    m_axis_tready low for about a plane period
+                                    loses records the same way.
+Labels per plane                    One run per cycle holds while a plane          TRUNCATE_COUNT (lane 0x10),
+                                    touches at most 131 labels. Past that the      LANE_FLAGS.truncated, and the
+                                    labeler holds off runs and rows are truncated  lossy flag of each record
+                                    at their deadline.                             affected
+Lossy objects                       A plane with a run drop, a label drop or a     record bit 127 (lossy),
+                                    truncation is lossy, and every object with a   RUN_DROP_COUNT (lane 0x0F),
+                                    run in it carries the lossy flag. Its figures  LABEL_DROP_COUNT (0x06)
+                                    may be incomplete.
+Feature saturation                  A field that saturates, or an object that      record bit 126 (overflow),
+                                    spans more than 256 planes, sets the record's  FLAGS.feature_overflow
+                                    overflow flag.
+False lock of the lane format       Pixel data that imitates a whole gap and a     FRAMING_ERROR_COUNT
+                                    marker at the line period can lock a hunting   (lane 0x0E) when the next gap
+                                    lane falsely. The next gap check catches it,   check catches it, else
+                                    unless the data also imitates that gap.        TAG_MISMATCH_COUNT (0x04) or
+                                                                                   SKEW_ERROR_COUNT (0x05) as the
+                                                                                   lanes realign
+=================================== ============================================== ==============================
 
-The die size, core size and the measured timing, area and IR-drop figures are
-given in the Volume Assembler Specification, section 14, and are to be set at
-the first synthesis and fixed at RTL freeze.
+The lane format and the label bound are given in the Volume Assembler
+Specification, sections 2 and 4.4, and the errors and their counters in its
+section 7.
+
+==================
+13 Hand-off views
+==================
+
+The hand-off holds the files below, built from the final layouts. The list is
+entered when the views are handed over, with each file's name and SHA-256.
+
+====================== ================================================= ====================
+View                   File                                              SHA-256
+====================== ================================================= ====================
+GDS                    (entered at hand-off)
+LEF                    (entered at hand-off)
+Liberty, slow          (entered at hand-off)
+Liberty, typical       (entered at hand-off)
+Liberty, fast          (entered at hand-off)
+netlist                (entered at hand-off)
+SPEF                   (entered at hand-off)
+SDC, func and shift    (entered at hand-off)
+Gray-bus report        (entered at hand-off)
+occupancy report       (entered at hand-off)
+====================== ================================================= ====================
+
+The Gray-bus, occupancy and cell-count reports are made by ``make
+report-gray-bus``, ``make report-occupancy`` and ``make report-cell-counts``,
+each of which names the run that it came from.

@@ -1,0 +1,236 @@
+# ============================================================================
+# cell_counts.tcl : cells of one netlist or layout by unit
+# ============================================================================
+
+foreach lef $::env(COUNT_LEFS) {
+    read_lef $lef
+}
+set level $::env(COUNT_LEVEL)
+if {[info exists ::env(COUNT_DEF)]} {
+    read_def $::env(COUNT_DEF)
+    set source $::env(COUNT_DEF)
+} else {
+    read_verilog $::env(COUNT_NETLIST)
+    link_design $level
+    set source $::env(COUNT_NETLIST)
+}
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Owner of each named cell
+# ----------------------------------------------------------------------------
+
+# Synthesis keeps the instance path in the names of registers, instantiated
+# cells and the ties it adds beside them (u_unit.name). Cells named by the
+# flow's own steps or by synthesis alone (_12345_) get an owner from their
+# connections below.
+set own "$level own logic"
+set physical_masters {^sg13g2_(fill|decap|antenna)}
+set register_masters {^sg13g2_(s?dfr|dll|dlh)}
+
+proc kind_of {name master} {
+    global physical_masters
+    if {[regexp $physical_masters $master]} {
+        return physical
+    }
+    if {[regexp {^clkbuf_|^clkload|^cts_|^clock_(root|top|trunk|partition|half|balance)} $name]} {
+        return "clock tree"
+    }
+    if {[regexp {^(input|output)[0-9]+$} $name]} {
+        return "port buffers"
+    }
+    if {[regexp {^scan_lockup} $name]} {
+        return "scan lockup latches"
+    }
+    if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+        return $unit
+    }
+    if {[regexp {^_[0-9]+_} $name]
+        || [regexp {^(load_slew|rebuffer|hold|fanout|max_cap|max_length|remap|split|wire|buffer|place|repair)[0-9]+$} $name]} {
+        return ""
+    }
+    return $::own
+}
+
+set owner {}
+set master_of {}
+set partitions {}
+set macros {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    dict set master_of $inst [$master getName]
+    if {[$master isBlock] && ![string match RM_* [$master getName]]} {
+        lappend partitions $name
+        dict set owner $inst partition
+        continue
+    }
+    if {[string match RM_* [$master getName]]} {
+        dict set macros $inst 1
+    }
+    dict set owner $inst [kind_of $name [$master getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+# For every signal net, its drivers and its loads; ports count as the
+# pseudo owners "port" (and a partition pin as "partition")
+set drivers {}
+set loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set out {}
+    set in {}
+    foreach iterm [$net getITerms] {
+        set direction [[$iterm getMTerm] getIoType]
+        if {$direction in {OUTPUT INOUT}} {
+            lappend out [$iterm getInst]
+        }
+        if {$direction in {INPUT INOUT}} {
+            lappend in [$iterm getInst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend out port
+        } else {
+            lappend in port
+        }
+    }
+    foreach driver $out {
+        if {$driver ne "port"} {
+            dict lappend loads $driver {*}$in
+        }
+    }
+    foreach load $in {
+        if {$load ne "port"} {
+            dict lappend drivers $load {*}$out
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Owners of unnamed cells
+# ----------------------------------------------------------------------------
+
+# A cell belongs to the unit whose registers or named cells it feeds. A
+# cell that feeds several units, or only ports, goes to the unit that feeds
+# it, and else to the level's own logic or to the shared row. The search
+# runs through unnamed cells and through the flow's port and clock buffers,
+# and stops at named ones. Macros count as neither, because the SRAM
+# wrappers hold no logic and the units drive and register their pins.
+set units [lsort -unique [concat [list $own] [dict values $owner]]]
+set bit {}
+set index 0
+foreach unit $units {
+    dict set bit $unit [expr {1 << $index}]
+    incr index
+}
+set through [list "" "port buffers" "clock tree"]
+
+proc cone {inst direction} {
+    global owner bit through memo
+    if {[dict exists $memo($direction) $inst]} {
+        return [dict get $memo($direction) $inst]
+    }
+    if {$direction eq "forward"} {
+        upvar #0 loads neighbours
+    } else {
+        upvar #0 drivers neighbours
+    }
+
+    # a loop of unnamed cells adds nothing
+    dict set memo($direction) $inst 0
+    set mask 0
+    if {[dict exists $neighbours $inst]} {
+        foreach next [dict get $neighbours $inst] {
+            if {$next eq "port" || [dict exists $::macros $next]} {
+                continue
+            }
+            set next_owner [dict get $owner $next]
+            if {$next_owner in $through} {
+                set mask [expr {$mask | [cone $next $direction]}]
+            } elseif {$next_owner in {partition physical "scan lockup latches"}} {
+                continue
+            } else {
+                set mask [expr {$mask | [dict get $bit $next_owner]}]
+            }
+        }
+    }
+    dict set memo($direction) $inst $mask
+    return $mask
+}
+
+proc single_unit {mask} {
+    global bit
+    if {$mask == 0 || ($mask & ($mask - 1)) != 0} {
+        return ""
+    }
+    foreach {unit value} $bit {
+        if {$value == $mask} {
+            return $unit
+        }
+    }
+}
+
+set memo(forward) {}
+set memo(backward) {}
+set shared "logic shared by several units"
+foreach inst [dict keys $owner] {
+    if {[dict get $owner $inst] ne ""} {
+        continue
+    }
+    set unit [single_unit [cone $inst forward]]
+    if {$unit eq ""} {
+        set unit [single_unit [cone $inst backward]]
+        if {$unit eq "" && [cone $inst forward] == 0} {
+            set unit $own
+        } elseif {$unit eq ""} {
+            set unit $shared
+        }
+    }
+    dict set resolved $inst $unit
+}
+foreach {inst unit} $resolved {
+    dict set owner $inst $unit
+}
+
+# ----------------------------------------------------------------------------
+# Counts
+# ----------------------------------------------------------------------------
+
+# unit, cells, registers, macros; macros and partitions are not cells
+set counts {}
+foreach {inst unit} $owner {
+    if {$unit eq "partition"} {
+        continue
+    }
+    if {![dict exists $counts $unit]} {
+        dict set counts $unit {0 0 0}
+    }
+    lassign [dict get $counts $unit] cells registers macros
+    set master [dict get $master_of $inst]
+    if {[string match RM_* $master]} {
+        incr macros
+    } else {
+        incr cells
+        if {[regexp $register_masters $master]} {
+            incr registers
+        }
+    }
+    dict set counts $unit [list $cells $registers $macros]
+}
+
+set out [open $::env(COUNT_OUT) w]
+puts $out "source\t$source"
+puts $out "instances\t[llength [$block getInsts]]"
+puts $out "partitions\t[join [lsort $partitions] { }]"
+foreach unit [lsort [dict keys $counts]] {
+    puts $out "unit\t$unit\t[join [dict get $counts $unit] \t]"
+}
+close $out
+puts "cell counts of $level from $source: [llength [$block getInsts]] instances"
