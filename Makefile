@@ -20,7 +20,7 @@ include tools/tools.mk
 BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PDK_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB   = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF   = $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF   = $(PLATFORM)/lef/sg13g2_stdcell.lef
@@ -88,7 +88,7 @@ $(1)-image:     $$($(1)_DIR)/$(1)_placed.png
 
 # synthesis
 $$($(1)_DIR)/stamps/synth.sum: FORCE $$($(1)_VIEWS)
-	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk $$($(1)_VIEWS),$(1))
+	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIB) $$($(1)_VIEWS),$(1))
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth.sum
 	@mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D) SYNTH_THREADS=$(THREADS) \

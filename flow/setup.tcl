@@ -19,9 +19,11 @@ set sram_dir  $pdk/sg13g2_sram
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef  $platform/lef/sg13g2_tech.lef
 set cell_lef  $platform/lef/sg13g2_stdcell.lef
-set cell_lib(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set cell_lib(typ)  $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The platform's Liberty of the cells, which sign-off times with too. The
+# kit's later revision differs by up to 43 ps on one partition path.
+set cell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ)  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C

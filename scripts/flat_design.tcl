@@ -20,7 +20,8 @@ set sram_corner(fast) fast_1p32V_m55C
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
                   RM_IHPSG13_2P_256x16_c2_bm_bist}
 
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+# cells as sign-off times them, from the platform's Liberty
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach master $sram_masters {
     read_liberty $pdk/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
 }
