@@ -283,49 +283,143 @@ $(foreach level,lane_slice volume_assembler,$(eval $(call level_rules,$(level)))
 
 # The views come from the final layout. The top can take the partition's
 # from an earlier stage for trials, for example lane_slice_VIEW_STAGE=4_cts.
+# Parasitics, constraints and the read-back need the final layout.
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES   = func shift
+HANDOFF_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+STA             = sta -no_init -no_splash -threads $(THREADS) -exit
+
+# Sign-off times with the platform's copies of the cell Liberty, whose
+# tables differ from the kit's later revision, and names its corners in full
+HANDOFF_CELL_LIB_slow = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_CELL_LIB_typ  = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_CELL_LIB_fast = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_SRAM_slow     = slow_1p08V_125C
+HANDOFF_SRAM_typ      = typ_1p20V_25C
+HANDOFF_SRAM_fast     = fast_1p32V_m55C
+HANDOFF_SCENE_slow    = slow_1p08V_125C
+HANDOFF_SCENE_typ     = typ_1p20V_25C
+HANDOFF_SCENE_fast    = fast_1p32V_m40C
+
+# $(1) level, $(2) corner
+# A hardened block's view of the mode: the func views are the ones the level
+# above reads at sign-off, and the shift views add the checks of scan shift.
+# $(1) level, $(2) corner, $(3) mode
+handoff_block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block)_$(if $(filter shift,$(3)),shift_)$(2).lib)
+handoff_libs       = $(HANDOFF_CELL_LIB_$(2)) \
+                     $(foreach m,$($(1)_SRAMS),$(SRAM_LIB)/$(m)_$(HANDOFF_SRAM_$(2)).lib) \
+                     $(call handoff_block_libs,$(1),$(2),$(3))
+# $(1) level, $(2) mode
+handoff_source     = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
+
 define view_rules
-$(1)_VIEW_STAGE ?= 6_final
-$(1)_VIEW_DIR    = $(BUILD)/$(1)/views
-$(1)_HANDOFF     = $$(addprefix $$($(1)_VIEW_DIR)/$(1),.lef _slow.lib _typ.lib _fast.lib \
-                     .gds .v .spef _func.sdc _shift.sdc)
+$(1)_VIEW_STAGE   ?= 6_final
+$(1)_VIEW_DIR      = $(BUILD)/$(1)/views
+$(1)_READBACK_DIR  = $(BUILD)/$(1)/readback
+$(1)_VIEW_SPEFS    = $$(if $$(filter 6_final,$$($(1)_VIEW_STAGE)),$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).spef))
+# The functional Liberty keeps the plain name, since the level above reads
+# it in every mode
+$(1)_VIEW_LIBS     = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).lib \
+                       $$($(1)_VIEW_DIR)/$(1)_shift_$$(corner).lib)
+$(1)_HANDOFF       = $$(addprefix $$($(1)_VIEW_DIR)/$(1),.gds .lef .v) $$($(1)_VIEW_LIBS) \
+                     $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).spef \
+                       $$(foreach mode,$(HANDOFF_MODES),$$($(1)_VIEW_DIR)/$(1)_$$(mode)_$$(corner).sdc))
+$(1)_READBACK      = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),\
+                       $$($(1)_READBACK_DIR)/$(1)_$$(mode)_$$(corner).rpt))
 
-.PHONY: $(1)-views
+.PHONY: $(1)-views $(1)-readback
 $(1)-views: $$($(1)_HANDOFF)
+$(1)-readback: $$($(1)_READBACK)
 
-$(BUILD)/$(1)/stamps/views.sum: FORCE $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb
+# Liberty of each mode and corner and the abstract, one session each, from
+# the SDC without its port drivers and with the corner's parasitics
+$(BUILD)/$(1)/stamps/views.sum: FORCE $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_SPEFS)
 	$$(call stamp,$(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb \
-	  $$(wildcard $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).spef) $$($(1)_SDC) \
+	  $$(or $$($(1)_VIEW_SPEFS),$$(wildcard $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).spef)) $$($(1)_SDC) $$($(1)_SHIFT_SDC) \
 	  flow/setup.tcl flow/rc.tcl flow/views.tcl,views $$($(1)_VIEW_STAGE))
-# one session per corner, from the SDC without its port drivers
-$$($(1)_VIEW_DIR)/$(1).lef: $(BUILD)/$(1)/stamps/views.sum
-	@mkdir -p $$(@D)
-	grep -v '^set_driving_cell' $$($(1)_SDC) > $$(@D)/views.sdc
-	for corner in slow typ fast; do \
-	  $$($(1)_ENV) VIEW_CORNER=$$$$corner VIEW_SDC=$$(@D)/views.sdc VIEW_STAGE=$$($(1)_VIEW_STAGE) \
-	    $(LAYOUT) flow/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 \
-	    || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
-	done
-$$($(1)_VIEW_DIR)/$(1)_slow.lib $$($(1)_VIEW_DIR)/$(1)_typ.lib \
-$$($(1)_VIEW_DIR)/$(1)_fast.lib: $$($(1)_VIEW_DIR)/$(1).lef
+$$($(1)_VIEW_DIR)/$(1).lef $$($(1)_VIEW_LIBS) &: $(BUILD)/$(1)/stamps/views.sum
+	@mkdir -p $$($(1)_VIEW_DIR)
+	grep -v '^set_driving_cell' $$($(1)_SDC) > $$($(1)_VIEW_DIR)/views_func.sdc
+	grep -v '^set_driving_cell' $$($(1)_SHIFT_SDC) > $$($(1)_VIEW_DIR)/views_shift.sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $$($(1)_ENV) VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner VIEW_SDC=$$($(1)_VIEW_DIR)/views_$$$$mode.sdc \
+	    VIEW_STAGE=$$($(1)_VIEW_STAGE) $$(if $$($(1)_VIEW_SPEFS),VIEW_SPEF=$$($(1)_VIEW_DIR)/$(1)_$$$$corner.spef) \
+	    $(LAYOUT) flow/views.tcl > $$($(1)_VIEW_DIR)/views_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -20 $$($(1)_VIEW_DIR)/views_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
 
-# layout, netlist, parasitics and constraints as built
+# layout and netlist as built
 $$($(1)_VIEW_DIR)/$(1).gds: $(BUILD)/$(1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $$($(1)_VIEW_DIR)/$(1).v: $(BUILD)/$(1)/6_final.odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/6_final.v $$@
-$$($(1)_VIEW_DIR)/$(1).spef: $(BUILD)/$(1)/6_final.odb
-	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/6_final.spef $$@
-$$($(1)_VIEW_DIR)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+
+# parasitics of each corner, extracted from the final DEF
+$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).spef) &: \
+    $(BUILD)/$(1)/6_final.odb flow/handoff_spef.tcl
+	@mkdir -p $$($(1)_VIEW_DIR)
+	LEVEL=$(1) HANDOFF_LEFS="$$(call lefs,$(1))" HANDOFF_DEF=$(BUILD)/$(1)/6_final.def \
+	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_VIEWS=$$($(1)_VIEW_DIR) \
+	  $(OPENROAD) flow/handoff_spef.tcl > $$($(1)_VIEW_DIR)/spef.log 2>&1 \
+	  || { tail -20 $$($(1)_VIEW_DIR)/spef.log; exit 1; }
 endef
 
+# Constraints of one mode and corner with every reference pin resolved
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rules
+$$($(1)_VIEW_DIR)/$(1)_$(2)_$(3).sdc: $(call handoff_source,$(1),$(2)) $$($(1)_VIEW_DIR)/$(1)_$(3).spef \
+    $(BUILD)/$(1)/6_final.odb $(call handoff_block_libs,$(1),$(3),$(2)) flow/handoff_sdc.tcl
+	LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_source,$(1),$(2)) \
+	  HANDOFF_LEFS="$$(call lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3),$(2))" \
+	  HANDOFF_DEF=$(BUILD)/$(1)/6_final.def HANDOFF_SPEF=$$($(1)_VIEW_DIR)/$(1)_$(3).spef HANDOFF_OUT=$$@ \
+	  $(OPENROAD) flow/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || { tail -20 $$(@:.sdc=.log); exit 1; }
+
+# The hand-off netlist, SPEF and SDC in a fresh timer session: no warning
+# while the SDC is read, every object found, no unconstrained endpoint, and
+# sign-off's slack of the same layout and sources
+$$($(1)_READBACK_DIR)/$(1)_$(2)_$(3).rpt: $$($(1)_VIEW_DIR)/$(1)_$(2)_$(3).sdc $$($(1)_VIEW_DIR)/$(1).v \
+    $$($(1)_VIEW_DIR)/$(1)_$(3).spef $(HANDOFF_SIGNOFF)/$(1)/report.json scripts/handoff_readback.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_readback,$(1),$(2),$(3),$$($(1)_VIEW_DIR)/$(1)_$(2)_$(3).sdc,$$@.tmp)
+	mv $$@.tmp $$@
+	@grep -E "^(setup|hold) " $$@
+endef
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) report
+handoff_readback = READBACK_LEVEL=$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_SDC=$(4) \
+  READBACK_LIBS="$(call handoff_libs,$(1),$(3),$(2))" READBACK_NETLIST=$($(1)_VIEW_DIR)/$(1).v \
+  READBACK_SPEF=$($(1)_VIEW_DIR)/$(1)_$(3).spef READBACK_BLOCKS="$($(1)_BLOCKS)" \
+  READBACK_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json READBACK_SIGNOFF_CORNER=$(HANDOFF_SCENE_$(3)) \
+  READBACK_INPUTS="$(BUILD)/$(1)/6_final.def $(call handoff_source,$(1),$(2)) $(call handoff_block_libs,$(1),$(3),func)" \
+  READBACK_COMPARE=$(if $(and $($(1)_BLOCKS),$(filter shift,$(2))),0,1) \
+  READBACK_REPORT=$(5) $(STA) scripts/handoff_readback.tcl > $(basename $(basename $(5))).log 2>&1 \
+  || { cat $(5) 2>/dev/null || tail -20 $(basename $(basename $(5))).log; exit 1; }
+
 $(foreach level,lane_slice volume_assembler,$(eval $(call view_rules,$(level))))
+$(foreach level,lane_slice volume_assembler,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
 
 lane_slice-abstract: $(lane_slice_VIEW_DIR)/lane_slice.lef
+
+.PHONY: handoff-readback handoff-readback-case
+handoff-readback: lane_slice-readback volume_assembler-readback
+
+# one object of the partition's hand-off SDC misnamed must fail the read-back
+HANDOFF_CASE = $(lane_slice_READBACK_DIR)/case
+handoff-readback-case: $(lane_slice_VIEW_DIR)/lane_slice_func_slow.sdc $(lane_slice_VIEW_DIR)/lane_slice.v \
+    $(lane_slice_VIEW_DIR)/lane_slice_slow.spef $(HANDOFF_SIGNOFF)/lane_slice/report.json \
+    scripts/handoff_readback.tcl tests/cases/handoff_wrong_name.sed
+	@mkdir -p $(HANDOFF_CASE)
+	sed -f tests/cases/handoff_wrong_name.sed $< > $(HANDOFF_CASE)/lane_slice_func_slow.sdc
+	! cmp -s $< $(HANDOFF_CASE)/lane_slice_func_slow.sdc
+	! $(call handoff_readback,lane_slice,func,slow,$(HANDOFF_CASE)/lane_slice_func_slow.sdc,$(HANDOFF_CASE)/readback.rpt)
+	grep -E "^(sdc|objects|check_setup|setup|hold|READBACK) " $(HANDOFF_CASE)/readback.rpt
+	grep -Eq "^sdc +.*not found.* FAIL$$" $(HANDOFF_CASE)/readback.rpt
+	grep -Eq "^objects +.* 1 not found: .* FAIL$$" $(HANDOFF_CASE)/readback.rpt
+	grep -q "^READBACK FAIL" $(HANDOFF_CASE)/readback.rpt
 
 # whole sign-off of the partition on its final layout; one such run at a time
 .PHONY: lane_slice-signoff

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : block abstract and timing view of one corner
+# views.tcl : block abstract and timing view of one mode and corner
 # ============================================================================
 
 set ::env(CORNERS) $::env(VIEW_CORNER)
@@ -14,18 +14,24 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 
-# extracted wires of a routed stage, estimates before that
-set spef $results/$::env(VIEW_STAGE).spef
-if {[file exists $spef]} {
-    read_spef $spef
+# The corner's own extraction of the final layout, the stage's nominal one
+# for an earlier routed stage, and estimates before routing
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $results/$::env(VIEW_STAGE).spef]} {
+    read_spef $results/$::env(VIEW_STAGE).spef
 } else {
     estimate_parasitics -placement
 }
 
+# The functional view keeps the plain name, which the level above reads in
+# every mode; a shift view is named for its mode
 set views $results/views
 file mkdir $views
-write_timing_model -corner $::env(VIEW_CORNER) $views/${top_module}_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view_name [expr {$mode eq "func" ? $top_module : "${top_module}_$mode"}]
+write_timing_model -corner $::env(VIEW_CORNER) $views/${view_name}_$::env(VIEW_CORNER).lib
+if {$mode eq "func" && $::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef $views/$top_module.lef
 
     # The level above must not route where the block's own wires run, so

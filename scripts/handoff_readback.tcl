@@ -1,0 +1,179 @@
+# ============================================================================
+# handoff_readback.tcl : hand-off views timed again against sign-off
+# ============================================================================
+
+package require json
+
+set level   $::env(READBACK_LEVEL)
+set mode    $::env(READBACK_MODE)
+set corner  $::env(READBACK_CORNER)
+set sdc     $::env(READBACK_SDC)
+set scene   $::env(READBACK_SIGNOFF_CORNER)
+set blocks  [expr {[info exists ::env(READBACK_BLOCKS)] ? $::env(READBACK_BLOCKS) : {}}]
+
+# Within half a picosecond of sign-off; the SPEF's rounding moves slack by
+# a few femtoseconds
+set tolerance 0.0005
+
+set results {}
+proc result {item text verdict} {
+    lappend ::results [format "%-12s %-58s %s" $item $text $verdict]
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off's report, on the same layout and sources
+# ----------------------------------------------------------------------------
+
+set in [open $::env(READBACK_SIGNOFF)]
+set report [json::json2dict [read $in]]
+close $in
+set inputs [dict get $report inputs]
+foreach file $::env(READBACK_INPUTS) {
+    set key [join [lrange [file split $file] end-1 end] /]
+    set signed [lsearch -inline -all [dict keys $inputs] "*$key"]
+    set digest [lindex [exec sha256sum $file] 0]
+    if {[llength $signed] != 1} {
+        result input "$key not among sign-off's inputs" FAIL
+    } elseif {[dict get $inputs [lindex $signed 0]] ne $digest} {
+        result input "$key differs from the one signed off" FAIL
+    } else {
+        result input "$key as signed off" PASS
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off netlist, parasitics and constraints
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(READBACK_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(READBACK_NETLIST)
+link_design $level
+
+# Every warning of the constraints' reading counts, an object not found
+# among them
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set warnings [string trim [sta::redirect_string_end]]
+if {$failed} {
+    result sdc "read stopped: $message" FAIL
+} elseif {$warnings ne ""} {
+    foreach line [split $warnings \n] {
+        result sdc $line FAIL
+    }
+} else {
+    result sdc "read without a warning" PASS
+}
+
+read_spef $::env(READBACK_SPEF)
+
+# Each object that the constraints name must be in the netlist
+set in [open $sdc]
+set text [read $in]
+close $in
+set named 0
+set missing {}
+foreach {reference kind name} [regexp -all -inline {\[get_(\w+) \{([^\}]*)\}\]} $text] {
+    incr named
+    if {$kind ni {ports pins cells nets clocks lib_cells lib_pins}
+        || [llength [get_$kind -quiet $name]] == 0} {
+        lappend missing "$kind $name"
+    }
+}
+set unparsed [expr {[regexp -all {\[get_} $text] - $named}]
+if {$named == 0 || $unparsed > 0} {
+    result objects "$named named, $unparsed not read as \[get_KIND {NAME}\]" FAIL
+} elseif {[llength $missing]} {
+    result objects "$named named, [llength $missing] not found: [lindex $missing 0]" FAIL
+} else {
+    result objects "$named named, all found" PASS
+}
+
+# ----------------------------------------------------------------------------
+# Timing as sign-off reads it
+# ----------------------------------------------------------------------------
+
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Ports without a delay (the asynchronous resets, bounded by set_max_delay)
+# and pins with several clocks (behind the clock muxes, which the timer
+# reports whatever the case analysis) are left to sign-off's own check
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set setup_text [string trim [sta::redirect_string_end]]
+if {$setup_text eq ""} {
+    result check_setup clean PASS
+} else {
+    foreach line [lrange [split $setup_text \n] 0 9] {
+        result check_setup $line FAIL
+    }
+}
+
+foreach {side check} {max setup min hold} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set figure ${check}_slack_${mode}_${scene}_ns
+    if {![dict exists $report figures $figure]} {
+        result $check "[format %.6f $slack] ns, sign-off gives no $figure" FAIL
+        continue
+    }
+    set signed [dict get $report figures $figure]
+    set apart [expr {$slack - $signed}]
+    if {$::env(READBACK_COMPARE)} {
+        result $check [format "%.6f ns, sign-off %.6f ns, apart %+.6f" $slack $signed $apart] \
+            [expr {abs($apart) <= $tolerance ? "PASS" : "FAIL"}]
+    } else {
+        # Sign-off times a hardened block by one view a corner, the func
+        # view, so in shift its figure leaves out the block's shift checks
+        result $check [format "%.6f ns on the shift views, sign-off %.6f ns on the func views" $slack $signed] \
+            [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the pins of hardened blocks
+# ----------------------------------------------------------------------------
+
+set arrivals {}
+foreach block $blocks {
+    foreach instance [lsort [lmap cell [get_cells -filter "ref_name == $block"] {get_full_name $cell}]] {
+        foreach pin [get_pins $instance/*] {
+            set clocks [get_property $pin clocks]
+            if {[get_property $pin direction] ne "input" || [llength $clocks] == 0} {
+                continue
+            }
+            lappend arrivals [format "%-12s %-10s %-10s early %.3f  late %.3f  slew %.3f ns" \
+                $instance [get_property $pin lib_pin_name] [get_name [lindex $clocks 0]] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+                [get_property $pin slew_max_rise]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set verdict [expr {[llength [lsearch -all $results "* FAIL"]] ? "FAIL" : "PASS"}]
+set out [open $::env(READBACK_REPORT) w]
+puts $out "read-back of $level, $mode mode, $corner corner"
+puts $out "netlist $::env(READBACK_NETLIST)"
+puts $out "spef    $::env(READBACK_SPEF)"
+puts $out "sdc     $sdc"
+puts $out "against $::env(READBACK_SIGNOFF), corner $scene"
+puts $out ""
+puts $out [join $results \n]
+if {[llength $arrivals]} {
+    puts $out ""
+    puts $out "clock arrival at the block pins, rising edge"
+    puts $out [join $arrivals \n]
+}
+puts $out ""
+puts $out "READBACK $verdict $level $mode $corner"
+close $out
+
+set in [open $::env(READBACK_REPORT)]
+puts [read -nonewline $in]
+close $in
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
