@@ -82,11 +82,16 @@ package va_bench_pkg;
         bit        tolerant;
         int        tolerated;
         int        tolerated_lossy;
+        int        watch_low;
+        int        watch_high;
+        int        watch_hits;
 
         function new(va_model model, string test_name);
             this.model     = model;
             this.test_name = test_name;
             strict_epoch   = -1;
+            watch_low      = 1;
+            watch_high     = 0;
         endfunction
 
         function void fail(string message);
@@ -173,6 +178,9 @@ package va_bench_pkg;
             r = unpack_record(bits);
             received_count++;
             overflow_count += r.overflow;
+            // records that touch columns where no object may appear
+            if (int'(r.x_max) >= watch_low && int'(r.x_min) <= watch_high)
+                watch_hits++;
             if (trace)
                 note($sformatf("record %s", record_text(r)));
             if (!accept(r))
@@ -686,6 +694,9 @@ module volume_assembler_tb;
     int        ticket_next = 0;
     int        ticket_serving = 0;
     int        last_access_cycles = 0;
+    bit        host_late = 0;
+    bit [7:0]  host_late_address = 0;
+    bit [31:0] host_late_wdata = 0;
 
     initial begin
         host_start    = 0;
@@ -710,6 +721,12 @@ module volume_assembler_tb;
                 @(posedge cfg_clk);
                 #(CFG_INPUT_DELAY_NS);
                 guard++;
+                // A host that breaks its hold rule moves the pins one cycle
+                // after the capture edge. The access keeps the captured values.
+                if (guard == 1 && host_late) begin
+                    cfg_addr  <= host_late_address;
+                    cfg_wdata <= host_late_wdata;
+                end
                 if (!cfg_rst_n || cfg_ack || guard > CFG_TIMEOUT_CYCLES)
                     break;
             end
@@ -1314,6 +1331,11 @@ module volume_assembler_tb;
             if (value[12:8] > 16 || value[4:0] > value[12:8])
                 fail($sformatf("lane %0d watermark out of range: 0x%08h", k, value));
         end
+        for (int k = 0; k < 4; k++) begin
+            reg_read(lane_address(k, LREG_FLAGS), value);
+            $display("FIGURE eb_overflow_lane%0d %0d", k, value[0]);
+            $display("FIGURE eb_underflow_lane%0d %0d", k, value[1]);
+        end
         check_counters("workload", 0, 0, 0);
         check_idle_registers(4'hF);
         $display("FIGURE lane_skew_words %0.2f", measured_skew_words(first + 8, line_sequence - 1));
@@ -1435,6 +1457,16 @@ module volume_assembler_tb;
             check_counters(kind == 0 ? "after core reset" : "after all resets", -1, -1, 0);
             clear_counters();
         end
+
+        // address and data taken at the edge that first samples cfg_req
+        host_late         = 1;
+        host_late_address = lane_address(2, LREG_THRESHOLD);
+        host_late_wdata   = 32'h0000_0ABC;
+        reg_write(lane_address(1, LREG_THRESHOLD), 32'h0000_0123);
+        host_late = 0;
+        reg_expect(lane_address(1, LREG_THRESHOLD), 32'h0000_0123, "lane 1 THRESHOLD written while the pins moved after capture");
+        reg_expect(lane_address(2, LREG_THRESHOLD), bench_threshold[2], "lane 2 THRESHOLD, the address the pins moved to");
+        reg_write(lane_address(1, LREG_THRESHOLD), bench_threshold[1]);
 
         // cfg reset in each cfg cycle of a lane-register access
         for (int offset = 0; offset < 64; offset++) begin
@@ -1894,6 +1926,8 @@ module volume_assembler_tb;
             clear_counters();
         end
 
+        shear_write_behind_labeler();
+
         // 200 objects continuing in every plane touch more labels than the feature macros serve
         first = line_sequence;
         board.tolerant = 1;
@@ -1928,6 +1962,51 @@ module volume_assembler_tb;
         traffic_with_objects(20);
         drain();
         check_counters("after label tests", 0, 0, 0);
+    endtask
+
+    // A SHEAR write while the labeler is behind. Up to 230 objects continue
+    // from plane to plane, far past the feature bound, so rows in progress are
+    // abandoned at their deadline. Every row of lane 1 after the write is
+    // partial, so the specks of its later planes must never reach a record.
+    task automatic shear_write_behind_labeler();
+        int        first;
+        bit [31:0] value;
+        first = line_sequence;
+        scene.clear(first, first + 20);
+        for (int k = 0; k < LANES; k++)
+            for (int i = 0; i < 60; i++)
+                if (k != 1)
+                    scene.rect(first + 2, first + 6, 256 * k + 3 * i, 256 * k + 3 * i + 1);
+                else if (i < 50)
+                    scene.rect(first + 2, first + 4, 256 + 3 * i, 257 + 3 * i);
+        for (int p = first + 5; p <= first + 11; p++)
+            for (int i = 0; i < 18; i++)
+                scene.set(p, 432 + 4 * i, 433 + 4 * i);
+        board.tolerant   = 1;
+        board.watch_low  = 426;
+        board.watch_high = 511;
+        board.watch_hits = 0;
+        send_lines_background(16);
+        wait_line(first + 6);
+        #(line_period * 0.1);
+        reg_write(lane_address(1, LREG_SHEAR0), shear_written[1][0]);
+        model.write_shear(1, 0, shear_written[1][0]);
+        join_background();
+        drain();
+        board.check("SHEAR write while the labeler is behind", 1);
+        board.tolerant = 0;
+        reg_read(lane_address(1, LREG_TRUNCATE), value);
+        note($sformatf("SHEAR write while the labeler is behind: lane 1 TRUNCATE_COUNT %0d, %0d records in partial rows",
+                       value, board.watch_hits));
+        if (value == 0)
+            fail("230 labels per plane truncated no row of lane 1");
+        if (board.watch_hits != 0)
+            fail($sformatf("%0d records hold pixels of lane 1 rows that the SHEAR write made partial", board.watch_hits));
+        board.watch_low       = 1;
+        board.watch_high      = 0;
+        board.tolerated       = 0;
+        board.tolerated_lossy = 0;
+        clear_counters();
     endtask
 
     // continuing objects spread over the four lanes, ending over three planes
@@ -1996,6 +2075,46 @@ module volume_assembler_tb;
             scene.set(p + 10, inner[2], outer[3]);
         end
         scene.set(p + 11, outer[0] + 2, outer[0] + 40);
+    endtask
+
+    // Unions whose loser the next lane is still looking up. Object O spans
+    // each seam, and its teeth in the east lane alternate with specks, so
+    // every tooth is a lookup of its own. One run in the west lane joins O to
+    // its neighbour W while the east lanes walk their teeth, and the specks
+    // ahead of that run in lane 0 move the union against the lookups.
+    task automatic unions_during_lookups();
+        int first;
+        first = line_sequence;
+        for (int r = 0; r < 8; r++) begin
+            int p0;
+            int teeth;
+            p0    = first + 2 + 6 * r;
+            teeth = (r % 2 == 0) ? 10 : 12;
+            for (int j = 0; j < 3; j++) begin
+                int west;
+                int east;
+                west = 256 * j;
+                east = 256 * (j + 1);
+                scene.set(p0, west + 230, west + 255);
+                scene.set(p0, east, east + 8 * teeth + 4);
+                scene.set(p0 + 1, west + 230, west + 255);
+                for (int i = 0; i < teeth; i++)
+                    scene.set(p0 + 1, east + 10 + 8 * i, east + 11 + 8 * i);
+                scene.set(p0 + 2, west + 180, west + 200);
+                scene.set(p0 + 2, west + 230, west + 255);
+                scene.set(p0 + 3, west + 185, west + 235);
+                for (int i = 0; i < teeth; i++)
+                    for (int p = p0 + 2; p <= p0 + 3; p++) begin
+                        scene.set(p, east + 10 + 8 * i, east + 11 + 8 * i);
+                        scene.set(p, east + 14 + 8 * i, east + 14 + 8 * i);
+                    end
+            end
+            for (int i = 0; i < r; i++)
+                scene.set(p0 + 3, 10 + 4 * i, 10 + 4 * i);
+        end
+        send_lines(50);
+        drain();
+        check_counters("unions while the loser is looked up", 0, 0, 0);
     endtask
 
     task automatic test_topology();
@@ -2073,6 +2192,8 @@ module volume_assembler_tb;
         send_lines(22);
         drain();
         check_counters("merged features", 0, 0, 0);
+
+        unions_during_lookups();
     endtask
 
     // ------------------------------------------------------------------------
