@@ -311,7 +311,8 @@ bits 127:64 with m_axis_tlast high. The record fields are given in the Volume
 Assembler Specification, section 5. The stream follows the AXI4-Stream rules.
 Once m_axis_tvalid is high, it and the beat's data and m_axis_tlast hold until
 m_axis_tready is sampled high, and a beat moves in every cycle in which both are
-high. The stream has no tkeep, tstrb, tid, tdest or tuser.
+high. While m_axis_tvalid is low, m_axis_tdata is zero. The stream has no
+tkeep, tstrb, tid, tdest or tuser.
 
 The last beat leaves within 12 core cycles of the record's close when the close
 meets no contention, as defined in the Volume Assembler Specification, section

@@ -111,6 +111,48 @@ module feature_accumulator #(
         end
     endfunction
 
+    // one-hot forms of first_of and pick_victim, equal to their decodes
+    // whenever the mask is not empty
+    function automatic logic [SLOTS-1:0] lowest_of(input logic [SLOTS-1:0] mask);
+        logic [SLOTS-1:0] lowest;
+        logic [SLOTS-1:0] below;
+        below = '0;
+        for (int i = 1; i < SLOTS; i++) begin
+            below[i] = below[i - 1] | mask[i - 1];
+        end
+        lowest = mask & ~below;
+        return lowest;
+    endfunction
+
+    function automatic logic [SLOTS-1:0] pick_victim_hot(input logic [SLOTS-1:0] mask,
+                                                         input logic [SLOTS-1:0] empty,
+                                                         input logic [SLOTS-1:0] recent);
+        if ((mask & empty) != '0) begin
+            return lowest_of(mask & empty);
+        end else if ((mask & ~recent) != '0) begin
+            return lowest_of(mask & ~recent);
+        end else begin
+            return lowest_of(mask);
+        end
+    endfunction
+
+    // at least two bits set, as a tree of pairs
+    function automatic logic two_or_more(input logic [SLOTS-1:0] bits);
+        logic [3:0] one_1;
+        logic [3:0] two_1;
+        logic [1:0] one_2;
+        logic [1:0] two_2;
+        for (int j = 0; j < 4; j++) begin
+            one_1[j] = bits[2 * j] | bits[2 * j + 1];
+            two_1[j] = bits[2 * j] & bits[2 * j + 1];
+        end
+        for (int j = 0; j < 2; j++) begin
+            one_2[j] = one_1[2 * j] | one_1[2 * j + 1];
+            two_2[j] = two_1[2 * j] | two_1[2 * j + 1] | (one_1[2 * j] & one_1[2 * j + 1]);
+        end
+        return two_2[0] | two_2[1] | (one_2[0] & one_2[1]);
+    endfunction
+
     function automatic features_t empty_features(input logic [7:0] plane);
         features_t f;
         f             = '0;
@@ -138,13 +180,17 @@ module feature_accumulator #(
     operation_t              stage_2;
     logic [7:0]              stage_2_age_run;
     logic [7:0]              stage_2_age_difference;
-    logic [15:0]             stage_2_count_young;
+    logic [15:0]             stage_2_count_a;
+    logic [15:0]             stage_2_count_b;
     logic                    stage_2_a_older;
     logic                    stage_2_a_later;
     logic [8:0]              stage_2_length;
     logic [10:0]             stage_2_column_sum;
     logic                    stage_3_valid;
     operation_t              stage_3;
+    logic [SLOTS-1:0]        update_slot;
+    logic [SLOTS-1:0]        operand_select [4];
+    logic [SLOTS-1:0]        loser_select   [4];
     logic                    stage_3_a_older;
     logic                    stage_3_a_later;
     logic [8:0]              stage_3_length;
@@ -168,6 +214,7 @@ module feature_accumulator #(
     logic [2:0]       victim_second;
     logic [2:0]       slot_a;
     logic [2:0]       slot_b;
+    logic             victim_written;
     logic             miss_a;
     logic             miss_b;
     job_t             job_a;
@@ -197,10 +244,14 @@ module feature_accumulator #(
     assign slot_a        = hit_a ? first_of(hit_a_mask) : victim_first;
     assign slot_b        = hit_b ? first_of(hit_b_mask) : (miss_a ? victim_second : victim_first);
 
+    // The first victim is an empty slot whenever one is a candidate, so
+    // whether it needs a write-back is known from the masks alone.
+    assign victim_written = (candidates & ~tag_valid) == '0;
+
     // a new label is never read, so a free victim needs no job at all
     always_comb begin
         job_a.slot        = slot_a;
-        job_a.write_back  = tag_valid[slot_a];
+        job_a.write_back  = victim_written;
         job_a.write_label = slot_tag[slot_a];
         job_a.read        = !op_new;
         job_a.read_label  = op_label_a;
@@ -259,36 +310,32 @@ module feature_accumulator #(
     logic [2:0]              read_slot_1;
     logic                    read_valid_2;
     logic [2:0]              read_slot_2;
+    logic [SLOTS-1:0]        fill_slot;
     logic [127:0]            read_data;
-    logic                    merge_in_execute;
-    features_t               shared_data;
+    features_t               write_data;
 
     assign head_job = job_queue[job_read];
 
-    // The loser slot of a merge and the write-back share one slot
-    // multiplexer, so a write-back waits while a merge executes.
-    assign do_write = job_count != '0 && head_job.write_back && !written_back && !merge_in_execute;
+    assign do_write = job_count != '0 && head_job.write_back && !written_back;
     assign do_read  = job_count != '0 && (!head_job.write_back || written_back) && head_job.read;
     assign job_pop  = do_read || (do_write && !head_job.read);
 
-    assign shared_data = slot_data[merge_in_execute ? stage_3.slot_b : head_job.slot];
+    assign write_data = slot_data[head_job.slot];
 
     assign feature_lo_men  = do_write || do_read;
     assign feature_lo_wen  = do_write;
     assign feature_lo_ren  = do_read;
     assign feature_lo_addr = do_write ? head_job.write_label : head_job.read_label;
-    assign feature_lo_din  = shared_data[63:0];
+    assign feature_lo_din  = write_data[63:0];
     assign feature_hi_men  = do_write || do_read;
     assign feature_hi_wen  = do_write;
     assign feature_hi_ren  = do_read;
     assign feature_hi_addr = do_write ? head_job.write_label : head_job.read_label;
-    assign feature_hi_din  = shared_data[127:64];
+    assign feature_hi_din  = write_data[127:64];
 
     // ------------------------------------------------------------------------
     // Back end: three stages, the last one updates the slot
     // ------------------------------------------------------------------------
-
-    assign merge_in_execute = stage_3_valid && stage_3.merge;
 
     // pf and count of a slot must not be read while an older operation on it is in flight
     function automatic logic stage_conflict(input logic valid,
@@ -322,7 +369,7 @@ module feature_accumulator #(
                       && !head_hazard;
     assign issue       = head_ready;
 
-    // stage 1: ages and the young count
+    // stage 1: ages and the counts
     logic [7:0]  slot_first_a;
     logic [7:0]  slot_first_b;
     logic [7:0]  slot_last_a;
@@ -351,6 +398,12 @@ module feature_accumulator #(
     assign age_b     = stage_1.plane - first_b;
     assign a_older   = age_a >= age_b;
 
+    // Stage 2 picks the young count from both registered counts, so the
+    // age compare of stage 1 never selects the slot multiplexers.
+    logic [15:0] count_young;
+
+    assign count_young = !stage_2.merge ? 16'd0 : (stage_2_a_older ? stage_2_count_b : stage_2_count_a);
+
     // stage 3 operands
     features_t   operand_a;
     features_t   operand_b;
@@ -374,8 +427,30 @@ module feature_accumulator #(
     logic [9:0]  x_max_pair;
     logic        wrapped;
 
-    assign operand_a = stage_3.new_label ? empty_features(stage_3.plane) : slot_data[stage_3.slot_a];
-    assign operand_b = stage_3.merge ? shared_data : empty_features(stage_3.plane);
+    // Stage 3 reads its slots through one-hot selects registered a stage
+    // ahead, one copy for each 32-bit quarter of the slot, so that no select
+    // drives more than 32 gates. The merge's loser slot has a multiplexer of
+    // its own, apart from the write-back one, whose output runs to the macros.
+    logic [127:0] slot_of_a;
+    logic [127:0] slot_of_b;
+
+    always_comb begin
+        slot_of_a = '0;
+        slot_of_b = '0;
+        for (int q = 0; q < 4; q++) begin
+            for (int i = 0; i < SLOTS; i++) begin
+                if (operand_select[q][i]) begin
+                    slot_of_a[32 * q +: 32] = slot_of_a[32 * q +: 32] | slot_data[i][32 * q +: 32];
+                end
+                if (loser_select[q][i]) begin
+                    slot_of_b[32 * q +: 32] = slot_of_b[32 * q +: 32] | slot_data[i][32 * q +: 32];
+                end
+            end
+        end
+    end
+
+    assign operand_a = stage_3.new_label ? empty_features(stage_3.plane) : slot_of_a;
+    assign operand_b = stage_3.merge ? slot_of_b : empty_features(stage_3.plane);
 
     assign run_present      = stage_3.update || stage_3.new_label;
     assign run_first_column = run_present ? {stage_3.lane, stage_3.start} : 10'h3FF;
@@ -432,33 +507,40 @@ module feature_accumulator #(
     // ------------------------------------------------------------------------
     // Sequential state
     // ------------------------------------------------------------------------
-    logic [3:0] pins_next [SLOTS];
     logic [OP_POINTER:0]  op_count_next;
     logic [JOB_POINTER:0] job_count_next;
-    logic [3:0]           unpinned_next_count;
+
+    // Pin counts and ready take the accepted operation's slots in one-hot
+    // form. A slot is unpinned next cycle exactly when its count less the
+    // releases of stage 3 is zero and the operation pins nothing there, so
+    // the compare with zero is made from registers alone.
+    logic [SLOTS-1:0]     slot_a_hot;
+    logic [SLOTS-1:0]     slot_b_hot;
+    logic [SLOTS-1:0]     victim_first_hot;
+    logic [SLOTS-1:0]     victim_second_hot;
+    logic [SLOTS-1:0]     pin_a;
+    logic [SLOTS-1:0]     pin_b;
+    logic [SLOTS-1:0]     release_a;
+    logic [SLOTS-1:0]     release_b;
+    logic [SLOTS-1:0]     unpinned_next;
+    logic [3:0]           pins_next [SLOTS];
+
+    assign victim_first_hot  = pick_victim_hot(candidates, ~tag_valid, recent);
+    assign victim_second_hot = pick_victim_hot(candidates & ~victim_first_hot, ~tag_valid, recent);
+    assign slot_a_hot        = hit_a ? lowest_of(hit_a_mask) : victim_first_hot;
+    assign slot_b_hot        = hit_b ? lowest_of(hit_b_mask) : (miss_a ? victim_second_hot : victim_first_hot);
+    assign pin_a             = (accept && need_a) ? slot_a_hot : '0;
+    assign pin_b             = (accept && need_b) ? slot_b_hot : '0;
 
     always_comb begin
-        unpinned_next_count = 4'd0;
         for (int i = 0; i < SLOTS; i++) begin
-            logic [3:0] count;
-            count = pins[i];
-            if (accept && need_a && slot_a == 3'(i)) begin
-                count = count + 4'd1;
-            end
-            if (accept && need_b && slot_b == 3'(i)) begin
-                count = count + 4'd1;
-            end
-            if (stage_3_valid && (stage_3.new_label || stage_3.update || stage_3.merge || stage_3.close)
-                && stage_3.slot_a == 3'(i)) begin
-                count = count - 4'd1;
-            end
-            if (stage_3_valid && stage_3.merge && stage_3.slot_b == 3'(i)) begin
-                count = count - 4'd1;
-            end
-            pins_next[i] = count;
-            if (count == 4'd0) begin
-                unpinned_next_count = unpinned_next_count + 4'd1;
-            end
+            logic [3:0] kept;
+            release_a[i] = stage_3_valid && (stage_3.new_label || stage_3.update || stage_3.merge || stage_3.close)
+                        && stage_3.slot_a == 3'(i);
+            release_b[i] = stage_3_valid && stage_3.merge && stage_3.slot_b == 3'(i);
+            kept             = pins[i] - 4'(release_a[i]) - 4'(release_b[i]);
+            pins_next[i]     = kept + 4'(pin_a[i]) + 4'(pin_b[i]);
+            unpinned_next[i] = kept == 4'd0 && !pin_a[i] && !pin_b[i];
         end
     end
 
@@ -491,7 +573,7 @@ module feature_accumulator #(
         end else begin
             op_ready <= op_count_next < (OP_POINTER + 1)'(OP_DEPTH)
                      && job_count_next <= (JOB_POINTER + 1)'(JOB_DEPTH - 2)
-                     && unpinned_next_count >= 4'd2;
+                     && two_or_more(unpinned_next);
             for (int i = 0; i < SLOTS; i++) begin
                 pins[i] <= pins_next[i];
             end
@@ -542,6 +624,7 @@ module feature_accumulator #(
             read_slot_1  <= 3'd0;
             read_valid_2 <= 1'b0;
             read_slot_2  <= 3'd0;
+            fill_slot    <= '0;
             read_data    <= '0;
         end else begin
             if (job_pop) begin
@@ -553,9 +636,11 @@ module feature_accumulator #(
             read_slot_1  <= head_job.slot;
             read_valid_2 <= read_valid_1;
             read_slot_2  <= read_slot_1;
-            if (read_valid_1) begin
-                read_data <= {feature_hi_dout, feature_lo_dout};
+            for (int i = 0; i < SLOTS; i++) begin
+                fill_slot[i] <= read_valid_1 && read_slot_1 == 3'(i);
             end
+            // taken in every cycle, since only a word that read_valid_2 marks is used
+            read_data    <= {feature_hi_dout, feature_lo_dout};
         end
     end
 
@@ -568,11 +653,12 @@ module feature_accumulator #(
                 slot_data[i] <= '0;
             end
         end else begin
+            // The slot selects are decoded one stage ahead into registers,
+            // since each of them drives the 128 flops of one slot.
             for (int i = 0; i < SLOTS; i++) begin
-                if (stage_3_valid && (stage_3.new_label || stage_3.update || stage_3.merge)
-                    && stage_3.slot_a == 3'(i)) begin
+                if (update_slot[i]) begin
                     slot_data[i] <= result;
-                end else if (read_valid_2 && read_slot_2 == 3'(i)) begin
+                end else if (fill_slot[i]) begin
                     slot_data[i] <= read_data;
                 end
             end
@@ -603,13 +689,19 @@ module feature_accumulator #(
             stage_2                <= '0;
             stage_2_age_run        <= 8'd0;
             stage_2_age_difference <= 8'd0;
-            stage_2_count_young    <= 16'd0;
+            stage_2_count_a        <= 16'd0;
+            stage_2_count_b        <= 16'd0;
             stage_2_a_older        <= 1'b0;
             stage_2_a_later        <= 1'b0;
             stage_2_length         <= 9'd0;
             stage_2_column_sum     <= 11'd0;
             stage_3_valid          <= 1'b0;
             stage_3                <= '0;
+            update_slot            <= '0;
+            for (int q = 0; q < 4; q++) begin
+                operand_select[q] <= SLOTS'(1);
+                loser_select[q]   <= SLOTS'(1);
+            end
             stage_3_a_older        <= 1'b0;
             stage_3_a_later        <= 1'b0;
             stage_3_length         <= 9'd0;
@@ -631,7 +723,8 @@ module feature_accumulator #(
             stage_2_a_older        <= a_older;
             stage_2_a_later        <= (8'(stage_1.plane - last_a)) <= (8'(stage_1.plane - last_b));
             stage_2_age_difference <= a_older ? 8'(age_a - age_b) : 8'(age_b - age_a);
-            stage_2_count_young    <= !stage_1.merge ? 16'd0 : (a_older ? slot_count_b : slot_count_a);
+            stage_2_count_a        <= slot_count_a;
+            stage_2_count_b        <= slot_count_b;
             stage_2_age_run        <= stage_1.update ? (a_older ? age_a : age_b) : 8'd0;
             stage_2_length         <= {1'b0, stage_1.finish} - {1'b0, stage_1.start} + 9'd1;
             stage_2_column_sum     <= {1'b0, stage_1.lane, stage_1.start} + {1'b0, stage_1.lane, stage_1.finish};
@@ -639,14 +732,22 @@ module feature_accumulator #(
             // stage 3
             stage_3_valid     <= stage_2_valid;
             stage_3           <= stage_2;
+            for (int i = 0; i < SLOTS; i++) begin
+                update_slot[i]    <= stage_2_valid && (stage_2.new_label || stage_2.update || stage_2.merge)
+                                  && stage_2.slot_a == 3'(i);
+                for (int q = 0; q < 4; q++) begin
+                    operand_select[q][i] <= stage_2.slot_a == 3'(i);
+                    loser_select[q][i]   <= stage_2.slot_b == 3'(i);
+                end
+            end
             stage_3_a_older   <= stage_2_a_older;
             stage_3_a_later   <= stage_2_a_later;
             stage_3_length    <= stage_2_length;
             stage_3_product_p <= 17'(stage_2_length * stage_2_age_run);
             stage_3_product_x <= 19'((20'(stage_2_column_sum) * 20'(stage_2_length)) >> 1);
             // the rebase product is split in two halves that stage 3 adds
-            stage_3_product_m_low  <= 20'(stage_2_count_young * stage_2_age_difference[3:0]);
-            stage_3_product_m_high <= 20'(stage_2_count_young * stage_2_age_difference[7:4]);
+            stage_3_product_m_low  <= 20'(count_young * stage_2_age_difference[3:0]);
+            stage_3_product_m_high <= 20'(count_young * stage_2_age_difference[7:4]);
 
             feature_overflow <= record_valid && record_data[126];
         end
@@ -682,6 +783,23 @@ module feature_accumulator #(
     assert property (@(posedge clk) disable iff (!rst_n)
         accept && (miss_a || miss_b) |-> candidates != '0);
     assert property (@(posedge clk) disable iff (!rst_n)
+        accept && miss_a && miss_b |-> $countones(candidates) >= 2);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        accept && need_a |-> slot_a_hot == 8'(1) << slot_a && (!miss_a || victim_written == tag_valid[slot_a]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        accept && need_b |-> slot_b_hot == 8'(1) << slot_b);
+    assert property (@(posedge clk) disable iff (!rst_n)
         !(feature_lo_wen && feature_lo_ren));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        update_slot == (stage_3_valid && (stage_3.new_label || stage_3.update || stage_3.merge)
+                        ? 8'(1) << stage_3.slot_a : 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        fill_slot == (read_valid_2 ? 8'(1) << read_slot_2 : 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        operand_select[0] == 8'(1) << stage_3.slot_a && operand_select[1] == operand_select[0]
+        && operand_select[2] == operand_select[0] && operand_select[3] == operand_select[0]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        loser_select[0] == 8'(1) << stage_3.slot_b && loser_select[1] == loser_select[0]
+        && loser_select[2] == loser_select[0] && loser_select[3] == loser_select[0]);
 
 endmodule

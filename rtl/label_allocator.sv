@@ -15,11 +15,20 @@ module label_allocator (
 
     // The offered label is held outside the free map, so a take never
     // waits for the search and a label is never offered twice.
-    logic [255:0] released;
+    logic [255:0] map;
+    logic         offer_loaded;
     logic [255:0] claimed;
+    logic [255:0] released;
     logic         load;
     logic         search_valid;
     logic [7:0]   search_label;
+
+    // A label loaded into the offer register leaves the stored map one cycle
+    // later, decoded from the offer register, so a take drives ten flops and
+    // not all 256. The map seen outside and searched here is the stored map
+    // less that label, which is exactly the free set.
+    assign claimed  = {255'd0, offer_loaded} << offer_label;
+    assign free_map = map & ~claimed;
 
     // lowest free label
     always_comb begin
@@ -47,20 +56,21 @@ module label_allocator (
 
     assign load     = take || !offer_valid;
     assign released = free_mask | ({255'd0, free_valid} << free_label);
-    assign claimed  = {255'd0, load && search_valid} << search_label;
 
     // offer register and map
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offer_valid <= 1'b0;
-            offer_label <= 8'd0;
-            free_map    <= '1;
+            offer_valid  <= 1'b0;
+            offer_label  <= 8'd0;
+            offer_loaded <= 1'b0;
+            map          <= '1;
         end else begin
             if (load) begin
                 offer_valid <= search_valid;
                 offer_label <= search_label;
             end
-            free_map <= (free_map & ~claimed) | released;
+            offer_loaded <= load && search_valid;
+            map          <= free_map | released;
         end
     end
 

@@ -239,124 +239,160 @@ module labeler #(
     logic        has_winner;
     logic [7:0]  winner;
 
+    // outcome of one walk step
+    typedef struct packed {
+        logic       stall;
+        logic       ends;
+        logic       unmatched;
+        logic       union_valid;
+        logic [7:0] loser;
+        logic       winner_valid;
+        logic [7:0] winner;
+        logic [1:0] consume;
+    } step_t;
+
+    // Entries are in column order, so an entry ending at or after the run's
+    // end closes the walk, and one ending at or before it is never needed again.
+    function automatic step_t walk_step(input logic       first_valid,
+                                        input logic       second_valid,
+                                        input logic       more_entries,
+                                        input logic [7:0] first_start,
+                                        input logic [7:0] first_end,
+                                        input logic [7:0] first_root,
+                                        input logic [7:0] second_start,
+                                        input logic [7:0] second_end,
+                                        input logic [7:0] second_root,
+                                        input logic [7:0] start_column,
+                                        input logic [7:0] end_column,
+                                        input logic       winner_known,
+                                        input logic [7:0] winner_root);
+        step_t step;
+        logic  first_overlap;
+        logic  second_overlap;
+        logic  first_done;
+        logic  second_done;
+        logic  first_consumed;
+        logic  second_consumed;
+        logic  use_first;
+        logic  use_second;
+        logic  first_differs;
+        logic  second_differs;
+
+        first_overlap   = first_valid && !(first_end < start_column) && !(first_start > end_column);
+        first_done      = first_valid && first_end >= end_column;
+        first_consumed  = first_valid && first_end <= end_column;
+        second_overlap  = second_valid && !(second_end < start_column) && !(second_start > end_column);
+        second_done     = second_valid && second_end >= end_column;
+        second_consumed = second_valid && second_end <= end_column;
+
+        step       = '0;
+        use_first  = 1'b0;
+        use_second = 1'b0;
+        if (!first_valid) begin
+            step.stall = more_entries;
+            step.ends  = !more_entries;
+        end else if (first_done) begin
+            step.ends  = 1'b1;
+            use_first  = 1'b1;
+        end else if (!second_valid) begin
+            step.ends  = !more_entries;
+            use_first  = 1'b1;
+        end else begin
+            step.ends  = second_done;
+            use_first  = 1'b1;
+            use_second = 1'b1;
+        end
+
+        // A run that ends without any overlap takes a new label. Neither
+        // root compare below can change that outcome, so the allocator's
+        // take is decided from the column compares alone.
+        step.unmatched = step.ends && !winner_known && !(use_first && first_overlap)
+                      && !(use_second && second_overlap);
+
+        // one union per step: two different losers split the step
+        first_differs  = use_first && first_overlap && first_root != winner_root;
+        second_differs = use_second && second_overlap && second_root != winner_root;
+        if (winner_known && first_differs && second_differs && first_root != second_root) begin
+            use_second = 1'b0;
+            step.ends  = 1'b0;
+        end
+
+        if (winner_known) begin
+            step.winner_valid = 1'b1;
+            step.winner       = winner_root;
+            if (use_first && first_overlap && first_root != winner_root) begin
+                step.union_valid = 1'b1;
+                step.loser       = first_root;
+            end else if (use_second && second_overlap && second_root != winner_root) begin
+                step.union_valid = 1'b1;
+                step.loser       = second_root;
+            end
+        end else if (use_first && first_overlap) begin
+            step.winner_valid = 1'b1;
+            step.winner       = first_root;
+            if (use_second && second_overlap && second_root != first_root) begin
+                step.union_valid = 1'b1;
+                step.loser       = second_root;
+            end
+        end else if (use_second && second_overlap) begin
+            step.winner_valid = 1'b1;
+            step.winner       = second_root;
+        end
+
+        step.consume = 2'(use_first && first_consumed) + 2'(use_second && second_consumed);
+        return step;
+    endfunction
+
     logic [1:0]  lane;
     logic [7:0]  run_start;
     logic [7:0]  run_end;
-    logic [7:0]  first_start;
-    logic [7:0]  first_end;
-    logic [7:0]  second_start;
-    logic [7:0]  second_end;
-    logic        first_valid;
-    logic        second_valid;
-    logic        more_entries;
-    logic [7:0]  first_root;
-    logic [7:0]  second_root;
     logic [7:0]  winner_root;
-    logic        first_overlap;
-    logic        second_overlap;
-    logic        first_done;
-    logic        second_done;
-    logic        first_consumed;
-    logic        second_consumed;
-    logic        use_first;
-    logic        use_second;
+    step_t       lane_step [4];
+    step_t       chosen_step;
     logic        step_stall;
     logic        step_final;
     logic        step_union;
     logic [7:0]  step_loser;
     logic        step_winner_valid;
     logic [7:0]  step_winner;
-    logic [1:0]  step_consume;
     logic        step_label_valid;
     logic [7:0]  step_label;
+    logic        step_unmatched;
     logic        step_allocate;
     logic        step_drop;
 
-    assign lane         = item_lane;
-    assign run_start    = item_start;
-    assign run_end      = item_end;
-    assign first_valid  = window_count[lane] >= WINDOW_COUNT'(1);
-    assign second_valid = window_count[lane] >= WINDOW_COUNT'(2);
-    assign first_start  = window_start[lane][0];
-    assign first_end    = window_end[lane][0];
-    assign second_start = window_start[lane][1];
-    assign second_end   = window_end[lane][1];
-    assign first_root   = follow(window_root[lane][0], link_valid, link_loser, link_winner);
-    assign second_root  = follow(window_root[lane][1], link_valid, link_loser, link_winner);
-    assign winner_root  = follow(winner, link_valid, link_loser, link_winner);
-    assign more_entries = next_index[lane] < previous_count[lane] || in_flight[lane] != 4'd0;
+    assign lane        = item_lane;
+    assign run_start   = item_start;
+    assign run_end     = item_end;
+    assign winner_root = follow(winner, link_valid, link_loser, link_winner);
 
-    assign first_overlap   = first_valid && !(first_end < run_start) && !(first_start > run_end);
-    assign first_done      = first_valid && first_end >= run_end;
-    assign first_consumed  = first_valid && first_end <= run_end;
-    assign second_overlap  = second_valid && !(second_end < run_start) && !(second_start > run_end);
-    assign second_done     = second_valid && second_end >= run_end;
-    assign second_consumed = second_valid && second_end <= run_end;
-
-    // Entries are in column order, so an entry ending at or after the run's
-    // end closes the walk, and one ending at or before it is never needed again.
+    // Every lane's step is worked out from its own window, and the item's
+    // lane picks one outcome, so the lane select stands after the compares.
     always_comb begin
-        logic first_differs;
-        logic second_differs;
-        step_stall = 1'b0;
-        step_final = 1'b0;
-        use_first  = 1'b0;
-        use_second = 1'b0;
-        if (!first_valid) begin
-            step_stall = more_entries;
-            step_final = !more_entries;
-        end else if (first_done) begin
-            step_final = 1'b1;
-            use_first  = 1'b1;
-        end else if (!second_valid) begin
-            step_final = !more_entries;
-            use_first  = 1'b1;
-        end else begin
-            step_final = second_done;
-            use_first  = 1'b1;
-            use_second = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+            lane_step[k] = walk_step(window_count[k] >= WINDOW_COUNT'(1),
+                                     window_count[k] >= WINDOW_COUNT'(2),
+                                     next_index[k] < previous_count[k] || in_flight[k] != 4'd0,
+                                     window_start[k][0], window_end[k][0],
+                                     follow(window_root[k][0], link_valid, link_loser, link_winner),
+                                     window_start[k][1], window_end[k][1],
+                                     follow(window_root[k][1], link_valid, link_loser, link_winner),
+                                     run_start, run_end, has_winner, winner_root);
         end
-
-        // one union per step: two different losers split the step
-        first_differs  = use_first && first_overlap && first_root != winner_root;
-        second_differs = use_second && second_overlap && second_root != winner_root;
-        if (has_winner && first_differs && second_differs && first_root != second_root) begin
-            use_second = 1'b0;
-            step_final = 1'b0;
-        end
-
-        step_union        = 1'b0;
-        step_loser        = 8'd0;
-        step_winner_valid = 1'b0;
-        step_winner       = 8'd0;
-        if (has_winner) begin
-            step_winner_valid = 1'b1;
-            step_winner       = winner_root;
-            if (use_first && first_overlap && first_root != winner_root) begin
-                step_union = 1'b1;
-                step_loser = first_root;
-            end else if (use_second && second_overlap && second_root != winner_root) begin
-                step_union = 1'b1;
-                step_loser = second_root;
-            end
-        end else if (use_first && first_overlap) begin
-            step_winner_valid = 1'b1;
-            step_winner       = first_root;
-            if (use_second && second_overlap && second_root != first_root) begin
-                step_union = 1'b1;
-                step_loser = second_root;
-            end
-        end else if (use_second && second_overlap) begin
-            step_winner_valid = 1'b1;
-            step_winner       = second_root;
-        end
-
-        step_consume = 2'(use_first && first_consumed) + 2'(use_second && second_consumed);
     end
 
-    assign step_allocate    = step_final && !step_winner_valid && offer_valid;
-    assign step_drop        = step_final && !step_winner_valid && !offer_valid;
-    assign step_label_valid = step_final && (step_winner_valid || offer_valid);
+    assign chosen_step       = lane_step[lane];
+    assign step_stall        = chosen_step.stall;
+    assign step_final        = chosen_step.ends;
+    assign step_unmatched    = chosen_step.unmatched;
+    assign step_union        = chosen_step.union_valid;
+    assign step_loser        = chosen_step.loser;
+    assign step_winner_valid = chosen_step.winner_valid;
+    assign step_winner       = chosen_step.winner;
+
+    assign step_allocate    = step_unmatched && offer_valid;
+    assign step_drop        = step_unmatched && !offer_valid;
+    assign step_label_valid = (step_final && step_winner_valid) || step_allocate;
     assign step_label       = step_winner_valid ? step_winner : offer_label;
 
     // ------------------------------------------------------------------------
@@ -364,6 +400,8 @@ module labeler #(
     // ------------------------------------------------------------------------
     logic [255:0] root_live;
     logic [255:0] referenced;
+    logic [255:0] pending_map;
+    logic [255:0] release_bit;
     logic [255:0] pending;
     logic         drain_valid;
     logic [7:0]   drain_label;
@@ -398,7 +436,10 @@ module labeler #(
     logic do_stitch;
     logic do_close;
     logic do_plane_end;
-    logic fire;
+    logic fire_step;
+    logic fire_stitch;
+    logic fire_close;
+    logic fire_plane_end;
     logic [7:0] stitch_west;
     logic [7:0] stitch_east;
     logic       stitch_link;
@@ -428,17 +469,23 @@ module labeler #(
         end
     end
 
-    assign fire         = stage_2_free && (do_step || do_stitch || do_close || do_plane_end);
-    assign item_ready   = fire && ((do_step && step_final) || do_plane_end);
-    assign offer_take   = fire && do_step && step_allocate;
-    assign union_done   = fire && do_stitch;
-    assign close_issue  = fire && do_close;
+    // The actions exclude each other, so each one fires on its own select
+    // and on the free stage 2 alone.
+    assign fire_step      = stage_2_free && do_step;
+    assign fire_stitch    = stage_2_free && do_stitch;
+    assign fire_close     = stage_2_free && do_close;
+    assign fire_plane_end = stage_2_free && do_plane_end;
+
+    assign item_ready   = (fire_step && step_final) || fire_plane_end;
+    assign offer_take   = fire_step && step_allocate;
+    assign union_done   = fire_stitch;
+    assign close_issue  = fire_close;
     assign close_alone  = (!op_valid || op_plane_end) && feature_idle;
-    assign find_flush   = fire && do_plane_end;
-    assign stitch_clear = fire && do_plane_end;
+    assign find_flush   = fire_plane_end;
+    assign stitch_clear = fire_plane_end;
 
     // stitcher marks for runs at lane edges
-    assign mark_valid = fire && do_step && step_label_valid;
+    assign mark_valid = fire_step && step_label_valid;
     assign mark_lane  = lane;
     assign mark_west  = lane != 2'd3 && run_end == 8'hFF;
     assign mark_east  = lane != 2'd0 && run_start == 8'h00;
@@ -480,10 +527,13 @@ module labeler #(
             label_drop         <= 1'b0;
         end else begin
             logic op_load;
-            op_load = fire && ((do_step && (step_union || step_label_valid)) || (do_stitch && stitch_link)
-                               || do_close || do_plane_end);
-            if (op_load) begin
-                op_valid     <= 1'b1;
+            op_load = (fire_step && (step_union || step_label_valid)) || (fire_stitch && stitch_link)
+                    || fire_close || fire_plane_end;
+            // The operation register loads whenever stage 2 is free, since
+            // its fields are read only while op_valid is high. The late step
+            // outcome then reaches the fields as data and not as an enable.
+            if (stage_2_free) begin
+                op_valid     <= op_load;
                 op_new       <= do_step && step_allocate;
                 op_update    <= do_step && step_final && step_winner_valid;
                 op_merge     <= (do_step && step_union) || do_stitch;
@@ -497,12 +547,10 @@ module labeler #(
                 op_end       <= run_end;
                 op_sum       <= item_sum;
                 op_lossy     <= item_lossy || drop_in_plane;
-            end else if (op_ready) begin
-                op_valid <= 1'b0;
             end
 
             // merge table writes: a link, or the reset of a new label
-            port_b_valid <= fire && ((do_step && (step_union || step_allocate)) || (do_stitch && stitch_link));
+            port_b_valid <= (fire_step && (step_union || step_allocate)) || (fire_stitch && stitch_link);
             if (do_stitch) begin
                 port_b_address <= stitch_east;
                 port_b_data    <= {8'd0, stitch_west};
@@ -515,19 +563,19 @@ module labeler #(
             end
 
             // current list
-            list_write_valid   <= fire && do_step && step_label_valid;
+            list_write_valid   <= fire_step && step_label_valid;
             list_write_side    <= !role;
             list_write_address <= {lane, current_count[lane][5:0]};
             list_write_data    <= {1'b1, step_label, run_end, run_start};
 
             // label state updates
-            allocate_valid  <= fire && do_step && step_allocate;
-            loser_valid     <= fire && ((do_step && step_union) || (do_stitch && stitch_link));
+            allocate_valid  <= fire_step && step_allocate;
+            loser_valid     <= (fire_step && step_union) || (fire_stitch && stitch_link);
             loser_label     <= do_stitch ? stitch_east : step_loser;
-            reference_valid <= fire && do_step && step_label_valid;
+            reference_valid <= fire_step && step_label_valid;
             reference_label <= step_label;
-            plane_end_pulse <= fire && do_plane_end;
-            label_drop      <= fire && do_step && step_drop;
+            plane_end_pulse <= fire_plane_end;
+            label_drop      <= fire_step && step_drop;
         end
     end
 
@@ -573,7 +621,7 @@ module labeler #(
             logic [3:0] total;
 
             // run in progress
-            if (fire && do_step) begin
+            if (fire_step) begin
                 run_active <= !step_final;
                 has_winner <= !step_final && step_winner_valid;
                 winner     <= step_winner;
@@ -582,10 +630,10 @@ module labeler #(
             end
 
             // previous-list reads, dropped when a plane end retires the list
-            read_valid  <= prefetch_issue && !(fire && do_plane_end);
+            read_valid  <= prefetch_issue && !fire_plane_end;
             read_lane   <= prefetch_lane;
             read_side   <= role;
-            entry_valid <= read_valid && !(fire && do_plane_end);
+            entry_valid <= read_valid && !fire_plane_end;
             entry_lane  <= read_lane;
             entry_side  <= read_side;
             if (read_valid && !read_side) begin
@@ -609,7 +657,7 @@ module labeler #(
                 logic [WINDOW_COUNT-1:0] consume;
                 logic [WINDOW_COUNT-1:0] remaining;
                 logic                    push;
-                consume   = (fire && do_step && lane == 2'(k)) ? WINDOW_COUNT'(step_consume) : '0;
+                consume   = (fire_step && lane == 2'(k)) ? WINDOW_COUNT'(lane_step[k].consume) : '0;
                 remaining = window_count[k] - consume;
                 push      = result_valid && result_lane == 2'(k);
 
@@ -643,27 +691,30 @@ module labeler #(
                     next_index[k] <= next_index[k] + 7'd1;
                 end
 
-                // current list and the next plane's first window
+                // The next plane's first window. Every step of the lane writes
+                // the entry at the lane's count with the lane's own outcome,
+                // and the step that gives the run its label writes it last,
+                // so the step outcome enables nothing here.
                 for (int i = 0; i < WINDOW_DEPTH; i++) begin
-                    if (fire && do_step && step_label_valid && lane == 2'(k) && current_count[k] == 7'(i)) begin
+                    if (lane == 2'(k) && current_count[k] == 7'(i)) begin
                         preload_start[k][i] <= run_start;
                         preload_end[k][i]   <= run_end;
-                        preload_root[k][i]  <= step_label;
+                        preload_root[k][i]  <= lane_step[k].winner_valid ? lane_step[k].winner : offer_label;
                     end else begin
                         preload_root[k][i]  <= follow(preload_root[k][i], link_valid, link_loser, link_winner);
                     end
                 end
-                if (fire && do_step && step_label_valid && lane == 2'(k)) begin
+                if (fire_step && step_label_valid && lane == 2'(k)) begin
                     current_count[k] <= current_count[k] + 7'd1;
                 end
             end
 
-            if (fire && do_step && step_drop) begin
+            if (fire_step && step_drop) begin
                 drop_in_plane <= 1'b1;
             end
 
             // plane end: the current list becomes the previous one
-            if (fire && do_plane_end) begin
+            if (fire_plane_end) begin
                 role             <= !role;
                 drop_in_plane    <= 1'b0;
                 in_flight_total  <= 4'd0;
@@ -700,6 +751,11 @@ module labeler #(
     logic [8:0]   close_count;
     logic [8:0]   pending_count;
 
+    // A close leaves the stored pending map one cycle later, decoded from
+    // the release register, so the close decision does not enable 256 flops.
+    assign release_bit = {255'd0, release_valid} << release_label;
+    assign pending     = pending_map & ~release_bit;
+
     // a new label is also referenced, so its bit comes from the same decoder
     assign loser_bit     = {255'd0, loser_valid} << loser_label;
     assign reference_bit = {255'd0, reference_valid} << reference_label;
@@ -707,7 +763,7 @@ module labeler #(
     assign offer_bit     = {255'd0, offer_valid} << offer_label;
     assign merged        = ~free_map & ~offer_bit & ~allocate_bit & ~root_live & ~pending;
     assign close_set     = root_live & ~referenced;
-    assign drain_load    = !drain_valid || (fire && do_close);
+    assign drain_load    = !drain_valid || fire_close;
 
     // closes still waiting when the next plane ends are dropped
     assign free_mask = plane_end_pulse ? ((merged & ~referenced) | pending) : 256'd0;
@@ -724,7 +780,7 @@ module labeler #(
         if (!rst_n) begin
             root_live     <= '0;
             referenced    <= '0;
-            pending       <= '0;
+            pending_map   <= '0;
             drain_valid   <= 1'b0;
             drain_label   <= 8'd0;
             drop_count    <= 9'd0;
@@ -738,12 +794,12 @@ module labeler #(
             if (plane_end_pulse) begin
                 root_live   <= root_live & referenced;
                 referenced  <= '0;
-                pending     <= close_set;
+                pending_map <= close_set;
                 drain_valid <= 1'b0;
             end else begin
-                root_live  <= (root_live | allocate_bit) & ~loser_bit;
-                referenced <= referenced | reference_bit;
-                pending    <= (fire && do_close) ? (pending & ~drain_bit) : pending;
+                root_live   <= (root_live | allocate_bit) & ~loser_bit;
+                referenced  <= referenced | reference_bit;
+                pending_map <= pending;
                 if (drain_load) begin
                     drain_valid <= drain_search[8];
                     drain_label <= drain_search[7:0];
@@ -752,7 +808,7 @@ module labeler #(
 
             if (plane_end_pulse) begin
                 pending_count <= close_count;
-            end else if (fire && do_close) begin
+            end else if (fire_close) begin
                 pending_count <= pending_count - 9'd1;
             end
 
@@ -765,7 +821,7 @@ module labeler #(
             record_drop <= drop_count != 9'd0;
 
             // a closed root is free once its close is issued
-            release_valid <= fire && do_close;
+            release_valid <= fire_close;
             release_label <= drain_label;
         end
     end
@@ -811,7 +867,7 @@ module labeler #(
 
     // a run never takes more than its region
     assert property (@(posedge clk) disable iff (!rst_n)
-        fire && do_step && step_label_valid |-> current_count[lane] < 7'd64);
+        fire_step && step_label_valid |-> current_count[lane] < 7'd64);
 
     // the pending count follows the map
     assert property (@(posedge clk) disable iff (!rst_n)

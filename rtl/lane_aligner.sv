@@ -24,7 +24,9 @@ module lane_aligner (
     output logic            skew_error_event,
 
     // labeling core
-    output logic [7:0]      plane_number
+    output logic [7:0]      plane_number,
+    output logic            plane_start,
+    output logic [3:0]      plane_lanes
 );
 
     // round trip of a start or flush through both port registers, with margin
@@ -104,11 +106,15 @@ module lane_aligner (
         end
     end
 
+    // The tags are compared in pairs, not against the reference tag, so the
+    // enables join the decision after the compares and not ahead of them.
     always_comb begin
         tags_equal = 1'b1;
-        for (int k = 0; k < 4; k++) begin
-            if (lanes_enabled[k] && (tag_q[k] != reference_tag)) begin
-                tags_equal = 1'b0;
+        for (int i = 0; i < 3; i++) begin
+            for (int j = i + 1; j < 4; j++) begin
+                if (lanes_enabled[i] && lanes_enabled[j] && (tag_q[i] != tag_q[j])) begin
+                    tags_equal = 1'b0;
+                end
             end
         end
     end
@@ -153,15 +159,23 @@ module lane_aligner (
     assign tag_mismatch_event = tag_mismatch;
     assign skew_error_event   = skew_error;
 
+    // A plane takes exactly the lanes that were started, which can differ
+    // from the enable set of the same cycle when an enable changes during
+    // the start. The run arbiter gets its own registered copy of the start
+    // and of the plane's lanes, so that align_start drives only its ports.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush_pending <= 1'b0;
             holdoff       <= '0;
             align_start   <= '0;
             align_flush   <= 1'b0;
+            plane_start   <= 1'b0;
+            plane_lanes   <= '0;
         end else begin
             align_start <= start_line ? lanes_enabled : 4'b0000;
             align_flush <= flush_now;
+            plane_start <= start_line;
+            plane_lanes <= start_line ? lanes_enabled : lane_enabled;
 
             if (flush_request) begin
                 flush_pending <= 1'b1;

@@ -65,12 +65,18 @@ module record_output (
     end
 
     // Credit counts records in flight from the feature pipeline, so the
-    // queue always has room when a record arrives.
+    // queue always has room when a record arrives. An arriving record moves
+    // from in flight to queued, so the sum takes only the close and the pop,
+    // and m_axis_tready, which comes late, picks one of two compares.
+    logic [3:0] committed;
+
+    assign committed = {1'b0, queue_count} + {1'b0, in_flight} + {3'd0, close_issue};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             close_credit <= 1'b1;
         end else begin
-            close_credit <= ({1'b0, queue_count_next} + {1'b0, in_flight_next}) < 4'(QUEUE_DEPTH);
+            close_credit <= pop ? (committed <= 4'(QUEUE_DEPTH)) : (committed < 4'(QUEUE_DEPTH));
         end
     end
 
@@ -83,10 +89,13 @@ module record_output (
             high_half     <= 1'b0;
             records_sent  <= 1'b0;
         end else begin
+            // The data register loads on every free beat, and an idle beat
+            // clears it, so the bus stays quiet and the late m_axis_tready
+            // only enables it.
             if (beat_load) begin
                 m_axis_tvalid <= head_valid;
+                m_axis_tdata  <= !head_valid ? 64'd0 : (high_half ? head[127:64] : head[63:0]);
                 if (head_valid) begin
-                    m_axis_tdata <= high_half ? head[127:64] : head[63:0];
                     m_axis_tlast <= high_half;
                     high_half    <= !high_half;
                 end
@@ -102,6 +111,10 @@ module record_output (
         close_issue |-> close_credit);
     assert property (@(posedge clk) disable iff (!rst_n)
         (queue_count + in_flight) <= 3'(QUEUE_DEPTH));
+
+    // quiet bus while idle
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !m_axis_tvalid |-> m_axis_tdata == 64'd0);
 
     // An uncontended close reaches the host within 12 cycles: the check runs
     // 12 cycles after the close and needs m_axis_tready high over the window.

@@ -76,12 +76,14 @@ module run_arbiter #(
     logic [7:0]              current_plane;
     logic [3:0]              current_lanes;
 
-    // output pair
+    // output pair, with one copy of the read pointer per 12-bit group
     item_t                   out_queue [2];
-    logic                    out_read;
+    logic [3:0]              out_read;
     logic                    out_write;
     logic [1:0]              out_count;
+    logic                    out_push;
     logic                    item_pop;
+    item_t                   out_head;
 
     // ------------------------------------------------------------------------
     // Lane capture and queues
@@ -239,26 +241,36 @@ module run_arbiter #(
     // ------------------------------------------------------------------------
     // Output pair
     // ------------------------------------------------------------------------
+    assign out_push   = emit_run || emit_plane_end;
     assign item_pop   = item_valid && item_ready;
     assign item_valid = out_count != 2'd0;
-    assign {item_plane_end, item_lane, item_start, item_end, item_sum, item_plane, item_lossy} = out_queue[out_read];
+
+    // The labeler's pop arrives late in the cycle, so it moves only the read
+    // pointer, and each copy of the pointer selects 12 bits of the head.
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            out_head[12 * g +: 12] = out_queue[out_read[g]][12 * g +: 12];
+        end
+    end
+
+    assign {item_plane_end, item_lane, item_start, item_end, item_sum, item_plane, item_lossy} = out_head;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_queue[0] <= '0;
             out_queue[1] <= '0;
-            out_read     <= 1'b0;
+            out_read     <= '0;
             out_write    <= 1'b0;
             out_count    <= 2'd0;
         end else begin
-            if (emit_run || emit_plane_end) begin
+            if (out_push) begin
                 out_queue[out_write] <= out_item;
                 out_write            <= !out_write;
             end
             if (item_pop) begin
-                out_read <= !out_read;
+                out_read <= ~out_read;
             end
-            out_count <= out_count + 2'(emit_run || emit_plane_end) - 2'(item_pop);
+            out_count <= out_count + 2'(out_push) - 2'(item_pop);
         end
     end
 
@@ -274,5 +286,7 @@ module run_arbiter #(
         (run_valid & run_ready & run_last & run_partial & ~run_empty) == 4'd0);
     assert property (@(posedge clk) disable iff (!rst_n)
         (run_valid & run_ready & ~run_last & (run_empty | run_partial)) == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        out_read == 4'b0000 || out_read == 4'b1111);
 
 endmodule

@@ -35,6 +35,8 @@ module seam_stitcher (
     logic [2:0] request;
     logic [2:0] mark_west_seam;
     logic [2:0] mark_east_seam;
+    logic [2:0] west_place;
+    logic [2:0] east_place;
     logic [1:0] union_seam;
 
     function automatic logic [7:0] follow(input logic [7:0] label,
@@ -46,8 +48,10 @@ module seam_stitcher (
 
     always_comb begin
         for (int j = 0; j < 3; j++) begin
-            mark_west_seam[j] = mark_valid && mark_west && mark_lane == 2'(j);
-            mark_east_seam[j] = mark_valid && mark_east && mark_lane == 2'(j + 1);
+            west_place[j]     = mark_west && mark_lane == 2'(j);
+            east_place[j]     = mark_east && mark_lane == 2'(j + 1);
+            mark_west_seam[j] = mark_valid && west_place[j];
+            mark_east_seam[j] = mark_valid && east_place[j];
             west_now[j]       = follow(west_root[j], link_valid, link_loser, link_winner);
             east_now[j]       = follow(east_root[j], link_valid, link_loser, link_winner);
         end
@@ -91,18 +95,26 @@ module seam_stitcher (
             compared   <= 3'd0;
             matched    <= 3'd0;
         end else begin
+            // A side that is not yet valid takes the label of every step at
+            // its seam, and the step that marks it comes last, so the late
+            // mark_valid only sets the valid bit. The label is already a
+            // root after this cycle's link.
             for (int j = 0; j < 3; j++) begin
                 if (mark_west_seam[j]) begin
                     west_valid[j] <= 1'b1;
-                    west_root[j]  <= follow(mark_label, link_valid, link_loser, link_winner);
+                end
+                if (west_place[j] && !west_valid[j]) begin
+                    west_root[j] <= mark_label;
                 end else begin
-                    west_root[j]  <= west_now[j];
+                    west_root[j] <= west_now[j];
                 end
                 if (mark_east_seam[j]) begin
                     east_valid[j] <= 1'b1;
-                    east_root[j]  <= follow(mark_label, link_valid, link_loser, link_winner);
+                end
+                if (east_place[j] && !east_valid[j]) begin
+                    east_root[j] <= mark_label;
                 end else begin
-                    east_root[j]  <= east_now[j];
+                    east_root[j] <= east_now[j];
                 end
                 compared[j] <= west_valid[j] && east_valid[j] && !mark_west_seam[j] && !mark_east_seam[j];
                 matched[j]  <= west_now[j] == east_now[j];
@@ -123,5 +135,7 @@ module seam_stitcher (
         mark_valid && mark_east && !clear |-> mark_lane != 2'd0 && !east_valid[mark_lane - 2'd1]);
     assert property (@(posedge clk) disable iff (!rst_n)
         union_done |-> union_valid);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        mark_valid && link_valid |-> mark_label != link_loser);
 
 endmodule

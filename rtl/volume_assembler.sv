@@ -334,14 +334,10 @@ module volume_assembler (
         .started_tag        (started_tag),
         .tag_mismatch_event (tag_mismatch_event),
         .skew_error_event   (skew_error_event),
-        .plane_number       (plane_number)
+        .plane_number       (plane_number),
+        .plane_start        (plane_start),
+        .plane_lanes        (plane_lanes)
     );
-
-    // The extractors send plane L-1 while line L is written. A plane takes
-    // exactly the lanes that were started, which can differ from the enable
-    // mask of the same cycle when an enable changes during the start.
-    assign plane_start = (align_start != 4'b0000);
-    assign plane_lanes = plane_start ? align_start : lanes_enabled;
 
     // ------------------------------------------------------------------------
     // Labeling core
