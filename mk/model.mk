@@ -37,6 +37,6 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 	touch $@
 
 $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier
-	timeout 300 $< > $(MODEL_DIR)/$*.log 2>&1; test $$? -ne 124
+	timeout 300 $< > $(MODEL_DIR)/$*.log 2>&1 || test $$? -ne 124
 	grep -q 'error(s) found' $(MODEL_DIR)/$*.log
 	touch $@
