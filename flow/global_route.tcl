@@ -26,10 +26,15 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 
-# repair on the global routes
+# Repair on the global routes. Extraction after detailed routing reads some
+# long nets slower than the global routes' estimate, so setup keeps the
+# level's margin here and the routed design needs no repair to meet timing.
+if {![info exists route_setup_margin]} {
+    set route_setup_margin 0.0
+}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

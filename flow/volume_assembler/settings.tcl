@@ -49,3 +49,7 @@ set scan_clock_port  core_clk
 
 # clock tree and repair
 set hold_margin      0.1
+
+# The top's routed slack read 0.84 ns below its global-route estimate
+# (+0.425 against -0.412 ns at commit 7dded58, on the labeler's drain search)
+set route_setup_margin 0.6
