@@ -214,6 +214,8 @@ module feature_accumulator #(
     logic [2:0]       victim_second;
     logic [2:0]       slot_a;
     logic [2:0]       slot_b;
+    logic [SLOTS-1:0] slot_a_hot;
+    logic [SLOTS-1:0] slot_b_hot;
     logic             victim_written;
     logic             miss_a;
     logic             miss_b;
@@ -239,25 +241,103 @@ module feature_accumulator #(
     assign miss_a        = need_a && !hit_a;
     assign miss_b        = need_b && !hit_b;
     assign candidates    = unpinned & ~hit_a_mask & ~hit_b_mask;
+
+    // reference victims, read by the assertions only
     assign victim_first  = pick_victim(candidates, ~tag_valid, recent);
     assign victim_second = pick_victim(candidates & ~(8'd1 << victim_first), ~tag_valid, recent);
-    assign slot_a        = hit_a ? first_of(hit_a_mask) : victim_first;
-    assign slot_b        = hit_b ? first_of(hit_b_mask) : (miss_a ? victim_second : victim_first);
 
     // The first victim is an empty slot whenever one is a candidate, so
     // whether it needs a write-back is known from the masks alone.
     assign victim_written = (candidates & ~tag_valid) == '0;
 
-    // a new label is never read, so a free victim needs no job at all
+    // Victims without the tag compares. A valid tag sits in one slot at
+    // most, so a hit mask has one bit at most, and a victim is needed only
+    // while one of the two masks is empty. Each victim that one hit can
+    // leave is therefore picked from the slot registers alone, with its tag
+    // and valid bit, and the compares only select among them.
+    logic [SLOTS-1:0] spare_first       [SLOTS];
+    logic [7:0]       spare_first_tag   [SLOTS];
+    logic [SLOTS-1:0] spare_first_valid;
+    logic [SLOTS-1:0] free_first;
+    logic [SLOTS-1:0] free_second;
+    logic [7:0]       free_first_tag;
+    logic [7:0]       free_second_tag;
+    logic             free_second_valid;
+    logic [SLOTS-1:0] hit_either;
+    logic [SLOTS-1:0] victim_hot;
+    logic [7:0]       victim_tag;
+    logic             victim_valid;
+    logic [SLOTS-1:0] job_b_hot;
+    logic [7:0]       job_b_tag;
+    logic             job_b_valid;
+
+    function automatic logic [7:0] tag_of(input logic [SLOTS-1:0] hot, input logic [7:0] tags [SLOTS]);
+        logic [7:0] tag;
+        tag = 8'd0;
+        for (int i = 0; i < SLOTS; i++) begin
+            tag = tag | (hot[i] ? tags[i] : 8'd0);
+        end
+        return tag;
+    endfunction
+
+    function automatic logic [2:0] index_of(input logic [SLOTS-1:0] hot);
+        logic [2:0] index;
+        index = 3'd0;
+        for (int i = 0; i < SLOTS; i++) begin
+            index = index | (hot[i] ? 3'(i) : 3'd0);
+        end
+        return index;
+    endfunction
+
     always_comb begin
-        job_a.slot        = slot_a;
+        for (int j = 0; j < SLOTS; j++) begin
+            spare_first[j]       = pick_victim_hot(unpinned & ~(SLOTS'(1) << j), ~tag_valid, recent);
+            spare_first_tag[j]   = tag_of(spare_first[j], slot_tag);
+            spare_first_valid[j] = (spare_first[j] & tag_valid) != '0;
+        end
+    end
+
+    assign free_first        = pick_victim_hot(unpinned, ~tag_valid, recent);
+    assign free_second       = pick_victim_hot(unpinned & ~free_first, ~tag_valid, recent);
+    assign free_first_tag    = tag_of(free_first, slot_tag);
+    assign free_second_tag   = tag_of(free_second, slot_tag);
+    assign free_second_valid = (free_second & tag_valid) != '0;
+
+    // First victim beside the one hit, if any. Its valid bit is read only
+    // by the loser's job after a hit on the winner, so it stays low without one.
+    assign hit_either = hit_a_mask | hit_b_mask;
+
+    always_comb begin
+        victim_hot   = (hit_either == '0) ? free_first : '0;
+        victim_tag   = (hit_either == '0) ? free_first_tag : 8'd0;
+        victim_valid = 1'b0;
+        for (int j = 0; j < SLOTS; j++) begin
+            victim_hot   = victim_hot | (hit_either[j] ? spare_first[j] : '0);
+            victim_tag   = victim_tag | (hit_either[j] ? spare_first_tag[j] : 8'd0);
+            victim_valid = victim_valid | (hit_either[j] && spare_first_valid[j]);
+        end
+    end
+
+    assign job_b_hot   = miss_a ? free_second : victim_hot;
+    assign job_b_tag   = miss_a ? free_second_tag : victim_tag;
+    assign job_b_valid = miss_a ? free_second_valid : victim_valid;
+
+    assign slot_a_hot = hit_a ? hit_a_mask : victim_hot;
+    assign slot_b_hot = hit_b ? hit_b_mask : job_b_hot;
+    assign slot_a     = index_of(slot_a_hot);
+    assign slot_b     = index_of(slot_b_hot);
+
+    // Jobs are pushed on misses only, so their fields take the victims
+    // directly. A new label is never read, so a free victim needs no job.
+    always_comb begin
+        job_a.slot        = index_of(victim_hot);
         job_a.write_back  = victim_written;
-        job_a.write_label = slot_tag[slot_a];
+        job_a.write_label = victim_tag;
         job_a.read        = !op_new;
         job_a.read_label  = op_label_a;
-        job_b.slot        = slot_b;
-        job_b.write_back  = tag_valid[slot_b];
-        job_b.write_label = slot_tag[slot_b];
+        job_b.slot        = index_of(job_b_hot);
+        job_b.write_back  = job_b_valid;
+        job_b.write_label = job_b_tag;
         job_b.read        = 1'b1;
         job_b.read_label  = op_label_b;
     end
@@ -514,10 +594,6 @@ module feature_accumulator #(
     // form. A slot is unpinned next cycle exactly when its count less the
     // releases of stage 3 is zero and the operation pins nothing there, so
     // the compare with zero is made from registers alone.
-    logic [SLOTS-1:0]     slot_a_hot;
-    logic [SLOTS-1:0]     slot_b_hot;
-    logic [SLOTS-1:0]     victim_first_hot;
-    logic [SLOTS-1:0]     victim_second_hot;
     logic [SLOTS-1:0]     pin_a;
     logic [SLOTS-1:0]     pin_b;
     logic [SLOTS-1:0]     release_a;
@@ -525,12 +601,8 @@ module feature_accumulator #(
     logic [SLOTS-1:0]     unpinned_next;
     logic [3:0]           pins_next [SLOTS];
 
-    assign victim_first_hot  = pick_victim_hot(candidates, ~tag_valid, recent);
-    assign victim_second_hot = pick_victim_hot(candidates & ~victim_first_hot, ~tag_valid, recent);
-    assign slot_a_hot        = hit_a ? lowest_of(hit_a_mask) : victim_first_hot;
-    assign slot_b_hot        = hit_b ? lowest_of(hit_b_mask) : (miss_a ? victim_second_hot : victim_first_hot);
-    assign pin_a             = (accept && need_a) ? slot_a_hot : '0;
-    assign pin_b             = (accept && need_b) ? slot_b_hot : '0;
+    assign pin_a = (accept && need_a) ? slot_a_hot : '0;
+    assign pin_b = (accept && need_b) ? slot_b_hot : '0;
 
     always_comb begin
         for (int i = 0; i < SLOTS; i++) begin
@@ -581,20 +653,21 @@ module feature_accumulator #(
             if (accept) begin
                 op_queue[op_write] <= incoming;
                 op_write           <= op_write + 1'b1;
-                if (need_a) begin
-                    slot_tag[slot_a]  <= op_label_a;
-                    tag_valid[slot_a] <= !op_close;
-                end
-                if (need_b) begin
-                    slot_tag[slot_b]  <= op_label_b;
-                    tag_valid[slot_b] <= 1'b0;
+                for (int i = 0; i < SLOTS; i++) begin
+                    if (need_a && slot_a_hot[i]) begin
+                        slot_tag[i]  <= op_label_a;
+                        tag_valid[i] <= !op_close;
+                    end
+                    if (need_b && slot_b_hot[i]) begin
+                        slot_tag[i]  <= op_label_b;
+                        tag_valid[i] <= 1'b0;
+                    end
                 end
                 // reference bits age once every candidate was used
                 if ((candidates & tag_valid & ~recent) == '0) begin
-                    recent <= '0;
-                end
-                if (need_a && !op_close) begin
-                    recent[slot_a] <= 1'b1;
+                    recent <= (need_a && !op_close) ? slot_a_hot : '0;
+                end else if (need_a && !op_close) begin
+                    recent <= recent | slot_a_hot;
                 end
             end
             if (issue) begin
@@ -662,11 +735,13 @@ module feature_accumulator #(
                     slot_data[i] <= read_data;
                 end
             end
-            if (accept && miss_a) begin
-                filled[slot_a] <= !(job_a.write_back || job_a.read);
-            end
-            if (accept && miss_b) begin
-                filled[slot_b] <= 1'b0;
+            for (int i = 0; i < SLOTS; i++) begin
+                if (accept && miss_a && victim_hot[i]) begin
+                    filled[i] <= !(job_a.write_back || job_a.read);
+                end
+                if (accept && miss_b && job_b_hot[i]) begin
+                    filled[i] <= 1'b0;
+                end
             end
             if (job_pop && !head_job.read) begin
                 filled[head_job.slot] <= 1'b1;
@@ -788,6 +863,24 @@ module feature_accumulator #(
         accept && need_a |-> slot_a_hot == 8'(1) << slot_a && (!miss_a || victim_written == tag_valid[slot_a]));
     assert property (@(posedge clk) disable iff (!rst_n)
         accept && need_b |-> slot_b_hot == 8'(1) << slot_b);
+
+    // victims picked beside the compares against the priority encoders
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $onehot0(hit_a_mask) && $onehot0(hit_b_mask));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        accept && need_a |-> slot_a == (hit_a ? first_of(hit_a_mask) : victim_first));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        accept && need_b
+        |-> slot_b == (hit_b ? first_of(hit_b_mask) : (miss_a ? victim_second : victim_first)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        push_job_a |-> job_a.slot == slot_a && job_a.write_label == slot_tag[slot_a]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        push_job_b |-> job_b.slot == slot_b && job_b.write_back == tag_valid[slot_b]
+                       && job_b.write_label == slot_tag[slot_b]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        accept && miss_a |-> victim_hot == 8'(1) << slot_a);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        accept && miss_b |-> job_b_hot == 8'(1) << slot_b);
     assert property (@(posedge clk) disable iff (!rst_n)
         !(feature_lo_wen && feature_lo_ren));
     assert property (@(posedge clk) disable iff (!rst_n)
