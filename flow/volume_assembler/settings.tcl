@@ -50,6 +50,6 @@ set scan_clock_port  core_clk
 # clock tree and repair
 set hold_margin      0.1
 
-# The top's routed slack read 0.84 ns below its global-route estimate
-# (+0.425 against -0.412 ns at commit 7dded58, on the labeler's drain search)
-set route_setup_margin 0.6
+# The top's routed slack read 0.84 to 0.87 ns below its global-route estimate
+# (+0.737 against -0.128 ns at commit a7b73bc, on the allocator's offer loop)
+set route_setup_margin 0.9
