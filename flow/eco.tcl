@@ -43,12 +43,12 @@ write_spef $results/5_3_eco.spef
 read_spef $results/5_3_eco.spef
 
 # Repair rounds on extracted wires. Sign-off reads the slow corner with
-# more capacitance than these rules, so setup keeps a margin too.
+# 1.12 times the capacitance of these rules, so the rounds count wires so.
 if {![info exists setup_margin]} {
     set setup_margin 0.0
 }
 repair_routed_design $setup_margin $hold_margin $rcx_rules \
-    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] 1.12
 
 set markers [route_markers $results/reports/5_3_eco_drc.rpt]
 set antennas [check_antennas -report_file $results/reports/5_3_eco_antennas.rpt]

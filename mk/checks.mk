@@ -6,7 +6,7 @@ CHECKS        := build/checks
 CHECK_THREADS := 4
 FLAT_SESSIONS := scripts/flat_sessions.sh
 FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=build/lane_slice/views
-FLAT_INPUTS    = $(CHECKS)/flat/lane_slice.spef $(CHECKS)/flat/volume_assembler.spef scripts/flat_design.tcl
+FLAT_INPUTS    = $(CHECKS)/flat/lane_slice.ready $(CHECKS)/flat/volume_assembler.ready scripts/flat_design.tcl
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-gray-bus check-clock-slew \
                  check-topmetal2 check-scan-shift check-four-state
@@ -36,29 +36,18 @@ check-cases:
 # Netlists and parasitics for flat timing
 # ----------------------------------------------------------------------------
 
-# The routed level's own netlist and extracted parasitics where they exist,
-# else the clock-tree database with wires estimated from the placement
-flat_source = $(firstword $(wildcard build/$(1)/6_final.spef) build/$(1)/4_cts.odb)
-
-check-flat-parasitics: $(CHECKS)/flat/lane_slice.spef $(CHECKS)/flat/volume_assembler.spef
+# The routed level's own netlist and the parasitics of each corner's RC,
+# as the hand-off views extract them (capacitance 1.12 and 0.88 times the
+# nominal rules' at slow and fast, as sign-off reads them)
+check-flat-parasitics: $(CHECKS)/flat/lane_slice.ready $(CHECKS)/flat/volume_assembler.ready
 
 define flat_level
-$(CHECKS)/flat/$(1).spef: THREADS = $(CHECK_THREADS)
-$(CHECKS)/flat/$(1).spef: $(call flat_source,$(1)) scripts/flat_parasitics.tcl
+$(CHECKS)/flat/$(1).ready: build/$(1)/6_final.odb build/$(1)/views/$(1)_slow.spef build/$(1)/views/$(1)_fast.spef
 	@mkdir -p $$(@D)
-	if [ -f build/$(1)/6_final.spef ]; then \
-	  cp build/$(1)/6_final.v $(CHECKS)/flat/$(1).v; \
-	  cp build/$(1)/6_final.spef $$@.tmp; \
-	  echo "$(1) extracted from the routed layout build/$(1)/6_final" > $(CHECKS)/flat/$(1).source; \
-	else \
-	  FLAT_DB=build/$(1)/4_cts.odb FLAT_OUT=$(CHECKS)/flat/tmp_$(1) \
-	    $$(LAYOUT) scripts/flat_parasitics.tcl > $(CHECKS)/flat/$(1).log 2>&1 \
-	    || { tail -20 $(CHECKS)/flat/$(1).log; exit 1; }; \
-	  mv $(CHECKS)/flat/tmp_$(1)/$(1).v $(CHECKS)/flat/tmp_$(1)/$(1).source $(CHECKS)/flat/; \
-	  mv $(CHECKS)/flat/tmp_$(1)/$(1).spef $$@.tmp; \
-	  rmdir $(CHECKS)/flat/tmp_$(1); \
-	fi
-	mv $$@.tmp $$@
+	cp build/$(1)/6_final.v $(CHECKS)/flat/$(1).v
+	for corner in slow fast; do cp build/$(1)/views/$(1)_$$$$corner.spef $(CHECKS)/flat/$(1)_$$$$corner.spef; done
+	echo "$(1) extracted from the routed layout build/$(1)/6_final at the corner's RC" > $(CHECKS)/flat/$(1).source
+	touch $$@
 	@cat $(CHECKS)/flat/$(1).source
 endef
 $(foreach level,lane_slice volume_assembler,$(eval $(call flat_level,$(level))))

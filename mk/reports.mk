@@ -40,7 +40,7 @@ GRAY_ENV     = GRAY_FLAT=$(CHECKS)/flat REPORT_RUNS="$(REPORT_RUNS)" REPORT_COMM
 # are removed, so a session that stops early cannot leave them in the table.
 report-gray-bus: scripts/gray_bus_report.tcl $(REPORT_SCRIPTS)
 	for level in lane_slice volume_assembler; do \
-	  test -f build/$$level/6_final.spef || { echo "no routed parasitics build/$$level/6_final.spef"; exit 1; }; \
+	  test -f build/$$level/views/$${level}_slow.spef || { echo "no routed parasitics build/$$level/views/$${level}_slow.spef"; exit 1; }; \
 	done
 	rm -f $(GRAY_REPORTS)
 	status=0; $(MAKE) --no-print-directory check-gray-bus || status=$$?; \

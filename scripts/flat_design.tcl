@@ -46,10 +46,10 @@ if {[llength $partitions] != 4} {
     error "expected four $partition instances, found [llength $partitions]"
 }
 
-read_spef $flat_dir/$top.spef
+read_spef $flat_dir/${top}_$corner.spef
 if {!$abstract} {
     foreach instance $partitions {
-        read_spef -path $instance $flat_dir/$partition.spef
+        read_spef -path $instance $flat_dir/${partition}_$corner.spef
     }
 }
 

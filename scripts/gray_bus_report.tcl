@@ -129,7 +129,8 @@ if {![info exists databases]} {
 set provenance {}
 foreach {level database} $databases {
     set run [expr {[dict exists $::env(REPORT_RUNS) $level] ? [dict get $::env(REPORT_RUNS) $level] : "unnamed"}]
-    lappend provenance "run $run (``$database``, SPEF [digest $::env(GRAY_FLAT)/$level.spef])"
+    lappend provenance "run $run (``$database``, SPEF [digest $::env(GRAY_FLAT)/${level}_slow.spef] slow,\
+        [digest $::env(GRAY_FLAT)/${level}_fast.spef] fast)"
 }
 set order [lsort -index 0 -decreasing [lsort -index 1 [lsort -index 2 $table]]]
 

@@ -53,3 +53,4 @@ set hold_margin      0.1
 # The top's routed slack read 0.84 to 0.87 ns below its global-route estimate
 # (+0.737 against -0.128 ns at commit a7b73bc, on the allocator's offer loop)
 set route_setup_margin 0.9
+
