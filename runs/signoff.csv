@@ -8,6 +8,14 @@ lane_slice,bench_eb_min_occupancy_lane0,0
 lane_slice,bench_eb_min_occupancy_lane1,0
 lane_slice,bench_eb_min_occupancy_lane2,0
 lane_slice,bench_eb_min_occupancy_lane3,0
+lane_slice,bench_eb_overflow_lane0,0
+lane_slice,bench_eb_overflow_lane1,0
+lane_slice,bench_eb_overflow_lane2,0
+lane_slice,bench_eb_overflow_lane3,0
+lane_slice,bench_eb_underflow_lane0,0
+lane_slice,bench_eb_underflow_lane1,0
+lane_slice,bench_eb_underflow_lane2,0
+lane_slice,bench_eb_underflow_lane3,0
 lane_slice,bench_lane_skew_words,61.9
 lane_slice,bench_pixels_per_cycle,3.907
 lane_slice,bench_rows_truncated_at_132_labels,3
@@ -15,19 +23,19 @@ lane_slice,bench_runs_per_cycle,0.977
 lane_slice,bench_skew_63_words_measured,62.9
 lane_slice,bench_skew_64_words_measured,63.9
 lane_slice,bench_skew_65_words_measured,64.9
-lane_slice,cell_area_um2,306975
+lane_slice,cell_area_um2,311275
 lane_slice,core_area_um2,760669
 lane_slice,die_area_um2,783821
-lane_slice,excepted_endpoints,5966
-lane_slice,exceptions,15
-lane_slice,hold_slack_ns,0.149014
-lane_slice,max_delays_ns,6
+lane_slice,excepted_endpoints,88
+lane_slice,exceptions,13
+lane_slice,hold_slack_ns,0.11623
+lane_slice,max_delays_ns,10
 lane_slice,period_ns,7.518
-lane_slice,power_mw,14.8543
-lane_slice,setup_slack_ns,0.161521
-lane_slice,synth_cells,13500
+lane_slice,power_mw,14.8759
+lane_slice,setup_slack_ns,0.91956
+lane_slice,synth_cells,13424
 lane_slice,timed_endpoints,18135
-lane_slice,wire_length_um,852313
+lane_slice,wire_length_um,854608
 volume_assembler,bench_cycles,20443
 volume_assembler,bench_eb_max_occupancy_lane0,3
 volume_assembler,bench_eb_max_occupancy_lane1,1
@@ -37,6 +45,14 @@ volume_assembler,bench_eb_min_occupancy_lane0,0
 volume_assembler,bench_eb_min_occupancy_lane1,0
 volume_assembler,bench_eb_min_occupancy_lane2,0
 volume_assembler,bench_eb_min_occupancy_lane3,0
+volume_assembler,bench_eb_overflow_lane0,0
+volume_assembler,bench_eb_overflow_lane1,0
+volume_assembler,bench_eb_overflow_lane2,0
+volume_assembler,bench_eb_overflow_lane3,0
+volume_assembler,bench_eb_underflow_lane0,0
+volume_assembler,bench_eb_underflow_lane1,0
+volume_assembler,bench_eb_underflow_lane2,0
+volume_assembler,bench_eb_underflow_lane3,0
 volume_assembler,bench_lane_skew_words,61.9
 volume_assembler,bench_pixels_per_cycle,3.907
 volume_assembler,bench_rows_truncated_at_132_labels,3
@@ -44,16 +60,16 @@ volume_assembler,bench_runs_per_cycle,0.977
 volume_assembler,bench_skew_63_words_measured,62.9
 volume_assembler,bench_skew_64_words_measured,63.9
 volume_assembler,bench_skew_65_words_measured,64.9
-volume_assembler,cell_area_um2,776632
+volume_assembler,cell_area_um2,807036
 volume_assembler,core_area_um2,5.54396e+06
 volume_assembler,die_area_um2,5.60085e+06
-volume_assembler,excepted_endpoints,13112
-volume_assembler,exceptions,17
-volume_assembler,hold_slack_ns,0.153096
-volume_assembler,max_delays_ns,6
+volume_assembler,excepted_endpoints,192
+volume_assembler,exceptions,16
+volume_assembler,hold_slack_ns,0.14141
+volume_assembler,max_delays_ns,8
 volume_assembler,period_ns,7.518
-volume_assembler,power_mw,108.064
-volume_assembler,setup_slack_ns,0.004132
-volume_assembler,synth_cells,39057
-volume_assembler,timed_endpoints,39924
-volume_assembler,wire_length_um,3.29872e+06
+volume_assembler,power_mw,109.418
+volume_assembler,setup_slack_ns,0.194537
+volume_assembler,synth_cells,40446
+volume_assembler,timed_endpoints,40554
+volume_assembler,wire_length_um,3.38494e+06

@@ -12,7 +12,7 @@ Runs
 Every run below starts from a netlist synthesized with DESKEW_DEPTH = 64
 and 2,938 registers: 13,519 cells up to ls-06, 13,552 cells in ls-07 after
 the register port and table access changes of the RTL, and 13,500 cells
-from ls-08 on, with the entry arrays behind clock gates. Slack is the worst over both modes and the
+from ls-08 on, with the entry arrays behind clock gates (13,424 from ls-12 on). Slack is the worst over both modes and the
 slow and fast corners, from sign-off where the run reached it and from the
 flow's own report otherwise. Cell area counts standard cells without fill,
 in a core of 1071.84 by 710.64 um (1070.40 by 710.64 um from ls-08 on). DRC counts the router's markers and the
@@ -33,6 +33,9 @@ kit's KLayout deck where it ran.
    ls-08  ``lane_slice_05_shift.rst``    GDS, shift failed   -0.163  -4.036  +0.073   0         0    305,217
    ls-09  ``lane_slice_06_signoff.rst``  full sign-off       +0.162  0.000   +0.149   0         0    306,975
    ls-10  ``lane_slice_07_signoff.rst``  sign-off, PASS      +0.162  0.000   +0.149   0         0    306,975
+   ls-11  ``lane_slice_08_reset.rst``    GDS, own checks     +0.999  0.000   +0.143   0         0    310,369
+   ls-12  ``lane_slice_08_reset.rst``    sign-off, PASS      +0.922  0.000   +0.106   0         0    310,339
+   ls-13  ``lane_slice_08_reset.rst``    sign-off, PASS      +0.920  0.000   +0.116   0         0    311,275
    =====  =============================  ==================  ======  ======  =======  ========  ===  ========
 
 Runs ls-02 and ls-03 differ only in the clock tree (ls-03 has the planned
@@ -40,9 +43,12 @@ offsets). Run ls-05 is ls-04 with slew and load margins in the ECO stage,
 and ls-06 is the whole sign-off run on that layout. Run ls-07 is the same
 flow and sign-off on the changed RTL. Run ls-08 took the clock-gated RTL
 and missed the shift mode's reset bound, and ls-09 is the flow with the
-shift pass of the ECO stage and its whole sign-off. The layout of ls-09 is
-the one handed off, and ls-10 is its whole sign-off with the final
-testbench, which passes.
+shift pass of the ECO stage and its whole sign-off. Run ls-10 is the whole
+sign-off of ls-09 with the final testbench. From ls-11 on, the reset nets
+are buffer trees and the resets have their shares by level and mode; ls-12
+times the cells with the Liberty that sign-off reads and writes each view
+on its corner's SPEF, with 13,424 cells, and ls-13 runs the ECO rounds at
+sign-off's slow capacitance.
 
 2. volume_assembler
 ===================
@@ -72,6 +78,12 @@ va-03 on. Cell area counts the top's standard cells without fill.
    va-10  ``volume_assembler_04_signoff.rst``     sign-off, failed    +0.004  0.000   +0.153   3         0    776,632
    va-11  ``volume_assembler_04_signoff.rst``     full sign-off       +0.004  0.000   +0.153   3         0    776,632
    va-12  ``volume_assembler_05_signoff.rst``     full sign-off       +0.004  0.000   +0.153   3         0    776,632
+   va-13  ``volume_assembler_06_overflow.rst``    GDS, own checks     +0.190  0.000   +0.139   0         0    779,403
+   va-14  ``volume_assembler_07_setup.rst``       GDS                 +0.198  0.000   +0.144   0         0    812,846
+   va-15  ``volume_assembler_07_setup.rst``       GDS, stopped        +0.168  0.000   +0.144   0         0    803,589
+   va-16  ``volume_assembler_07_setup.rst``       GDS                 +0.191  0.000   +0.144   0         0    801,544
+   va-17  ``volume_assembler_07_setup.rst``       sign-off, failed    -0.182  -0.398  +0.145   0         0    806,840
+   va-18  ``volume_assembler_07_setup.rst``       sign-off, PASS      +0.195  0.000   +0.141   0         0    807,036
    =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
 
 Run va-09 passed sign-off's slack and electrical groups and the kit's DRC
@@ -80,8 +92,15 @@ jogs. Run va-10 is the whole flow again from synthesis on the partition's
 corrected abstract, and va-11 makes the supply straps over the partitions
 pins of the top, with the same placement and wiring. DRC counts the
 router's markers up to va-08 and the kit's deck, extra rules included,
-from va-09 on. Run va-11 is the top's current layout, and va-12 is its whole sign-off
-after the partition's passed, which gives SIGNOFF PASS.
+from va-09 on. Run va-11 is the top's layout of the earlier release, and
+va-12 its whole sign-off, which gives SIGNOFF PASS.
+
+From va-13 on the top has the fixed outline, reset buffer trees and the
+stream pins spread over their gap. Runs va-14 to va-16 take the top's RTL
+restructured for its clock (39,803 and then 40,514 cells), va-15 to va-17
+add a setup margin to the repair on the global routes, and va-18 runs the
+ECO rounds at sign-off's slow capacitance on a top synthesized again
+against the partition's final views (40,455 cells).
 
 3. Files
 ========
