@@ -210,3 +210,55 @@ and the test or run that covers it, is listed in the table below.
      - ``test=labels`` (an object of more than 65,535 voxels, and one over 262
        planes across the wrap of the plane numbers), compared with the reference
        model.
+
+   * - 20
+     - The raw core_rst_n reaches the deskew entries of u_lane3 in 6.34 ns in scan
+       shift, because each level takes the whole 6.0 ns reset bound from its own
+       port; the partition's reset net is a chain of 13 slew-repair buffers.
+     - high
+     - Each reset has a derived share at each level and mode (specification,
+       section 9.3). In shift the resets are timed for recovery and removal
+       against core_clk at the tester's budget, and every reset net with more
+       than eight loads is a buffer tree placed for its loads.
+     - ``make check-flat-timing`` in func and shift at slow and fast, and the
+       sign-off of both levels (runs ls-11 to ls-13, va-13 to va-18).
+
+   * - 21
+     - Section 9.3 first said that every synchronizer of a domain sees a reset's
+       assertion in the same cycle. A rise that reaches the top's synchronizer
+       just before a core_clk edge and u_lane3's after it releases the levels a
+       cycle apart, two with a metastable first stage.
+     - low
+     - The text now states that the levels release within two core cycles of each
+       other, and that the register file's first access to a lane comes at least
+       five cycles after the top's release.
+     - Documentation; ``test=resets`` (accesses in the first cycle after each
+       reset).
+
+   * - 22
+     - The partition's run_empty and run_partial outputs reach only assertions in
+       the top's run arbiter, so their logic serves no function of the block. A
+       SHEAR write to lane 2 while an object spans the seam to lane 1 makes lane 2's
+       rows partial for seven planes; the record then understates the object's
+       count, sum and x_max with its lossy flag clear.
+     - medium
+     - Open. The proposed fix ORs run_partial into the plane's lossy flag at the
+       row end (specification, sections 5 and 7) and removes run_empty and its
+       logic from the partition, which changes the partition's ports and needs the
+       same review. Until then the behaviour is a listed limitation.
+     - None yet; the mutant survivor on the empty flag is listed in section 16.1
+       of the specification.
+
+   * - 23
+     - The top's RTL restructured for timing (aligner start, arbiter read pointer,
+       labeler walk and allocator take, feature accumulator selects and victims,
+       record output credit) could move a cycle that the specification or the
+       interface states.
+     - none found
+     - Aligner start, record latency, allocator drop and the AXI4-Stream rules
+       were worked through against sections 4.2, 4.5 and the interface section 6;
+       no stated cycle moves. The one new statement, m_axis_tdata zero while
+       m_axis_tvalid is low, is in the interface.
+     - The testbench (every figure unchanged), ``make labeler-bench`` with the
+       record-latency assertion, and the assertions that tie each moved register
+       to the expression it replaces.

@@ -364,24 +364,91 @@ section 7.
 13 Hand-off views
 ==================
 
-The hand-off holds the files below, built from the final layouts. The list is
-entered when the views are handed over, with each file's name and SHA-256.
+13.1 Files
+----------
 
-====================== ================================================= ====================
-View                   File                                              SHA-256
-====================== ================================================= ====================
-GDS                    (entered at hand-off)
-LEF                    (entered at hand-off)
-Liberty, slow          (entered at hand-off)
-Liberty, typical       (entered at hand-off)
-Liberty, fast          (entered at hand-off)
-netlist                (entered at hand-off)
-SPEF                   (entered at hand-off)
-SDC, func and shift    (entered at hand-off)
-Gray-bus report        (entered at hand-off)
-occupancy report       (entered at hand-off)
-====================== ================================================= ====================
+The hand-off holds the files below for each level, ``lane_slice`` and
+``volume_assembler``, built by ``make handoff`` from the final layouts into
+``build/LEVEL/views/``. The release run that made them is named in the README.
 
-The Gray-bus, occupancy and cell-count reports are made by ``make
-report-gray-bus``, ``make report-occupancy`` and ``make report-cell-counts``,
-each of which names the run that it came from.
+=============================== ========================================== ===========================
+View                            Files                                      Make target
+=============================== ========================================== ===========================
+GDS                             ``LEVEL.gds``                              ``LEVEL-views``
+abstract                        ``LEVEL.lef``                              ``LEVEL-views``
+netlist                         ``LEVEL.v``                                ``LEVEL-views``
+Liberty, func mode              ``LEVEL_slow.lib``, ``_typ``, ``_fast``    ``LEVEL-views``
+Liberty, shift mode             ``LEVEL_shift_slow.lib``, ``_typ``,        ``LEVEL-views``
+                                ``_fast``
+SPEF of each corner's RC        ``LEVEL_slow.spef``, ``_typ``, ``_fast``   ``LEVEL-views``
+SDC of each mode and corner     ``LEVEL_func_slow.sdc`` to                 ``LEVEL-views``
+                                ``LEVEL_shift_fast.sdc``
+read-back of every SDC          ``build/LEVEL/readback/*.rpt``             ``handoff-readback``
+Gray-bus report                 ``reports/gray_bus.rst``                   ``report-gray-bus``
+occupancy report                ``reports/occupancy.rst``                  ``report-occupancy``
+cell counts by unit             ``reports/cell_counts.rst``                ``report-cell-counts``
+=============================== ========================================== ===========================
+
+13.2 Constraints
+----------------
+
+The hand-off SDC stands alone. The project's constraints count each port
+budget from the clock pin of the register nearest the mean clock arrival of
+its tree, a pin that is chosen when the SDC is read on the routed layout.
+Each hand-off SDC is written from the final layout with the corner's Liberty
+and extracted parasitics loaded, and each such reference becomes a number:
+an input delay d becomes d + A and an output delay d becomes d - A, where A
+is the clock's arrival at the reference pin at that corner, derates
+included, late for maximum values and early for minimum values. There is
+one file for each mode and corner because A differs by corner. Each file's
+header names the reference pin and its arrivals. ``make handoff-readback``
+reads every file in a fresh timer session on the hand-off netlist and SPEF
+and fails on a warning, an object not found, an unconstrained endpoint, or
+a slack more than 0.5 ps from sign-off's.
+
+The parasitics come from the kit's nominal extraction rules, with
+capacitance 1.12, 1.00 and 0.88 times nominal at slow, typical and fast and
+resistance nominal, as sign-off reads them.
+
+13.3 Liberty views and modes
+----------------------------
+
+Each ``LEVEL_CORNER.lib`` models func mode and is the view that the level
+above reads at its sign-off in every mode, since the sign-off command takes
+one view of a hardened block for each corner. Each
+``LEVEL_shift_CORNER.lib`` models scan shift, with scan_en and test_mode at
+1 and the lane clocks held. In it the lane inputs and the raw resets are
+checked against core_clk, and the partition's reset trees are inside the
+arcs. Chip-level timing of scan shift should read the shift views. With the
+func view in shift, the lane inputs and lane_rst_n, which are checked
+against the held lane_clk, get no check; the top's read-back in shift
+therefore uses the partition's shift views, and flat timing of the block
+(``make check-flat-timing``) covers the paths through the partitions.
+
+13.4 Partition in its four places
+---------------------------------
+
+The partition's views count from the core_clk edge at its pin. Against the
+top's mean register arrival, the abstract assumes the insertion at the pin
+below, and the top gives each placement the insertion after it, from the
+final top layout. The read-back reports list the arrival at every
+hardened block's clock pin.
+
+The figures are in ns, from runs ls-13 and va-18. The partition's own
+registers sit 1.541 ns (slow) and 0.654 ns (fast) after its clock pin on
+average, and the top's registers at 2.754 and 1.156 ns, so the abstract
+assumes 1.213 ns and 0.502 ns at the pin.
+
+============ ========================== ==========================
+Placement    core_clk at the pin, slow  core_clk at the pin, fast
+             (early / late)             (early / late)
+============ ========================== ==========================
+``u_lane0``  1.105 / 1.221              0.485 / 0.536
+``u_lane1``  1.107 / 1.224              0.487 / 0.538
+``u_lane2``  1.099 / 1.215              0.483 / 0.534
+``u_lane3``  1.098 / 1.214              0.482 / 0.533
+============ ========================== ==========================
+
+The partitions' registers therefore run within 0.011 ns (slow) and 0.036 ns
+(fast) of the top's own, and one abstract times in all four places. Each
+lane_clk reaches its partition's pin 0.033 ns (slow) after the block pin.

@@ -769,8 +769,10 @@ cycle in which a domain's logic can act is two cycles after the pin rises.
 In func mode a raw reset pin reaches only the ``reset_sync`` flops of its domain
 at each level. Its assertion is asynchronous, so the wire is bounded like a
 crossing, by 6.0 ns from the block pin with the removal check cut. That is less
-than one core cycle, so every synchronizer of a domain sees the assertion in the
-same cycle, far inside the minimum lengths of section 9.2. The synchronized
+than one core cycle, so the synchronizers of one domain at the two levels
+release within two core cycles of each other. The first access that the top's
+register file sends to a lane leaves at least five cycles after the top's own
+release, so no lane sees it while still in reset. The synchronized
 reset leaves the second ``reset_sync`` stage on its domain's clock and reaches
 every flop of the domain through a buffer tree. Its release is timed as any
 register path, by recovery and removal against the domain's clock in the same
@@ -1055,7 +1057,7 @@ all.
 13.6 Area
 ---------
 
-The planned sizes are 14,000 cells per partition and 16,000 at the top, about
+The planned sizes were 14,000 cells per partition and 16,000 at the top, about
 72,000 in all, counted as synthesized logic cells. At about 19 um² per cell a
 partition has 266,000 um² of cells, which at 56% needs 475,000 um² of rows. Its
 three macros take 236,000 um² before their halos, which gives the estimated
@@ -1067,34 +1069,78 @@ DESKEW_DEPTH is set once at the first synthesis, within 16 to 64, to bring
 12,545 logic cells at depths 16, 32 and 64, so DESKEW_DEPTH is 64. The lane skew
 tolerated, and the skew of the sustained run, is therefore 62 words.
 
+Synthesis of the final RTL gives 13,424 cells per partition (2,938 registers)
+and 40,446 in the top's own logic (6,561 registers), 94,142 in all, so the
+planned size of the top is corrected to 40,500 cells. The partition came within
+4% of its estimate. The top came to 2.5 times its estimate, because the
+estimate counted its datapaths but not the state that sections 4 and 7 keep in
+flip-flops, and the restructuring of the top for its clock added about 1,500
+cells of duplicated selects and registered decodes. Every cell serves that
+function, and nothing was added or cut to reach a size. The largest units are
+listed below, from the Cell Counts report (``make report-cell-counts``, runs
+ls-13 and va-18).
+
+========================= ======= ========= ============================================
+Unit                      Cells   Registers Reason for the size
+========================= ======= ========= ============================================
+``u_feature_accumulator`` 14,428  2,031     eight slots of 128 bits in flip-flops, each
+                                            with its own update of count, sum, bounding
+                                            box and moments, the three-stage operation
+                                            pipeline with its products, the victim
+                                            choice beside the tag compares, and the fill
+                                            and write-back queues of the single-port
+                                            macros
+``u_labeler``             12,424  1,781     three 256-bit label maps (live roots,
+                                            referenced, pending closes) with set, clear
+                                            and find over 256 labels, and the windows of
+                                            the previous plane's runs for the walk
+``u_run_arbiter``         3,753   969       a four-record queue per lane for the
+                                            two-cycle ready latency of the registered
+                                            run ports, and the round robin
+``u_record_output``       2,531   591       four queued records of 128 bits and the
+                                            two-beat stream
+``u_label_allocator``     2,242   266       the 256-label free map with find-first
+``u_register_file``       1,674   363       global registers and counters, and the
+                                            registered bus to the four lanes
+``u_merge_table``         1,204   281       link queue, port-B forwarding and the
+                                            port-A lookup loop
+========================= ======= ========= ============================================
+
+In the partition the deskew FIFO (3,890 cells, 64 entries of 16 bits) and the
+run extractor (3,109) are the largest units. The final layouts hold 16,601
+cells per partition and 49,175 at the top, with the clock trees, reset trees,
+port buffers, hold and slew buffers and the ties of the SRAM pins.
+
 ===================
 14 Measured figures
 ===================
 
 The figures below rest on the implementation and are entered from the runs named
-beside them. Until then the estimates above apply.
+beside them, the final layouts of the partition (ls-13) and the top (va-18).
 
 ================================== ==================================== ================================
 Figure                             Value                                Source
 ================================== ==================================== ================================
 DESKEW_DEPTH                       64                                   cell count of ``lane_slice``
-``lane_slice`` cells               13,500 (12,512 logic, 2,938 flops)   synthesis, run ls-09
-``volume_assembler`` own cells     39,066                               synthesis, run va-09
-``lane_slice`` die and core        1080.00 x 725.76, 1070.40 x 710.64   floorplan, run ls-09
-``volume_assembler`` die           1861 x 3009 um                       floorplan, run va-09
-partition utilization              56.0 %                               floorplan check, run ls-09
-elastic buffer occupancy,          0 and 3 of 16 (lane 0), 0 and 1      ``test=workload``
+``lane_slice`` cells               13,424 (12,437 logic, 2,938 flops)   synthesis, run ls-13
+``volume_assembler`` own cells     40,446 (6,561 flops)                 synthesis, run va-18
+``lane_slice`` die and core        1080.00 x 725.76, 1070.40 x 710.64   floorplan, fixed
+``volume_assembler`` die and core  1861.44 x 3008.88, 1851.84 x 2993.76 floorplan, fixed
+partition utilization              56.0 %                               floorplan check, run ls-13
+elastic buffer occupancy,          0 and 3 of 16 (lane 0), 0 and 1      ``reports/occupancy.rst``
 minimum and maximum                (lanes 1 to 3)
-core_clk insertion and skew        2.660 and 0.418 ns slow,             ``make check-clock-tree``,
-                                   1.204 and 0.209 ns fast              runs ls-09 and va-09
-lane_clk insertion and skew        1.20 and 0.41 ns slow                ``make check-clock-tree``
-Gray-bus spread and delay          at most 0.073 and 0.587 ns, slow     ``make check-gray-bus``
-static IR drop, ``lane_slice``     0.042 %                              sign-off, run ls-09
+core_clk insertion and skew        3.023 and 0.552 ns slow,             ``make check-clock-tree``,
+                                   1.246 and 0.210 ns fast              runs ls-13 and va-18
+lane_clk insertion and skew        1.470 and 0.415 ns slow,             ``make check-clock-tree``
+                                   0.597 and 0.168 ns fast
+Gray-bus spread and delay          at most 0.063 and 0.673 ns, slow     ``reports/gray_bus.rst``
+static IR drop, ``lane_slice``     0.038 %                              sign-off, run ls-13
 ================================== ==================================== ================================
 
 The sizes of section 10.1 are the plan's estimates. The top's die is wider than
-estimated because its own logic is 39,066 cells against the 16,000 estimated.
-The top's static IR drop is given by its whole sign-off run (``runs/``).
+estimated because its own logic is 40,446 cells against the 16,000 first
+estimated (section 13.6). The top's static IR drop is given by its whole
+sign-off run (``runs/``).
 
 ===================
 15 Protocol models
@@ -1132,3 +1178,77 @@ that imitates a whole gap and marker, and the register port. The labeling model
 holds voxel counts modulo two as its only feature, so saturation and the other
 record fields are left to the testbench, and it leaves out the ring, the
 extractor and the record stream's timing.
+
+===============
+16 Verification
+===============
+
+The self-checking testbench drives the block's ports from the lane, register
+and stream models and compares every record with the reference model. Its seven
+runs (workload, resets, align, labels, topology, backpressure, lanes) and the
+labeler testbench are listed in the README. One scene of test=resets moves
+cfg_addr and cfg_wdata a cfg_clk cycle after the edge that samples cfg_req,
+which the interface does not allow the host. It checks the statement of the
+interface, section 4.1, that the address and data are taken at that edge and
+stay frozen.
+
+16.1 Mutants that no port shows
+-------------------------------
+
+The sign-off draws mutants at both levels, and the testbench catches every
+drawn mutant that can change a port of the block. The survivors below change no
+port in func mode with the lane format of section 2 and the reset lengths of
+section 9.2, for the reasons given in the table. In shift mode every clock gate
+passes the clock and the reset synchronizers pass the raw reset, so no mutant
+of the table changes that mode either.
+
+The survivors and the reasons are listed below.
+
+================================== ==========================================================
+Mutant                             Reason that no port shows it
+================================== ==========================================================
+First stage of the status          The stage keeps sampling during a reset. A lane reset holds
+synchronizer in the elastic        the lane side at zero until after the core side is released,
+buffer never reset                 and a core reset clears the lane's lock and event toggles
+                                   within three lane cycles, so the stage holds only lane_held
+                                   at the release. The restart handshake then ends one core
+                                   cycle early. A core reset disables every lane, and the enable
+                                   reaches the buffer at least six core cycles after the
+                                   handshake, even for a LANE_CTRL write held through the reset,
+                                   so the framer starts hunting in the same cycle.
+Second stage of that synchronizer  A reset of the core side spans at least one core_clk edge,
+never reset                        at which the stage takes the cleared first stage. Until then
+                                   every reader is held by the same reset, and lane_locked is
+                                   gated by core_active, which is low.
+pixel_valid of pixel_unpack never  A lane reset within a line leaves one pixel of value 0 at
+reset                              column 0, which column_correction still takes, so the shear
+                                   writer's line index steps once more. Writes and reads use
+                                   that index alike, no start comes before the lane relocks,
+                                   and the seven partial rows after the restart cover every slot
+                                   that the skipped index leaves stale.
+Empty flag of a finished row       run_empty and run_partial feed only assertions of
+inverted in run_extractor          run_arbiter, whose lane entry holds last, truncated, sum,
+                                   end and start. No port shows either flag.
+u_ring1 read enable taken from     The extra read of bank 1 comes in a cycle in which the
+read_bank alone                    extractor issues no read of that bank. The registered bank
+                                   word of the next cycle is used only after a read, so the
+                                   extra output is never used. A write in that cycle still
+                                   writes the same word.
+Test enable of the elastic-buffer  The entry array is written in every lane cycle at the write
+entry gate stuck at 1              pointer. That entry is published only by its own write,
+                                   which lands in both designs, unless the buffer is full at a
+                                   write, which the lane format excludes (section 13.4).
+access_busy of column_correction   A TABLE_DATA read is issued a second time at the same
+cleared without table_done         address in the cycle after it completes, if no pixel reads
+                                   the table then. Its table_done finds the request low, the
+                                   next request is at least 30 core cycles away, and its data
+                                   reaches no register.
+west_root of seam_stitcher loaded  west_root is read only while west_valid is set, and the
+in a clear cycle                   step that sets west_valid also loads west_root. A clear
+                                   leaves west_valid low.
+run_active of the labeler cleared  A seam union or a close can then go between two steps of a
+after every step                   run. The unions of a plane give the same sets and, while
+                                   overflow is clear, the same fields in any order, because each
+                                   field is a sum, a minimum or a maximum. Closes keep their
+                                   order, so only the timing of the record stream changes.
+================================== ==========================================================

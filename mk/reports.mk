@@ -10,8 +10,8 @@ REPORT_TARGETS := report-gray-bus report-occupancy report-cell-counts
 
 # Layout runs of runs/table.rst whose databases are in build/, named in the
 # reports. They are set anew with each layout that the reports are made from.
-REPORT_RUN_lane_slice       ?= ls-09
-REPORT_RUN_volume_assembler ?= va-11
+REPORT_RUN_lane_slice       ?= ls-14
+REPORT_RUN_volume_assembler ?= va-19
 REPORT_RUNS = lane_slice $(REPORT_RUN_lane_slice) volume_assembler $(REPORT_RUN_volume_assembler)
 
 REPORT_SCRIPTS = scripts/report_table.tcl
