@@ -20,8 +20,8 @@ registers are specified in the Volume Assembler Interface, and the behaviour
 behind them in the Volume Assembler Specification.
 
 Every figure below is taken from the design's files and from the final
-layouts, ``lane_slice`` run ls-09 and ``volume_assembler`` run va-11, which
-the whole sign-off runs ls-10 and va-12 passed.
+layouts, ``lane_slice`` run ls-13 and ``volume_assembler`` run va-18, both of
+which pass the whole sign-off.
 
 ==========
 2 Outline
@@ -64,24 +64,28 @@ their layer and their place along the edge, in um from the south-west corner.
 ====== ========================================== ======== =====================================
 Edge   Pins                                       Layer    Place along the edge
 ====== ========================================== ======== =====================================
-west   lane_clk0, lane_rst_n0, lane_data0[15:0]   Metal3   y 2619.54 to 2697.66, clock at 2638.44
-west   lane_clk1, lane_rst_n1, lane_data1[15:0]   Metal3   y 1871.10 to 1949.22, clock at 1890.00
-west   lane_clk2, lane_rst_n2, lane_data2[15:0]   Metal3   y 1126.44 to 1204.56, clock at 1145.34
-west   lane_clk3, lane_rst_n3, lane_data3[15:0]   Metal3   y 381.78 to 459.90, clock at 400.68
+west   lane_clk0, lane_rst_n0, lane_data0[15:0]   Metal3   y 2615.34 to 2697.66, clock at 2638.44
+west   lane_clk1, lane_rst_n1, lane_data1[15:0]   Metal3   y 1866.90 to 1949.22, clock at 1890.00
+west   lane_clk2, lane_rst_n2, lane_data2[15:0]   Metal3   y 1122.24 to 1204.56, clock at 1145.34
+west   lane_clk3, lane_rst_n3, lane_data3[15:0]   Metal3   y 377.58 to 459.90, clock at 400.68
 north  scan_en, scan_in[19:0], scan_out[15:0],    Metal2   x 1110.72 to 1152.00, core_clk at
        core_clk                                            1132.80
 north  cfg_req, cfg_write, cfg_addr, cfg_wdata,   Metal2   x 1167.36 to 1242.24, cfg_clk at
-       cfg_ack, cfg_rdata, cfg_clk, cfg_rst_n,             1208.64
+       cfg_ack, cfg_rdata, cfg_clk, cfg_rst_n,             1188.48
        core_rst_n, test_mode
 north  scan_out[19:16]                            Metal2   x 1716.48 to 1719.36
-east   m_axis_tdata[63:0], m_axis_tlast,          Metal3   y 1243.62 to 1299.06
+east   m_axis_tdata[63:0], m_axis_tlast,          Metal3   y 1243.20 to 1323.42
        m_axis_tready, m_axis_tvalid
 ====== ========================================== ======== =====================================
 
 Each lane's pins face the middle of its partition, so the chip's wire from a
-lane pin into the partition stays a short straight run. The west pins are
-1.0 by 0.2 um, the east pins 0.72 by 0.2 um and the north pins 0.2 by 0.72 um
-(core_clk 0.2 by 1.0 um). The supply pins are described in section 5.
+lane pin into the partition stays a short straight run. The AXI4-Stream pins
+are spread evenly over the 90 um gap between the macros u_row_b and u_merge
+(y 1238.25 to 1328.25 um), 5 um in from either end, on a pitch of about
+1.21 um snapped to the 0.42 um track grid. They run in bit order from
+m_axis_tvalid at the north end to m_axis_tdata[0] at the south end. The west
+and east pins are 1.0 by 0.2 um and the north pins 0.2 by 0.72 um (core_clk
+0.2 by 1.0 um). The supply pins are described in section 5.
 
 ==============================
 4 Routing layers and keep-outs
@@ -144,12 +148,12 @@ The shares and the measured drops are below.
 ==================== ============ ============================== ==============
 Level                Share        Worst static drop (sign-off)    Run
 ==================== ============ ============================== ==============
-``lane_slice``       1.5 %        0.042 % (0.50 mV)               ls-10
-``volume_assembler`` 1.5 %        0.145 % (1.74 mV)               va-12
+``lane_slice``       1.5 %        0.038 % (0.46 mV)               ls-13
+``volume_assembler`` 1.5 %        0.110 % (1.32 mV)               va-18
 ==================== ============ ============================== ==============
 
 In the sustained workload at the typical corner the whole block takes
-108.06 mW, of which each partition takes 14.85 mW.
+109.42 mW, of which each partition takes 14.88 mW.
 
 =========
 6 Clocks
@@ -177,12 +181,12 @@ partition placements, are below.
 ============================ ========= ========= =========
 Figure                       Slow      Fast      Limit
 ============================ ========= ========= =========
-core_clk insertion, to every 2.732 ns  1.227 ns  5.1 ns
+core_clk insertion, to every 3.023 ns  1.246 ns  5.1 ns
 flop and macro
-core_clk skew, whole block   0.493 ns  0.209 ns  0.8 ns
-lane_clk insertion, each     1.202 ns  0.528 ns  2.7 ns
+core_clk skew, whole block   0.552 ns  0.210 ns  0.8 ns
+lane_clk insertion, each     1.470 ns  0.597 ns  2.7 ns
 partition
-lane_clk skew, each          0.373 ns  0.165 ns  0.5 ns
+lane_clk skew, each          0.415 ns  0.168 ns  0.5 ns
 partition
 ============================ ========= ========= =========
 
@@ -219,8 +223,31 @@ of section 9 must be repeated after it. The correction table is not cleared by
 any reset, and its contents are undefined after power-up. What each reset does
 alone is given in the Volume Assembler Specification, section 9.
 
-In shift mode the synchronizers pass the raw resets to the flops, so every
-reset must be held high while the chains shift.
+In func mode a reset pin reaches only the synchronizers of its domain at each
+level. Its assertion is asynchronous, so the wire is bounded like a crossing,
+by 6.0 ns from the block pin with the removal check cut, and the bound is
+shared between the levels. In shift mode the synchronizers pass the raw
+resets to every flop through the same buffer trees. The tester drives them on
+the shift clock like its other inputs, so they are timed for recovery and
+removal against core_clk, and every reset must be held high while the chains
+shift. The timing of each level is below.
+
+========================== ====== ============================= =============================
+Reset                      Mode   Top                           Partition
+========================== ====== ============================= =============================
+core_rst_n, lane_rst_n0..3 func   2.0 ns from the block pin to  4.0 ns from its pin to every
+                                  the partition pin             synchronizer
+cfg_rst_n                  func   6.0 ns, top only              none
+every reset                shift  input delay 20.0 ns at the    input delay 26.0 ns at its
+                                  block pin                     pin
+========================== ====== ============================= =============================
+
+Flat timing of the final layouts holds every figure at both corners. At the
+slow corner in func mode core_rst_n reaches the farthest partition pin, that
+of ``u_lane3``, in 1.48 ns, and inside the partition no reset takes more than
+0.61 ns to a synchronizer. In shift mode the least recovery slack is 15.49 ns
+(core_rst_n into ``u_lane3``, slow) and the least removal slack is 0.18 ns
+(lane_rst_n1 into ``u_lane1``, fast).
 
 ===============
 8 Port budgets
@@ -241,15 +268,23 @@ m_axis_tready            func   core_clk    3.4 ns             3.868 ns
 cfg_* inputs and outputs func   cfg_clk     18.0 ns            21.0 ns
 scan_in, scan_out        func   core_clk    3.759 ns           3.509 ns
 every data port          shift  core_clk    20.0 ns            19.75 ns
-resets                   all    none        asynchronous       6.0 ns, hold not
-                                                               checked
+resets                   func   none        asynchronous       6.0 ns, removal
+                                                               not checked
+resets                   shift  core_clk    20.0 ns            19.75 ns
+partition core_clk ports func   core_clk    4.887 ns           2.381 ns
+partition core_clk ports shift  core_clk    26.0 ns            13.75 ns
+partition lane_data      func   lane_clk    0.8 ns min,        6.098 ns setup,
+                                            3.6 ns max         0.75 ns hold
+partition resets         shift  core_clk    26.0 ns            13.75 ns
 ======================== ====== =========== ================== ==================
 
 The inside figure is the period less the outside delay and the setup
-uncertainty. A reset is bounded from its pin to the synchronizers in func mode
-and to every flop in shift mode. Flat timing of the final layouts misses that
-bound in shift mode by 0.655 ns, on core_rst_n into ``u_lane3``, which is an open
-item of the block. The views assume that every input is driven by a cell like
+uncertainty. The partition rows apply at the partition's pins and are the
+budgets of its own views. Every partition port on core_clk is registered on
+both sides, and the top takes 65% of the period outside it. The top's wire
+from a lane pin to the partition pin adds 0.1 ns to the maximum lane input
+delay. The share of the reset bound inside the partition in func mode is
+given in section 7. The views assume that every input is driven by a cell like
 sg13g2_buf_4 and that every output drives at most 10 fF, with transitions of
 at most 1.0 ns. The host DMA's AXI4-Stream registers must be clocked by the same
 core_clk. In shift mode the lane clocks and cfg_clk are held low.
@@ -312,21 +347,23 @@ Chains                      Owner          Flip-flops each   Lockup latches
 4k and 4k + 2, k = 0 to 3   ``u_lane{k}``  735               none
 4k + 1, k = 0 to 3          ``u_lane{k}``  734               none
 4k + 3, k = 0 to 3          ``u_lane{k}``  734               2 on each
-16 to 18                    top            1614              none
-19                          top            1614              2
+16 and 18                   top            1640              none
+17                          top            1641              none
+19                          top            1640              2
 =========================== ============== ================= ==============
 
-The chains hold 18,208 scan flip-flops in all, and ``make check-scan-shift``
-shifts a pattern through each of them in a gate-level simulation of the final
-netlists. Only the shift itself is a timed mode. A capture cycle with test_mode
-at 1 and scan_en at 0 is not among the modes that were timed.
+The chains hold 18,313 scan flip-flops in all, every flip-flop of the block,
+and ``make check-scan-shift`` shifts a pattern through each of them in a
+gate-level simulation of the final netlists. Only the shift itself is a
+timed mode. A capture cycle with test_mode at 1 and scan_en at 0 is not among
+the modes that were timed.
 
 =======================
 12 Known limitations
 =======================
 
-The limitations below are part of the design. Each is shown by a counter or a
-flag that the host can read through the register port.
+The limitations below are part of the design. Each but the last is shown by a
+counter or a flag that the host can read through the register port.
 
 =================================== ============================================== ==============================
 Limitation                          Effect                                         Shown by
@@ -354,11 +391,20 @@ False lock of the lane format       Pixel data that imitates a whole gap and a  
                                     unless the data also imitates that gap.        TAG_MISMATCH_COUNT (0x04) or
                                                                                    SKEW_ERROR_COUNT (0x05) as the
                                                                                    lanes realign
+Shear write across a seam           A SHEAR write makes the lane's rows partial    nothing, the record's lossy
+                                    for seven planes. An object that spans the     flag stays clear
+                                    seam to the neighbouring lane meanwhile gets
+                                    a record whose count, sum and x_max are too
+                                    small. The partition's run_empty and
+                                    run_partial outputs, which would mark such
+                                    rows, are not used by the top.
 =================================== ============================================== ==============================
 
 The lane format and the label bound are given in the Volume Assembler
 Specification, sections 2 and 4.4, and the errors and their counters in its
-section 7.
+section 7. A host that writes SHEAR during imaging should treat the records
+of objects present in the seven planes after the write as possibly
+incomplete.
 
 ==================
 13 Hand-off views

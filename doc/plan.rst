@@ -800,7 +800,7 @@ every synchronized reset   func   recovery and removal against the  recovery and
 ========================== ====== ================================= ===========================
 
 The top's share in func covers its longest reset wire, from the north pin to
-u_lane3 at the south (1.1 ns in the final layout). In shift the 6.0 ns between
+u_lane3 at the south (1.48 ns at slow in the final layout, va-18). In shift the 6.0 ns between
 the two input delays is the top's wire to the partition pins, and the partition
 keeps 13.75 ns for its tree, less the recovery time. Flat timing of the routed
 block holds the sum at both corners.
