@@ -221,7 +221,7 @@ and the test or run that covers it, is listed in the table below.
        against core_clk at the tester's budget, and every reset net with more
        than eight loads is a buffer tree placed for its loads.
      - ``make check-flat-timing`` in func and shift at slow and fast, and the
-       sign-off of both levels (runs ls-11 to ls-13, va-13 to va-18).
+       sign-off of both levels (runs ls-11 to ls-14, va-13 to va-19).
 
    * - 21
      - Section 9.3 first said that every synchronizer of a domain sees a reset's

@@ -36,6 +36,7 @@ kit's KLayout deck where it ran.
    ls-11  ``lane_slice_08_reset.rst``    GDS, own checks     +0.999  0.000   +0.143   0         0    310,369
    ls-12  ``lane_slice_08_reset.rst``    sign-off, PASS      +0.922  0.000   +0.106   0         0    310,339
    ls-13  ``lane_slice_08_reset.rst``    sign-off, PASS      +0.920  0.000   +0.116   0         0    311,275
+   ls-14  ``release_1_0.rst``            release, PASS       +0.920  0.000   +0.116   0         0    311,275
    =====  =============================  ==================  ======  ======  =======  ========  ===  ========
 
 Runs ls-02 and ls-03 differ only in the clock tree (ls-03 has the planned
@@ -48,7 +49,8 @@ sign-off of ls-09 with the final testbench. From ls-11 on, the reset nets
 are buffer trees and the resets have their shares by level and mode; ls-12
 times the cells with the Liberty that sign-off reads and writes each view
 on its corner's SPEF, with 13,424 cells, and ls-13 runs the ECO rounds at
-sign-off's slow capacitance.
+sign-off's slow capacitance. Run ls-14 is release 1.0, built from a clean
+checkout.
 
 2. volume_assembler
 ===================
@@ -84,6 +86,7 @@ va-03 on. Cell area counts the top's standard cells without fill.
    va-16  ``volume_assembler_07_setup.rst``       GDS                 +0.191  0.000   +0.144   0         0    801,544
    va-17  ``volume_assembler_07_setup.rst``       sign-off, failed    -0.182  -0.398  +0.145   0         0    806,840
    va-18  ``volume_assembler_07_setup.rst``       sign-off, PASS      +0.195  0.000   +0.141   0         0    807,036
+   va-19  ``release_1_0.rst``                     release, PASS       +0.195  0.000   +0.141   0         0    807,036
    =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
 
 Run va-09 passed sign-off's slack and electrical groups and the kit's DRC
@@ -100,7 +103,8 @@ stream pins spread over their gap. Runs va-14 to va-16 take the top's RTL
 restructured for its clock (39,803 and then 40,514 cells), va-15 to va-17
 add a setup margin to the repair on the global routes, and va-18 runs the
 ECO rounds at sign-off's slow capacitance on a top synthesized again
-against the partition's final views (40,455 cells).
+against the partition's final views (40,446 cells). Run va-19 is release
+1.0, built from a clean checkout.
 
 3. Files
 ========

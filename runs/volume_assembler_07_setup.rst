@@ -90,7 +90,7 @@ The table below gives the top's slack at slow, func mode, by stage.
    routed, before the ECO (ns)      -0.224   -0.412   -0.128   +0.312   +0.151
    final, flow (ns)                 +0.004   +0.198   +0.191   +0.309   +0.412
    final, sign-off (ns)             +0.004   n/a      n/a      -0.182   +0.195
-   synthesized cells, own logic     39,057   39,803   40,514   40,514   40,455
+   synthesized cells, own logic     39,057   39,803   40,514   40,514   40,446
    ===============================  =======  =======  =======  =======  =======
 
 Run va-14 is commit 7dded58, va-16 commit a7b73bc, va-17 commit af7b0fc
