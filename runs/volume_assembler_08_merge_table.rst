@@ -48,7 +48,7 @@ byte-identical. The ``[[retimed]]`` entry is gone.
 
 The 30 points that still rest on random cycles after the fix lie in the
 feature accumulator's product stages and the labeler's pending count, which
-the check could not prove in its time and which eqcheck proves in the
-equivalence of the whole netlist. The mismatch is in the way the check's
+the check could not prove in its time and which the equivalence proof of the
+whole netlist covers. The mismatch is in the way the check's
 RTL reader numbers a flattened unpacked array; it is noted here and not
 worked round in the check.
