@@ -415,7 +415,8 @@ incomplete.
 
 The hand-off holds the files below for each level, ``lane_slice`` and
 ``volume_assembler``, built by ``make handoff`` from the final layouts into
-``build/LEVEL/views/``. The release run that made them is named in the README.
+``build/LEVEL/views/``. The views handed over are those of release 1.0, commit
+``8badc47``, runs ls-14 and va-19, whose layouts equal those of ls-13 and va-18.
 
 =============================== ========================================== ===========================
 View                            Files                                      Make target
