@@ -365,10 +365,10 @@ mismatch per line.
 The run arbiter captures each lane's ``run_*`` ports in a register and queues two
 records per lane behind it. Each start pushes the plane number and the set of
 lanes started into a queue of four planes, and the head of that queue is the
-current plane. An end-of-row record marks its lane done, and its truncated flag
-marks the plane lossy. Runs are granted round robin among the lanes that take
-part and are not yet done, one item per cycle. Once every such lane is done, a
-plane-end item follows.
+current plane. An end-of-row record marks its lane done, and its truncated or
+partial flag marks the plane lossy. Runs are granted round robin among the
+lanes that take part and are not yet done, one item per cycle. Once every such
+lane is done, a plane-end item follows.
 
 The run lists in u_row_a and u_row_b swap at each plane end. Lane k owns
 addresses 64k to 64k+63, and an entry holds the start column in bits 7:0, the
@@ -520,7 +520,7 @@ Bits       Field          Width Content and limit
 105:80     moment_x       26    sum of the column over all voxels, saturating
 125:106    moment_p       20    sum of (plane − plane_first) over all voxels, saturating
 126        overflow       1     a field saturated, or the object spans more than 256 planes
-127        lossy          1     the object had a run in a plane with a drop or truncation
+127        lossy          1     the object had a run in a lossy plane, or a lossy plane closed it
 ========== ============== ===== ===========================================================
 
 The widths keep sum and moment_x from saturating before count does, because
@@ -542,13 +542,22 @@ re-based to the older plane_first (the younger set's count times the age
 difference is added), and the flags are ORed. Ages are taken modulo 256 from the
 plane of the operation.
 
-A plane is lossy when one of its end-of-row records is marked truncated or one
-of its runs found no free label. Truncation is known only at the plane's end,
-so the accumulator keeps the lossy flags of the last four planes and applies
-them to an object at its next update, merge or close. An object that loses
-every run of a plane to a truncated row has no run in that plane, so it closes
-early without the lossy flag. Its record describes only the part before the
-truncation, and TRUNCATE_COUNT shows that such records may exist.
+A plane is lossy when one of its end-of-row records is marked truncated or
+partial, or one of its runs found no free label. A partial row sends no runs,
+so an object that reaches into it loses that part of the plane. Truncation is
+known only at the plane's end, so the accumulator keeps the lossy flags of the
+last four planes and applies them to an object at its next update, merge or
+close. An object closes at the end of the first plane in which it gets no run.
+If that plane is lossy, the object may have lost its runs there rather than
+ended, so its record carries the lossy flag too. The flag is set from the plane
+end that closed the object and does not depend on plane numbers, which restart
+at a flush.
+
+The lossy flag is therefore set exactly when the object had a run in a lossy
+plane or closed at the end of a lossy plane. It is conservative, because a
+plane is marked as a whole: an object that lies wholly in other lanes of a
+plane with a partial row carries the flag as well. Release 1.0 did not count a
+partial row as lossy and did not mark an object closed by a lossy plane.
 
 For an object that spans more than 256 planes, overflow is set and plane_first,
 plane_last and moment_p are not meaningful, because ages are taken modulo 256.
@@ -623,8 +632,8 @@ Elastic buffer full at a write  entry dropped, framer to HUNT    none           
 =============================== ================================ ========================== ===============
 
 The 16-bit counters saturate at 65,535. A plane that has any run drop, label
-drop or truncation is lossy, and every object with a run in it carries the lossy
-flag.
+drop, truncation or partial row is lossy. Every object with a run in it, and
+every object that the plane's end closes, carries the lossy flag.
 
 A lane counts ``words_waiting``, the data words pushed after its queued marker
 while that line is not started, and raises ``align_skew_error`` when the count
