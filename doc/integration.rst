@@ -378,10 +378,11 @@ Labels per plane                    One run per cycle holds while a plane       
                                     touches at most 131 labels. Past that the      LANE_FLAGS.truncated, and the
                                     labeler holds off runs and rows are truncated  lossy flag of each record
                                     at their deadline.                             affected
-Lossy objects                       A plane with a run drop, a label drop or a     record bit 127 (lossy),
-                                    truncation is lossy, and every object with a   RUN_DROP_COUNT (lane 0x0F),
-                                    run in it carries the lossy flag. Its figures  LABEL_DROP_COUNT (0x06)
-                                    may be incomplete.
+Lossy objects                       A plane with a run drop, a label drop, a       record bit 127 (lossy),
+                                    truncation or a partial row is lossy. Every    RUN_DROP_COUNT (lane 0x0F),
+                                    object with a run in it, that its end closes   LABEL_DROP_COUNT (0x06),
+                                    or that starts in the next plane carries the   TRUNCATE_COUNT (lane 0x10)
+                                    lossy flag. Its figures may be incomplete.
 Feature saturation                  A field that saturates, or an object that      record bit 126 (overflow),
                                     spans more than 256 planes, sets the record's  FLAGS.feature_overflow
                                     overflow flag.
@@ -391,19 +392,24 @@ False lock of the lane format       Pixel data that imitates a whole gap and a  
                                     unless the data also imitates that gap.        TAG_MISMATCH_COUNT (0x04) or
                                                                                    SKEW_ERROR_COUNT (0x05) as the
                                                                                    lanes realign
-Shear write across a seam           A SHEAR write makes the lane's rows partial    nothing, the record's lossy
-                                    for seven planes. An object that spans the     flag stays clear
-                                    seam to the neighbouring lane meanwhile gets
-                                    a record whose count, sum and x_max are too
-                                    small. The partition's run_empty and
-                                    run_partial outputs, which would mark such
-                                    rows, are not used by the top.
+Shear write across a seam           A SHEAR write makes the lane's rows partial    record bit 127 (lossy)
+                                    for seven planes, which are therefore lossy.
+                                    An object that spans the seam to the
+                                    neighbouring lane meanwhile gets a record
+                                    whose count, sum and x_max are too small,
+                                    with the lossy flag set. Release 1.0 left the
+                                    flag clear there.
+Lane disabled within a plane        A lane disabled after a plane has started      nothing, the record's lossy
+                                    drops out of that plane, which ends on the     flag stays clear
+                                    other lanes without the lossy flag. An object
+                                    of that lane closes there with its runs of
+                                    the plane lost.
 =================================== ============================================== ==============================
 
 The lane format and the label bound are given in the Volume Assembler
 Specification, sections 2 and 4.4, and the errors and their counters in its
-section 7. A host that writes SHEAR during imaging should treat the records
-of objects present in the seven planes after the write as possibly
+section 7. A host that disables a lane during imaging should treat the
+records of objects present in that lane's last plane as possibly
 incomplete.
 
 ==================

@@ -398,7 +398,10 @@ A close while the record queue is full   The close waits in the pending map and 
                                          counted in RECORD_DROP_COUNT.
 A SHEAR write while lines run            The lane's rows are partial (empty end-of-row
                                          records with partial set) for the next seven lines,
-                                         so no row mixes two shear settings.
+                                         so no row mixes two shear settings. Those planes
+                                         are lossy, so the records of objects in them, of
+                                         objects they close and of objects that start right
+                                         after them carry the lossy flag.
 A WATERMARK write and an occupancy       The restart wins. Minimum and maximum start again
 update in the same cycle                 from the occupancy of the next counted cycle.
 A FLAGS or LANE_FLAGS clear and an       The flag stays set.

@@ -520,7 +520,7 @@ Bits       Field          Width Content and limit
 105:80     moment_x       26    sum of the column over all voxels, saturating
 125:106    moment_p       20    sum of (plane − plane_first) over all voxels, saturating
 126        overflow       1     a field saturated, or the object spans more than 256 planes
-127        lossy          1     the object had a run in a lossy plane, or a lossy plane closed it
+127        lossy          1     the object had a run in a lossy plane, ended there or began after it
 ========== ============== ===== ===========================================================
 
 The widths keep sum and moment_x from saturating before count does, because
@@ -549,15 +549,20 @@ known only at the plane's end, so the accumulator keeps the lossy flags of the
 last four planes and applies them to an object at its next update, merge or
 close. An object closes at the end of the first plane in which it gets no run.
 If that plane is lossy, the object may have lost its runs there rather than
-ended, so its record carries the lossy flag too. The flag is set from the plane
-end that closed the object and does not depend on plane numbers, which restart
-at a flush.
+ended, so its record carries the lossy flag too. In the same way an object
+whose first run lies in the plane after a lossy plane may continue one that
+lost its runs there, so it carries the flag from its first run on. Both take
+the flag of the plane end just before, not of a plane number, since plane
+numbers restart at a flush.
 
 The lossy flag is therefore set exactly when the object had a run in a lossy
-plane or closed at the end of a lossy plane. It is conservative, because a
-plane is marked as a whole: an object that lies wholly in other lanes of a
-plane with a partial row carries the flag as well. Release 1.0 did not count a
-partial row as lossy and did not mark an object closed by a lossy plane.
+plane, closed at the end of a lossy plane, or started in the plane after a
+lossy plane. It is conservative, because a plane is marked as a whole: an
+object that lies wholly in other lanes of a plane with a partial row carries
+the flag as well. After a reset, an enable or a realign the first planes are
+partial, so every object that starts in the first full plane carries the flag.
+Release 1.0 counted no partial row as lossy and marked neither an object closed
+by a lossy plane nor one started after it.
 
 For an object that spans more than 256 planes, overflow is set and plane_first,
 plane_last and moment_p are not meaningful, because ages are taken modulo 256.
@@ -632,8 +637,9 @@ Elastic buffer full at a write  entry dropped, framer to HUNT    none           
 =============================== ================================ ========================== ===============
 
 The 16-bit counters saturate at 65,535. A plane that has any run drop, label
-drop, truncation or partial row is lossy. Every object with a run in it, and
-every object that the plane's end closes, carries the lossy flag.
+drop, truncation or partial row is lossy. Every object with a run in it, every
+object that the plane's end closes and every object that starts in the next
+plane carries the lossy flag.
 
 A lane counts ``words_waiting``, the data words pushed after its queued marker
 while that line is not started, and raises ``align_skew_error`` when the count
@@ -1235,9 +1241,9 @@ reset                              column 0, which column_correction still takes
                                    that index alike, no start comes before the lane relocks,
                                    and the seven partial rows after the restart cover every slot
                                    that the skipped index leaves stale.
-Empty flag of a finished row       run_empty and run_partial feed only assertions of
-inverted in run_extractor          run_arbiter, whose lane entry holds last, truncated, sum,
-                                   end and start. No port shows either flag.
+Empty flag of a finished row       run_empty feeds only assertions of run_arbiter, whose
+inverted in run_extractor          lane entry holds last, lossy (truncated or, from release
+                                   1.1, partial), sum, end and start. No port shows it.
 u_ring1 read enable taken from     The extra read of bank 1 comes in a cycle in which the
 read_bank alone                    extractor issues no read of that bank. The registered bank
                                    word of the next cycle is used only after a read, so the
