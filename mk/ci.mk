@@ -8,12 +8,18 @@ CI_LOGS := build/ci
 # Checks, in the order they run
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := ci-bench ci-place ci-equivalence ci-early-lane_slice ci-early-volume_assembler ci-floorplan
+CI_CHECKS := ci-bench ci-bench-eco1 ci-place ci-equivalence ci-early-lane_slice ci-early-volume_assembler \
+             ci-early-volume_assembler_eco1 ci-floorplan
 
 # bench on the RTL with the locked limits and the design file, then its
 # coverage and the mutants it must catch
 ci-bench:
 	signoff run signoff/volume_assembler.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+# the same on the patched sources of ECO 1
+ci-bench-eco1:
+	$(MAKE) eco1-sources
+	signoff run signoff/volume_assembler_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_eco1
 
 # partition through global placement; the stage stops on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply
@@ -33,6 +39,12 @@ ci-early-lane_slice:
 ci-early-volume_assembler:
 	$(MAKE) volume_assembler-synth lane_slice_VIEW_STAGE=4_cts
 	signoff run signoff/volume_assembler.toml --early build/volume_assembler/synth/volume_assembler.v
+
+# ECO 1's synthesized netlist on the same partition views
+ci-early-volume_assembler_eco1:
+	$(MAKE) eco1-synth lane_slice_VIEW_STAGE=4_cts
+	signoff run signoff/volume_assembler_eco1.toml --early build/volume_assembler_eco1/synth/volume_assembler.v \
+	  --out build/signoff/ci_early_eco1
 
 # utilization, keep-outs, pin sides, macro orientation, chains, routing layers
 ci-floorplan:
