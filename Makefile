@@ -16,6 +16,7 @@ include tools/tools.mk
 -include mk/model.mk
 -include mk/release.mk
 -include mk/reports.mk
+-include mk/eco.mk
 
 BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -69,13 +70,17 @@ endef
 # Stages of one level
 # ----------------------------------------------------------------------------
 
+# Settings of the layout scripts
+# $(1) level, $(2) its folder
+layout_env = LEVEL=$(1) RESULTS=$(2) THREADS=$(THREADS) SDC=$($(1)_SDC) \
+             NETLIST=$(2)/synth/$(1).v BLOCK_VIEWS=$(abspath $(BUILD))/lane_slice/views
+
 define level_rules
 $(1)_DIR   = $(BUILD)/$(1)
 $(1)_SDC       ?= constraints/$(1)_func.sdc
 $(1)_SHIFT_SDC ?= constraints/$(1)_shift.sdc
 $(1)_VIEWS = $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib $(BUILD)/$$(block)/views/$$(block).lef)
-$(1)_ENV   = LEVEL=$(1) RESULTS=$$($(1)_DIR) THREADS=$(THREADS) SDC=$$($(1)_SDC) \
-             NETLIST=$$($(1)_DIR)/synth/$(1).v BLOCK_VIEWS=$$(abspath $(BUILD))/lane_slice/views
+$(1)_ENV   = $$(call layout_env,$(1),$$($(1)_DIR))
 
 .PHONY: $(1)-cts $(1)-congestion $(1)-synth $(1)-floorplan $(1)-grid $(1)-place $(1)-check $(1)-check-case $(1)-image $(1)-equivalence \
         $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-routed-image
@@ -313,20 +318,24 @@ handoff_libs       = $(HANDOFF_CELL_LIB_$(2)) \
 # $(1) level, $(2) mode
 handoff_source     = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
 
+# A layout folder under the build folder other than the level's own, such as
+# an ECO of the level, gets views of the same names in its own views/
+# $(1) layout folder, $(2) level
 define view_rules
+$(1)_LEVEL         = $(2)
 $(1)_VIEW_STAGE   ?= 6_final
 $(1)_VIEW_DIR      = $(BUILD)/$(1)/views
 $(1)_READBACK_DIR  = $(BUILD)/$(1)/readback
-$(1)_VIEW_SPEFS    = $$(if $$(filter 6_final,$$($(1)_VIEW_STAGE)),$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).spef))
+$(1)_VIEW_SPEFS    = $$(if $$(filter 6_final,$$($(1)_VIEW_STAGE)),$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(2)_$$(corner).spef))
 # The functional Liberty keeps the plain name, since the level above reads
 # it in every mode
-$(1)_VIEW_LIBS     = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).lib \
-                       $$($(1)_VIEW_DIR)/$(1)_shift_$$(corner).lib)
-$(1)_HANDOFF       = $$(addprefix $$($(1)_VIEW_DIR)/$(1),.gds .lef .v) $$($(1)_VIEW_LIBS) \
-                     $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).spef \
-                       $$(foreach mode,$(HANDOFF_MODES),$$($(1)_VIEW_DIR)/$(1)_$$(mode)_$$(corner).sdc))
+$(1)_VIEW_LIBS     = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(2)_$$(corner).lib \
+                       $$($(1)_VIEW_DIR)/$(2)_shift_$$(corner).lib)
+$(1)_HANDOFF       = $$(addprefix $$($(1)_VIEW_DIR)/$(2),.gds .lef .v) $$($(1)_VIEW_LIBS) \
+                     $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(2)_$$(corner).spef \
+                       $$(foreach mode,$(HANDOFF_MODES),$$($(1)_VIEW_DIR)/$(2)_$$(mode)_$$(corner).sdc))
 $(1)_READBACK      = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),\
-                       $$($(1)_READBACK_DIR)/$(1)_$$(mode)_$$(corner).rpt))
+                       $$($(1)_READBACK_DIR)/$(2)_$$(mode)_$$(corner).rpt))
 
 .PHONY: $(1)-views $(1)-readback
 $(1)-views: $$($(1)_HANDOFF)
@@ -336,71 +345,79 @@ $(1)-readback: $$($(1)_READBACK)
 # the SDC without its port drivers and with the corner's parasitics
 $(BUILD)/$(1)/stamps/views.sum: FORCE $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb $$($(1)_VIEW_SPEFS)
 	$$(call stamp,$(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb \
-	  $$(or $$($(1)_VIEW_SPEFS),$$(wildcard $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).spef)) $$($(1)_SDC) $$($(1)_SHIFT_SDC) \
+	  $$(or $$($(1)_VIEW_SPEFS),$$(wildcard $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).spef)) $$($(2)_SDC) $$($(2)_SHIFT_SDC) \
 	  flow/setup.tcl flow/rc.tcl flow/views.tcl,views $$($(1)_VIEW_STAGE))
-$$($(1)_VIEW_DIR)/$(1).lef $$($(1)_VIEW_LIBS) &: $(BUILD)/$(1)/stamps/views.sum
+$$($(1)_VIEW_DIR)/$(2).lef $$($(1)_VIEW_LIBS) &: $(BUILD)/$(1)/stamps/views.sum
 	@mkdir -p $$($(1)_VIEW_DIR)
-	grep -v '^set_driving_cell' $$($(1)_SDC) > $$($(1)_VIEW_DIR)/views_func.sdc
-	grep -v '^set_driving_cell' $$($(1)_SHIFT_SDC) > $$($(1)_VIEW_DIR)/views_shift.sdc
+	grep -v '^set_driving_cell' $$($(2)_SDC) > $$($(1)_VIEW_DIR)/views_func.sdc
+	grep -v '^set_driving_cell' $$($(2)_SHIFT_SDC) > $$($(1)_VIEW_DIR)/views_shift.sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  $$($(1)_ENV) VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner VIEW_SDC=$$($(1)_VIEW_DIR)/views_$$$$mode.sdc \
-	    VIEW_STAGE=$$($(1)_VIEW_STAGE) $$(if $$($(1)_VIEW_SPEFS),VIEW_SPEF=$$($(1)_VIEW_DIR)/$(1)_$$$$corner.spef) \
+	  $$(call layout_env,$(2),$(BUILD)/$(1)) VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner VIEW_SDC=$$($(1)_VIEW_DIR)/views_$$$$mode.sdc \
+	    VIEW_STAGE=$$($(1)_VIEW_STAGE) $$(if $$($(1)_VIEW_SPEFS),VIEW_SPEF=$$($(1)_VIEW_DIR)/$(2)_$$$$corner.spef) \
 	    $(LAYOUT) flow/views.tcl > $$($(1)_VIEW_DIR)/views_$$$${mode}_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_VIEW_DIR)/views_$$$${mode}_$$$$corner.log; exit 1; }; \
 	done; done
 
 # layout and netlist as built
-$$($(1)_VIEW_DIR)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$$($(1)_VIEW_DIR)/$(2).gds: $(BUILD)/$(1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$($(1)_VIEW_DIR)/$(1).v: $(BUILD)/$(1)/6_final.odb
+$$($(1)_VIEW_DIR)/$(2).v: $(BUILD)/$(1)/6_final.odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/6_final.v $$@
 
 # parasitics of each corner, extracted from the final DEF
-$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(1)_$$(corner).spef) &: \
+$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_VIEW_DIR)/$(2)_$$(corner).spef) &: \
     $(BUILD)/$(1)/6_final.odb flow/handoff_spef.tcl
 	@mkdir -p $$($(1)_VIEW_DIR)
-	LEVEL=$(1) HANDOFF_LEFS="$$(call lefs,$(1))" HANDOFF_DEF=$(BUILD)/$(1)/6_final.def \
+	LEVEL=$(2) HANDOFF_LEFS="$$(call lefs,$(2))" HANDOFF_DEF=$(BUILD)/$(1)/6_final.def \
 	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_VIEWS=$$($(1)_VIEW_DIR) \
 	  $(OPENROAD) flow/handoff_spef.tcl > $$($(1)_VIEW_DIR)/spef.log 2>&1 \
 	  || { tail -20 $$($(1)_VIEW_DIR)/spef.log; exit 1; }
 endef
 
 # Constraints of one mode and corner with every reference pin resolved
-# $(1) level, $(2) mode, $(3) corner
+# $(1) layout folder, $(2) mode, $(3) corner, $(4) level
 define handoff_sdc_rules
-$$($(1)_VIEW_DIR)/$(1)_$(2)_$(3).sdc: $(call handoff_source,$(1),$(2)) $$($(1)_VIEW_DIR)/$(1)_$(3).spef \
-    $(BUILD)/$(1)/6_final.odb $(call handoff_block_libs,$(1),$(3),$(2)) flow/handoff_sdc.tcl
-	LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_source,$(1),$(2)) \
-	  HANDOFF_LEFS="$$(call lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3),$(2))" \
-	  HANDOFF_DEF=$(BUILD)/$(1)/6_final.def HANDOFF_SPEF=$$($(1)_VIEW_DIR)/$(1)_$(3).spef HANDOFF_OUT=$$@ \
+$$($(1)_VIEW_DIR)/$(4)_$(2)_$(3).sdc: $(call handoff_source,$(4),$(2)) $$($(1)_VIEW_DIR)/$(4)_$(3).spef \
+    $(BUILD)/$(1)/6_final.odb $(call handoff_block_libs,$(4),$(3),$(2)) flow/handoff_sdc.tcl
+	LEVEL=$(4) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_source,$(4),$(2)) \
+	  HANDOFF_LEFS="$$(call lefs,$(4))" HANDOFF_LIBS="$(call handoff_libs,$(4),$(3),$(2))" \
+	  HANDOFF_DEF=$(BUILD)/$(1)/6_final.def HANDOFF_SPEF=$$($(1)_VIEW_DIR)/$(4)_$(3).spef HANDOFF_OUT=$$@ \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || { tail -20 $$(@:.sdc=.log); exit 1; }
 
 # The hand-off netlist, SPEF and SDC in a fresh timer session: no warning
 # while the SDC is read, every object found, no unconstrained endpoint, and
 # sign-off's slack of the same layout and sources
-$$($(1)_READBACK_DIR)/$(1)_$(2)_$(3).rpt: $$($(1)_VIEW_DIR)/$(1)_$(2)_$(3).sdc $$($(1)_VIEW_DIR)/$(1).v \
-    $$($(1)_VIEW_DIR)/$(1)_$(3).spef $(HANDOFF_SIGNOFF)/$(1)/report.json scripts/handoff_readback.tcl
+$$($(1)_READBACK_DIR)/$(4)_$(2)_$(3).rpt: $$($(1)_VIEW_DIR)/$(4)_$(2)_$(3).sdc $$($(1)_VIEW_DIR)/$(4).v \
+    $$($(1)_VIEW_DIR)/$(4)_$(3).spef $(HANDOFF_SIGNOFF)/$(1)/report.json scripts/handoff_readback.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_readback,$(1),$(2),$(3),$$($(1)_VIEW_DIR)/$(1)_$(2)_$(3).sdc,$$@.tmp)
+	$$(call handoff_readback,$(1),$(2),$(3),$$($(1)_VIEW_DIR)/$(4)_$(2)_$(3).sdc,$$@.tmp)
 	mv $$@.tmp $$@
 	@grep -E "^(setup|hold) " $$@
 endef
 
-# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) report
-handoff_readback = READBACK_LEVEL=$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_SDC=$(4) \
-  READBACK_LIBS="$(call handoff_libs,$(1),$(3),$(2))" READBACK_NETLIST=$($(1)_VIEW_DIR)/$(1).v \
-  READBACK_SPEF=$($(1)_VIEW_DIR)/$(1)_$(3).spef READBACK_BLOCKS="$($(1)_BLOCKS)" \
+# A layout folder is read back against the sign-off run of the same name
+# $(1) layout folder, $(2) mode, $(3) corner, $(4) SDC, $(5) report
+handoff_readback = READBACK_LEVEL=$($(1)_LEVEL) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_SDC=$(4) \
+  READBACK_LIBS="$(call handoff_libs,$($(1)_LEVEL),$(3),$(2))" READBACK_NETLIST=$($(1)_VIEW_DIR)/$($(1)_LEVEL).v \
+  READBACK_SPEF=$($(1)_VIEW_DIR)/$($(1)_LEVEL)_$(3).spef READBACK_BLOCKS="$($($(1)_LEVEL)_BLOCKS)" \
   READBACK_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json READBACK_SIGNOFF_CORNER=$(HANDOFF_SCENE_$(3)) \
-  READBACK_INPUTS="$(BUILD)/$(1)/6_final.def $(call handoff_source,$(1),$(2)) $(call handoff_block_libs,$(1),$(3),func)" \
-  READBACK_COMPARE=$(if $(and $($(1)_BLOCKS),$(filter shift,$(2))),0,1) \
+  READBACK_INPUTS="$(BUILD)/$(1)/6_final.def $(call handoff_source,$($(1)_LEVEL),$(2)) $(call handoff_block_libs,$($(1)_LEVEL),$(3),func)" \
+  READBACK_COMPARE=$(if $(and $($($(1)_LEVEL)_BLOCKS),$(filter shift,$(2))),0,1) \
   READBACK_REPORT=$(5) $(STA) scripts/handoff_readback.tcl > $(basename $(basename $(5))).log 2>&1 \
   || { cat $(5) 2>/dev/null || tail -20 $(basename $(basename $(5))).log; exit 1; }
 
-$(foreach level,lane_slice volume_assembler,$(eval $(call view_rules,$(level))))
+$(foreach level,lane_slice volume_assembler,$(eval $(call view_rules,$(level),$(level))))
 $(foreach level,lane_slice volume_assembler,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner),$(level))))))
+
+# ECO 1 of the top, unless ECO1_LAYOUT names a level's own folder
+ifneq ($(filter-out lane_slice volume_assembler,$(ECO1_LAYOUT)),)
+$(eval $(call view_rules,$(ECO1_LAYOUT),volume_assembler))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(ECO1_LAYOUT),$(mode),$(corner),volume_assembler))))
+endif
 
 lane_slice-abstract: $(lane_slice_VIEW_DIR)/lane_slice.lef
 

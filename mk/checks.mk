@@ -2,7 +2,12 @@
 # checks.mk : project checks beyond the sign-off command
 # ============================================================================
 
+# Release 1.0's top unless set: its layout folder, where the checks write,
+# and the RTL of the four-state and Gray-bus checks. The partition is always
+# read from build/lane_slice.
 CHECKS        := build/checks
+CHECK_LAYOUT  := build/volume_assembler
+CHECK_RTL     := rtl
 CHECK_THREADS := 4
 FLAT_SESSIONS := scripts/flat_sessions.sh
 FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=build/lane_slice/views
@@ -12,7 +17,7 @@ CHECK_TARGETS := check-flat-timing check-clock-tree check-gray-bus check-clock-s
                  check-topmetal2 check-scan-shift check-four-state
 CHECK_CASES   := $(addsuffix -case,$(CHECK_TARGETS))
 
-.PHONY: checks check-cases $(CHECK_TARGETS) $(CHECK_CASES) check-flat-parasitics
+.PHONY: checks check-cases eco1-checks $(CHECK_TARGETS) $(CHECK_CASES) check-flat-parasitics
 
 # Every check runs whatever the others did, and a miss fails the target
 checks:
@@ -22,6 +27,13 @@ checks:
 	    else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0
+
+# The same checks on the ECO's layout and patched RTL
+ECO1_CHECKS   ?= $(BUILD)/checks_eco1
+ECO1_SETTINGS  = CHECKS=$(ECO1_CHECKS) CHECK_LAYOUT=$(BUILD)/$(ECO1_LAYOUT) CHECK_RTL=$(ECO1_SOURCES)/rtl
+
+eco1-checks:
+	$(MAKE) --no-print-directory checks $(ECO1_SETTINGS)
 
 # Each check must fail on its bad input
 check-cases:
@@ -41,16 +53,18 @@ check-cases:
 # nominal rules' at slow and fast, as sign-off reads them)
 check-flat-parasitics: $(CHECKS)/flat/lane_slice.ready $(CHECKS)/flat/volume_assembler.ready
 
+# $(1) level, $(2) its layout folder
 define flat_level
-$(CHECKS)/flat/$(1).ready: build/$(1)/6_final.odb build/$(1)/views/$(1)_slow.spef build/$(1)/views/$(1)_fast.spef
+$(CHECKS)/flat/$(1).ready: $(2)/6_final.odb $(2)/views/$(1)_slow.spef $(2)/views/$(1)_fast.spef
 	@mkdir -p $$(@D)
-	cp build/$(1)/6_final.v $(CHECKS)/flat/$(1).v
-	for corner in slow fast; do cp build/$(1)/views/$(1)_$$$$corner.spef $(CHECKS)/flat/$(1)_$$$$corner.spef; done
-	echo "$(1) extracted from the routed layout build/$(1)/6_final at the corner's RC" > $(CHECKS)/flat/$(1).source
+	cp $(2)/6_final.v $(CHECKS)/flat/$(1).v
+	for corner in slow fast; do cp $(2)/views/$(1)_$$$$corner.spef $(CHECKS)/flat/$(1)_$$$$corner.spef; done
+	echo "$(1) extracted from the routed layout $(2)/6_final at the corner's RC" > $(CHECKS)/flat/$(1).source
 	touch $$@
 	@cat $(CHECKS)/flat/$(1).source
 endef
-$(foreach level,lane_slice volume_assembler,$(eval $(call flat_level,$(level))))
+$(eval $(call flat_level,lane_slice,build/lane_slice))
+$(eval $(call flat_level,volume_assembler,$(CHECK_LAYOUT)))
 
 # ----------------------------------------------------------------------------
 # Flat timing, against the top's timing on the partition abstract
@@ -87,11 +101,11 @@ check-clock-tree-case: $(FLAT_INPUTS) scripts/clock_tree.tcl tests/cases/clock_t
 	grep -Eq "^slow +lane_clk2 +u_lane2 .* FAIL" $(CHECKS)/cases/clock_tree/func_slow.rpt
 	grep -Eq "^slow +core_clk +block .* FAIL" $(CHECKS)/cases/clock_tree/func_slow.rpt
 
-check-gray-bus: $(FLAT_INPUTS) scripts/gray_bus.tcl rtl/elastic_buffer.sv rtl/lane_slice.sv
-	$(FLAT_ENV) CHECK_RTL=rtl $(FLAT_SESSIONS) scripts/gray_bus.tcl $(CHECKS)/gray_bus func:slow func:fast
+check-gray-bus: $(FLAT_INPUTS) scripts/gray_bus.tcl $(CHECK_RTL)/elastic_buffer.sv $(CHECK_RTL)/lane_slice.sv
+	$(FLAT_ENV) CHECK_RTL=$(CHECK_RTL) $(FLAT_SESSIONS) scripts/gray_bus.tcl $(CHECKS)/gray_bus func:slow func:fast
 
 check-gray-bus-case: $(FLAT_INPUTS) scripts/gray_bus.tcl tests/cases/gray_bus_faults.tcl
-	! $(FLAT_ENV) CHECK_RTL=rtl CHECK_FAULTS=tests/cases/gray_bus_faults.tcl \
+	! $(FLAT_ENV) CHECK_RTL=$(CHECK_RTL) CHECK_FAULTS=tests/cases/gray_bus_faults.tcl \
 	  $(FLAT_SESSIONS) scripts/gray_bus.tcl $(CHECKS)/cases/gray_bus func:slow
 	grep -Eq "^slow +u_lane1 +u_elastic_buffer.u_write_pointer_sync .* FAIL" $(CHECKS)/cases/gray_bus/func_slow.rpt
 	grep -Eq "^slow +u_lane3 +u_elastic_buffer.u_read_pointer_sync .* FAIL" $(CHECKS)/cases/gray_bus/func_slow.rpt
@@ -110,20 +124,23 @@ check-clock-slew-case: $(FLAT_INPUTS) scripts/clock_slew.tcl tests/cases/clock_s
 # ----------------------------------------------------------------------------
 
 # the final DEF, or before it the latest placed one, which the report names
-topmetal2_def = $(or $(lastword $(wildcard $(foreach stage,2_grid 3_place 3_resize 4_cts 5_2_route 5_3_eco 6_final,build/$(1)/$(stage).def))),build/$(1)/6_final.def)
+# $(1) layout folder
+topmetal2_def = $(or $(lastword $(wildcard $(foreach stage,2_grid 3_place 3_resize 4_cts 5_2_route 5_3_eco 6_final,$(1)/$(stage).def))),$(1)/6_final.def)
 
 check-topmetal2: $(CHECKS)/topmetal2/lane_slice.rpt $(CHECKS)/topmetal2/volume_assembler.rpt
 	@cat $^
 
+# $(1) level, $(2) its layout folder
 define topmetal2_level
-$(CHECKS)/topmetal2/$(1).rpt: $(call topmetal2_def,$(1)) scripts/topmetal2.tcl
+$(CHECKS)/topmetal2/$(1).rpt: $(call topmetal2_def,$(2)) scripts/topmetal2.tcl
 	@mkdir -p $$(@D)
 	CHECK_DEF=$$< CHECK_LEFS="$$(call lefs,$(1))" CHECK_REPORT=$$@.tmp \
 	  $$(OPENROAD) scripts/topmetal2.tcl > $(CHECKS)/topmetal2/$(1).log 2>&1 \
 	  || { tail -5 $(CHECKS)/topmetal2/$(1).log; exit 1; }
 	mv $$@.tmp $$@
 endef
-$(foreach level,lane_slice volume_assembler,$(eval $(call topmetal2_level,$(level))))
+$(eval $(call topmetal2_level,lane_slice,build/lane_slice))
+$(eval $(call topmetal2_level,volume_assembler,$(CHECK_LAYOUT)))
 
 check-topmetal2-case: build/lane_slice/6_final.def scripts/topmetal2.tcl tests/cases/topmetal2_faults.tcl
 	@mkdir -p $(CHECKS)/cases
@@ -168,23 +185,24 @@ FOUR_STATE_MODELS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/, \
                       RM_IHPSG13_2P_256x16_c2_bm_bist.v) \
                     $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-four_state_rtl    = $(1)/va_pkg.sv $(filter-out $(1)/va_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+# $(1) RTL folder, the package first
+rtl_sources       = $(1)/va_pkg.sv $(filter-out $(1)/va_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
 
-check-four-state: $(call four_state_rtl,rtl) scripts/four_state_tb.sv
+check-four-state: $(call rtl_sources,$(CHECK_RTL)) scripts/four_state_tb.sv
 	@mkdir -p $(CHECKS)/four_state
-	$(call FOUR_STATE_RUN,four_state_tb,$(FOUR_STATE_MODELS) $(call four_state_rtl,rtl) \
+	$(call FOUR_STATE_RUN,four_state_tb,$(FOUR_STATE_MODELS) $(call rtl_sources,$(CHECK_RTL)) \
 	  scripts/four_state_tb.sv) > $(CHECKS)/four_state/sim.log 2>&1 || true
 	grep -E "ns: |control outputs|FOUR-STATE" $(CHECKS)/four_state/sim.log
 	grep -q "^FOUR-STATE PASS" $(CHECKS)/four_state/sim.log
 
 # the stream's valid left out of the reset must show as unknown
-check-four-state-case: $(call four_state_rtl,rtl) scripts/four_state_tb.sv tests/cases/four_state_unreset.sed
+check-four-state-case: $(call rtl_sources,$(CHECK_RTL)) scripts/four_state_tb.sv tests/cases/four_state_unreset.sed
 	rm -rf $(CHECKS)/cases/four_state && mkdir -p $(CHECKS)/cases/four_state/rtl
-	cp rtl/*.sv $(CHECKS)/cases/four_state/rtl/
-	sed -f tests/cases/four_state_unreset.sed rtl/record_output.sv > $(CHECKS)/cases/four_state/rtl/record_output.sv
-	! cmp -s rtl/record_output.sv $(CHECKS)/cases/four_state/rtl/record_output.sv
+	cp $(CHECK_RTL)/*.sv $(CHECKS)/cases/four_state/rtl/
+	sed -f tests/cases/four_state_unreset.sed $(CHECK_RTL)/record_output.sv > $(CHECKS)/cases/four_state/rtl/record_output.sv
+	! cmp -s $(CHECK_RTL)/record_output.sv $(CHECKS)/cases/four_state/rtl/record_output.sv
 	! $(call FOUR_STATE_RUN,four_state_tb,$(FOUR_STATE_MODELS) \
-	  $(patsubst rtl/%,$(CHECKS)/cases/four_state/rtl/%,$(call four_state_rtl,rtl)) scripts/four_state_tb.sv) \
+	  $(patsubst $(CHECK_RTL)/%,$(CHECKS)/cases/four_state/rtl/%,$(call rtl_sources,$(CHECK_RTL))) scripts/four_state_tb.sv) \
 	  > $(CHECKS)/cases/four_state/sim.log 2>&1
 	grep -E "ns: |control outputs|FOUR-STATE" $(CHECKS)/cases/four_state/sim.log
 	grep -q "m_axis_tvalid is" $(CHECKS)/cases/four_state/sim.log

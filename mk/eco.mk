@@ -53,10 +53,10 @@ $(ECO1_DIR)/synth/volume_assembler.v: $(ECO1_DIR)/stamps/synth.sum
 ECO1_START      = $(BUILD)/volume_assembler/6_final
 ECO1_PATCH_LIBS = $(CELL_LIB) $(foreach m,$(volume_assembler_SRAMS),$(SRAM_LIB)/$(m)_slow_1p08V_125C.lib) \
                   $(filter %.lib,$(volume_assembler_VIEWS))
-ECO1_ENV        = LEVEL=volume_assembler RESULTS=$(ECO1_DIR) THREADS=$(THREADS) SDC=$(volume_assembler_SDC) \
-                  NETLIST=$(ECO1_DIR)/synth/volume_assembler.v BLOCK_VIEWS=$(abspath $(BUILD))/lane_slice/views
+ECO1_ENV        = $(call layout_env,volume_assembler,$(ECO1_DIR))
 
-.PHONY: eco1-patch $(ECO1)-eco $(ECO1)-final $(ECO1)-gds $(ECO1)-routed-image $(ECO1)-final-equivalence
+.PHONY: eco1-patch $(ECO1)-eco $(ECO1)-final $(ECO1)-gds $(ECO1)-routed-image $(ECO1)-final-equivalence \
+        $(ECO1)-patch-image
 
 eco1-patch: $(ECO1_DIR)/patch.tcl
 
@@ -123,3 +123,10 @@ $(ECO1)-final-equivalence: $(ECO1_DIR)/6_final.odb flow/equivalence_netlist.tcl 
 	  || { tail -20 $(ECO1_DIR)/equivalence_final_netlist.log; exit 1; }
 	$(call EQUIVALENCE_RUN,volume_assembler,$(ECO1_DIR)/equivalence_final_netlist.v,$(ECO1_DIR)/equivalence_final,\
 	  $(volume_assembler_EQUIVALENCE_LIBS),scan_out)
+
+# the patch's cells highlighted in the routed layout, near the record output
+$(ECO1)-patch-image: $(ECO1_DIR)/$(ECO1)_patch.png
+$(ECO1_DIR)/$(ECO1)_patch.png: $(ECO1_DIR)/6_final.odb scripts/eco_image.tcl
+	IMAGE_DEF=$(ECO1_DIR)/6_final.def IMAGE_PNG=$(abspath $@) IMAGE_LEFS="$(call lefs,volume_assembler)" \
+	  IMAGE_AREA="1410 440 1590 790" IMAGE_CELLS="eco1_* u_feature_accumulator.previous_lossy*" IMAGE_WIDTH=400 \
+	  $(subst -exit,-gui,$(OPENROAD)) scripts/eco_image.tcl > $@.log 2>&1

@@ -2,20 +2,41 @@
 # release.mk : hand-off views and the whole sign-off of every level
 # ============================================================================
 
-.PHONY: handoff signoff signoff-lane_slice signoff-volume_assembler
+.PHONY: handoff signoff signoff-lane_slice signoff-volume_assembler signoff-volume_assembler_eco1 \
+        eco1-handoff eco1-readback
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of the partition and the block
 handoff: lane_slice-views volume_assembler-views
 
+# ----------------------------------------------------------------------------
+# ECO 1 of the top
+# ----------------------------------------------------------------------------
+
+# The ECO's final layout lies in a folder of the build folder, with its
+# patched sources in src/. Its views and read-back take the folder's name,
+# and the read-back compares with the sign-off run of that name.
+ECO1_LAYOUT  ?= volume_assembler_eco1
+ECO1_SOURCES ?= $(BUILD)/$(ECO1_LAYOUT)/src
+
+eco1-handoff: $(ECO1_LAYOUT)-views
+eco1-readback: $(ECO1_LAYOUT)-readback
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
 # Equivalence of each level's final netlist with the RTL, then one whole
 # sign-off run at a time, the partition first, since the top reads its
 # views and its verdict. The project's own checks, the read-back of the
-# hand-off constraints and the reports follow. Every step runs whatever the
-# others gave, and a miss fails the target. SIGNOFF_FLAGS passes options to
-# the sign-off runs, for example --record.
+# hand-off constraints and the reports follow. The ECO of the top then goes
+# through the same steps. Every step runs whatever the others gave, and a
+# miss fails the target. SIGNOFF_FLAGS passes options to the sign-off runs,
+# for example --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
-                 signoff-lane_slice signoff-volume_assembler checks handoff-readback reports
+                 signoff-lane_slice signoff-volume_assembler checks handoff-readback reports \
+                 eco1-handoff volume_assembler_eco1-final-equivalence signoff-volume_assembler_eco1 \
+                 eco1-checks eco1-readback eco1-reports
 
 signoff: handoff
 	@failed=0; \
@@ -29,7 +50,7 @@ signoff: handoff
 	test $$failed -eq 0
 
 # Only SIGNOFF PASS passes: an open item ends the command with exit 0
-signoff-lane_slice signoff-volume_assembler: signoff-%: %-views
+signoff-lane_slice signoff-volume_assembler signoff-volume_assembler_eco1: signoff-%: %-views
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$*.log

@@ -14,9 +14,14 @@ REPORT_RUN_lane_slice       ?= ls-14
 REPORT_RUN_volume_assembler ?= va-19
 REPORT_RUNS = lane_slice $(REPORT_RUN_lane_slice) volume_assembler $(REPORT_RUN_volume_assembler)
 
+# The target named in a report as the one that made it, if not its own,
+# and the folder of patches applied to the sources that it was made from
+REPORT_GOAL    ?=
+REPORT_PATCHES ?=
+
 REPORT_SCRIPTS = scripts/report_table.tcl
 
-.PHONY: reports $(REPORT_TARGETS) report-gray-bus-case report-occupancy-case
+.PHONY: reports eco1-reports $(REPORT_TARGETS) report-gray-bus-case report-occupancy-case
 
 # Every report is made whatever the others gave, and a miss fails the target
 reports:
@@ -27,20 +32,32 @@ reports:
 	done; \
 	test $$failed -eq 0
 
+# The ECO's Gray-bus report on its layout and its occupancy report from the
+# patched RTL and testbench, in a folder of their own
+ECO1_RUN          ?= va-eco1-1
+ECO1_REPORTS      ?= reports/volume_assembler_eco1
+ECO1_REPORT_BUILD ?= $(BUILD)/reports_eco1
+
+eco1-reports:
+	$(MAKE) --no-print-directory reports REPORT_TARGETS="report-gray-bus report-occupancy" $(ECO1_SETTINGS) \
+	  REPORTS=$(ECO1_REPORTS) REPORT_BUILD=$(ECO1_REPORT_BUILD) REPORT_RUN_volume_assembler=$(ECO1_RUN) \
+	  REPORT_GOAL=eco1-reports REPORT_PATCHES=eco OCCUPANCY_RTL=$(ECO1_SOURCES)/rtl OCCUPANCY_TESTS=$(ECO1_SOURCES)/tb
+
 # ----------------------------------------------------------------------------
 # Gray buses, flat on the routed layouts
 # ----------------------------------------------------------------------------
 
 GRAY_REPORTS = $(CHECKS)/gray_bus/func_slow.rpt $(CHECKS)/gray_bus/func_fast.rpt
-GRAY_ENV     = GRAY_FLAT=$(CHECKS)/flat REPORT_RUNS="$(REPORT_RUNS)" REPORT_COMMAND="make report-gray-bus"
+GRAY_ENV     = GRAY_FLAT=$(CHECKS)/flat REPORT_RUNS="$(REPORT_RUNS)" REPORT_COMMAND="make $(or $(REPORT_GOAL),report-gray-bus)" \
+               REPORT_PATCHES="$(REPORT_PATCHES)"
 
 # The check's own verdict and the table's are both needed. The check reads
 # build/ as it is, and without routed parasitics it would fall back to the
 # clock-tree database and build it, so the report stops first. Old reports
 # are removed, so a session that stops early cannot leave them in the table.
 report-gray-bus: scripts/gray_bus_report.tcl $(REPORT_SCRIPTS)
-	for level in lane_slice volume_assembler; do \
-	  test -f build/$$level/views/$${level}_slow.spef || { echo "no routed parasitics build/$$level/views/$${level}_slow.spef"; exit 1; }; \
+	for spef in build/lane_slice/views/lane_slice_slow.spef $(CHECK_LAYOUT)/views/volume_assembler_slow.spef; do \
+	  test -f $$spef || { echo "no routed parasitics $$spef"; exit 1; }; \
 	done
 	rm -f $(GRAY_REPORTS)
 	status=0; $(MAKE) --no-print-directory check-gray-bus || status=$$?; \
@@ -68,14 +85,17 @@ report-gray-bus-case: scripts/gray_bus_report.tcl tests/cases/gray_bus_report_sp
 # bound in that measures the clock periods of the run. The clock mux and
 # clock gate cells that the RTL instantiates are modelled from Liberty, and
 # the gate's latch, which Liberty leaves out, by the scan check's model.
-# RTL_FILES and the SRAM models are set after this file is read, so the
-# prerequisites name the sources by their folder.
+# The SRAM models are set after this file is read. OCCUPANCY_RTL and
+# OCCUPANCY_TESTS name the folders of the RTL and the testbench.
 OCCUPANCY_DIR     = $(REPORT_BUILD)/occupancy
 OCCUPANCY_SEED   ?= 1
-OCCUPANCY_BENCH   = tb/volume_assembler_tb.sv
-OCCUPANCY_TB      = tb/va_model.sv $(OCCUPANCY_BENCH) scripts/occupancy_probe.sv
+OCCUPANCY_RTL    ?= rtl
+OCCUPANCY_TESTS  ?= tb
+OCCUPANCY_BENCH   = $(OCCUPANCY_TESTS)/volume_assembler_tb.sv
+OCCUPANCY_TB      = $(OCCUPANCY_TESTS)/va_model.sv $(OCCUPANCY_BENCH) scripts/occupancy_probe.sv
 OCCUPANCY_CELLS   = $(OCCUPANCY_DIR)/cells.v scripts/scan_clock_gates.sv
-OCCUPANCY_ENV     = OCCUPANCY_BENCH=$(OCCUPANCY_BENCH) REPORT_COMMAND="make report-occupancy"
+OCCUPANCY_ENV     = OCCUPANCY_BENCH=$(OCCUPANCY_BENCH) OCCUPANCY_RTL=$(OCCUPANCY_RTL) \
+                    REPORT_COMMAND="make $(or $(REPORT_GOAL),report-occupancy)" REPORT_PATCHES="$(REPORT_PATCHES)"
 
 $(OCCUPANCY_DIR)/cells.v:
 	@mkdir -p $(@D)
@@ -83,9 +103,9 @@ $(OCCUPANCY_DIR)/cells.v:
 	  write_verilog -noattr $@.tmp" > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
 	mv $@.tmp $@
 
-$(OCCUPANCY_DIR)/Vvolume_assembler_tb: $(wildcard rtl/*.sv) $(OCCUPANCY_TB) $(OCCUPANCY_CELLS)
+$(OCCUPANCY_DIR)/Vvolume_assembler_tb: $(wildcard $(OCCUPANCY_RTL)/*.sv) $(OCCUPANCY_TB) $(OCCUPANCY_CELLS)
 	verilator $(VERIF_FLAGS) -DUNIT_DELAY= --x-initial unique --x-assign unique \
-	  --top-module volume_assembler_tb -Mdir $(@D) $(VERIF_MODELS) $(OCCUPANCY_CELLS) $(RTL_FILES) \
+	  --top-module volume_assembler_tb -Mdir $(@D) $(VERIF_MODELS) $(OCCUPANCY_CELLS) $(call rtl_sources,$(OCCUPANCY_RTL)) \
 	  $(OCCUPANCY_TB) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 report-occupancy: $(OCCUPANCY_DIR)/Vvolume_assembler_tb scripts/occupancy_report.tcl $(REPORT_SCRIPTS)

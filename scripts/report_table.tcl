@@ -73,8 +73,21 @@ proc digest {file} {
     return [string range [lindex [exec sha256sum $file] 0] 0 11]
 }
 
-# Commit of the checkout, marked where the named paths differ from it
+# The same of a SPEF without its *DATE line, which each extraction writes
+# anew, so that the same layout and rules give the same digest
+proc spef_digest {file} {
+    if {![file readable $file]} {
+        error "cannot read $file"
+    }
+    return [string range [lindex [exec grep -v {^\*DATE } $file | sha256sum] 0] 0 11]
+}
+
+# Commit of the checkout, marked where the named paths differ from it. The
+# folder of patches in REPORT_PATCHES, if set, is one of them.
 proc checkout {paths} {
+    if {[info exists ::env(REPORT_PATCHES)]} {
+        lappend paths {*}$::env(REPORT_PATCHES)
+    }
     set commit [exec git rev-parse --short HEAD]
     set changed {}
     foreach path $paths {
