@@ -112,7 +112,8 @@
       "+test=labels",
       "+test=topology",
       "+test=backpressure",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=lossy"
     ]
   },
   "spec": "doc/plan.rst",
