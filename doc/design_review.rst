@@ -242,12 +242,14 @@ and the test or run that covers it, is listed in the table below.
        rows partial for seven planes; the record then understates the object's
        count, sum and x_max with its lossy flag clear.
      - medium
-     - Open. The proposed fix ORs run_partial into the plane's lossy flag at the
-       row end (specification, sections 5 and 7) and removes run_empty and its
-       logic from the partition, which changes the partition's ports and needs the
-       same review. Until then the behaviour is a listed limitation.
-     - None yet; the mutant survivor on the empty flag is listed in section 16.1
-       of the specification.
+     - Fixed in release 1.1 by functional ECO 1 of the top: a partial row makes
+       its plane lossy (specification, sections 4.3, 5 and 7), with the review of
+       rows 24 to 27. run_empty still reaches only assertions. Its removal
+       changes the partition, which keeps release 1.0's layout, and waits for the
+       partition's next full build.
+     - ``test=lossy``, partial rows at a seam (fails on release 1.0, passes on
+       release 1.1); the mutant survivor on the empty flag is argued in section
+       16.1 of the specification.
 
    * - 23
      - The top's RTL restructured for timing (aligner start, arbiter read pointer,
@@ -262,3 +264,86 @@ and the test or run that covers it, is listed in the table below.
      - The testbench (every figure unchanged), ``make labeler-bench`` with the
        record-latency assertion, and the assertions that tie each moved register
        to the expression it replaces.
+
+   * - 24
+     - Release 1.1 as first proposed marked the part of an object that a lossy
+       plane closes. The rest of the object (lane 2, columns 100 to 110, planes 10
+       to 18, plane 14's row truncated with no run) takes a new label in plane 15,
+       and its record (planes 15 to 18) left with the flag clear. The lane 2 part
+       of a seam object cut by partial rows came back the same way.
+     - high
+     - An object that starts in the plane after a lossy plane carries the flag
+       (specification, section 5). The accumulator's flag of the last plane end
+       marks new labels as well as closes. Every object that starts in the first
+       full plane after an enable or realign is flagged as a result.
+     - ``test=lossy``: both records of the object cut by a truncated row, and the
+       lane 2 object cut in two by partial rows, must be lossy. The proposed form
+       fails it on the second record.
+
+   * - 25
+     - The release 1.0 reference model counted only truncated rows and gave a
+       closing object only its own flag, so the testbench failed ``test=labels``
+       (48 errors) and ``test=topology`` (10) on the patched RTL.
+     - medium
+     - The model and the new scenes are patches of the ECO
+       (``eco/volume_assembler_eco1/``), applied with the RTL patch.
+     - Every run of the testbench on the patched RTL; ``test=lossy`` fails on
+       the release 1.0 RTL with the patched model and passes on release 1.1.
+
+   * - 26
+     - A lane disabled three cycles after plane 14 starts drops out of the plane,
+       which ends on the other lanes with the flag clear. An object of that lane
+       closes there without the flag although its plane 14 runs were discarded.
+     - low
+     - Open, listed in the integration notes, section 12. The fix marks the plane
+       lossy when a lane that started it drops out before its row end. It was
+       left out of ECO 1, which corrects the two listed defects, because the
+       reference model takes an enable change between planes and cannot check
+       the cycle of a disable within one.
+     - None.
+
+   * - 27
+     - The integration notes (sections 12 and 13.1), the specification's section
+       16.1 and the README still described release 1.0's flag.
+     - low
+     - Updated with release 1.1.
+     - Documentation.
+
+=====================================
+2 Review of the change of release 1.1
+=====================================
+
+The change of the record's lossy flag was reviewed as an architecture change,
+against the requirements and the changed specification, by working concrete
+cases through the patched RTL in simulation. Rows 24 to 27 are its findings.
+The cases below were worked through and did not fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Plane end and the closes it makes
+     - The plane-end operation reaches the accumulator at least three cycles
+       before the first close of its pending map, in order, so every close takes
+       the flag of the plane end that made it.
+   * - A close one cycle before a plane end, closes still pending at the next
+       plane end, a close held by the record credit, back-to-back plane ends
+     - Operations keep their order, and closes still pending are dropped and
+       counted, never issued after the next plane end.
+   * - Flush, realign and lane reset
+     - Objects live at the flush close at the first plane end after it, whose
+       rows are partial, and carry the flag. Plane numbers restart, which the
+       flag does not depend on.
+   * - Core reset
+     - The flag of the last plane end and the four-plane history start clear,
+       and no record is flagged wrongly.
+   * - Record latency and throughput
+     - At most 11 cycles from close to last beat without contention; 3.907
+       pixels and 0.977 runs per cycle, as in release 1.0.
+   * - Timing of the changed paths
+     - The record's lossy bit had 1.64 ns of setup slack at slow in release 1.0.
+       The capture of run_truncated had 5.16 to 5.71 ns, and run_partial's
+       clock-to-out stays within the partition's output share while its new net
+       is under about 40 fF. Both ports stay registered on both sides.

@@ -555,9 +555,9 @@ lost its runs there, so it carries the flag from its first run on. Both take
 the flag of the plane end just before, not of a plane number, since plane
 numbers restart at a flush.
 
-The lossy flag is therefore set exactly when the object had a run in a lossy
-plane, closed at the end of a lossy plane, or started in the plane after a
-lossy plane. It is conservative, because a plane is marked as a whole: an
+The lossy flag is therefore set exactly when the object, or one merged into
+it, had a run in a lossy plane, closed at the end of a lossy plane, or started
+in the plane after a lossy plane. It is conservative, because a plane is marked as a whole: an
 object that lies wholly in other lanes of a plane with a partial row carries
 the flag as well. After a reset, an enable or a realign the first planes are
 partial, so every object that starts in the first full plane carries the flag.
