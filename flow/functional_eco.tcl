@@ -228,9 +228,19 @@ proc load_count {net} {
     return $loads
 }
 
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [center [$iterm getInst]]]
+        }
+    }
+    return {}
+}
+
 # The nearest of several candidates that has room for one more load under
-# the Liberty fanout limit. A clock or reset pin takes the candidate whose
-# own pins of that name lie nearest, a leaf of its tree.
+# the Liberty fanout limit. A clock or reset pin takes a leaf of its tree,
+# one that drives pins of that name, whose driver lies nearest, so that the
+# new wire adds the least delay to the leaf's other registers and its own.
 set max_fanout 8
 proc nearest_net {nets point pin} {
     set best ""
@@ -240,7 +250,11 @@ proc nearest_net {nets point pin} {
         if {[llength $nets] > 1 && [load_count $net] >= $::max_fanout} {
             continue
         }
-        set points [net_points $net [expr {$pin in {CLK RESET_B} ? $pin : ""}]]
+        if {$pin in {CLK RESET_B}} {
+            set points [expr {[llength [net_points $net $pin]] > 0 ? [driver_point $net] : {}}]
+        } else {
+            set points [net_points $net]
+        }
         foreach candidate $points {
             set d [distance $point $candidate]
             if {$best_distance eq "" || $d < $best_distance} {

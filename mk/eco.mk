@@ -128,5 +128,5 @@ $(ECO1)-final-equivalence: $(ECO1_DIR)/6_final.odb flow/equivalence_netlist.tcl 
 $(ECO1)-patch-image: $(ECO1_DIR)/$(ECO1)_patch.png
 $(ECO1_DIR)/$(ECO1)_patch.png: $(ECO1_DIR)/6_final.odb scripts/eco_image.tcl
 	IMAGE_DEF=$(ECO1_DIR)/6_final.def IMAGE_PNG=$(abspath $@) IMAGE_LEFS="$(call lefs,volume_assembler)" \
-	  IMAGE_AREA="1410 440 1590 790" IMAGE_CELLS="eco1_* u_feature_accumulator.previous_lossy*" IMAGE_WIDTH=400 \
+	  IMAGE_AREA="1400 130 1590 790" IMAGE_CELLS="eco1_* u_feature_accumulator.previous_lossy*" IMAGE_WIDTH=400 \
 	  $(subst -exit,-gui,$(OPENROAD)) scripts/eco_image.tcl > $@.log 2>&1

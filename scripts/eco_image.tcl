@@ -31,8 +31,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible false
 foreach inst $cells {
     gui::highlight_inst [$inst getName] 0
 }
-save_image -area [lmap value $window {expr {double($value) / $dbu}}] -width 1200 $::env(IMAGE_PNG)
+save_image -area [lmap value $window {expr {double($value) / $dbu}}] -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 exit
