@@ -269,6 +269,45 @@ proc nearest_net {nets point pin} {
     return $best
 }
 
+# Where every reset leaf near a new register already drives the fanout
+# limit, the nearest leaf gives its load nearest the register to a new leaf
+# buffer beside them, which drives that load and the register. The leaf keeps
+# its count, and no reset wire runs across the block.
+set leaf_reach [expr {100 * $dbu}]
+set leaf_splits {}
+proc split_leaf {nets point} {
+    set best ""
+    set best_distance ""
+    foreach name $nets {
+        set net [find_net $name]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+                continue
+            }
+            set d [distance $point [center [$iterm getInst]]]
+            if {$best_distance eq "" || $d < $best_distance} {
+                set best_distance $d
+                set best $iterm
+            }
+        }
+    }
+    set leaf [$best getNet]
+    set index [llength $::leaf_splits]
+    set buffer [odb::dbInst_create $::block [$::block_db findMaster sg13g2_buf_2] "${::prefix}reset_leaf_${index}"]
+    set branch [odb::dbNet_create $::block "${::prefix}reset_leaf_${index}_net"]
+    detach $best
+    attach $best $branch
+    attach [$buffer findITerm A] $leaf
+    [$buffer findITerm X] connect $branch
+    $branch setDoNotTouch 1
+    lappend ::new_insts $buffer
+    dict set ::connections $buffer {}
+    dict set ::target $buffer [mean [list $point [center [$best getInst]]]]
+    dict set ::touched_nets [$leaf getName] $leaf
+    lappend ::leaf_splits "[$buffer getName] on [$leaf getName] drives [[$best getInst] getName]"
+    return $branch
+}
+
 set touched_nets [dict create]
 foreach inst $new_insts {
     if {![dict exists $target $inst]} {
@@ -282,7 +321,12 @@ foreach inst $new_insts {
                 set net [new_net $nets]
             }
             old {
-                set net [nearest_net $nets [dict get $target $inst] $pin]
+                set here [dict get $target $inst]
+                set net [nearest_net $nets $here $pin]
+                if {$pin eq "RESET_B" && [distance $here [lindex [driver_point $net] 0]] > $leaf_reach} {
+                    set net [split_leaf $nets $here]
+                    puts "ECO: reset leaf split, [lindex $leaf_splits end]"
+                }
                 dict set touched_nets [$net getName] $net
             }
             default {
@@ -549,6 +593,9 @@ puts $out "cells added    [llength $new_insts]"
 puts $out "nets rerouted  [dict size $touched_nets]"
 foreach line $stitched {
     puts $out "scan           $line"
+}
+foreach line $leaf_splits {
+    puts $out "reset leaf     $line"
 }
 foreach line $placed_cells {
     puts $out "placed         $line"

@@ -34,7 +34,7 @@ reports:
 
 # The ECO's Gray-bus report on its layout and its occupancy report from the
 # patched RTL and testbench, in a folder of their own
-ECO1_RUN          ?= va-23
+ECO1_RUN          ?= va-24
 ECO1_REPORTS      ?= reports/volume_assembler_eco1
 ECO1_REPORT_BUILD ?= $(BUILD)/reports_eco1
 

@@ -30,10 +30,10 @@ except = ["u_feature_accumulator.previous_lossy$_DFFE_PP0P_",
           "_47491_", "_47779_", "fanout6016", "hold12491", "hold12551", "rebuffer9151"]
 reason = "functional ECO 1 of release 1.1: the new lossy register joins a clock leaf, and the cells that drove only replaced register inputs drive nothing"
 
-# ECO bounds. The patch adds 32 cells, and the router rewires about 150
+# ECO bounds. The patch adds 33 cells, and the router rewires about 150
 # nets: its own, those whose pins changed, and neighbours it moves. Slack
 # stays within 0.05 ns of release 1.0's run va-19: the worst of every mode
-# and corner, and func mode at slow and fast, where it is tight.
+# and corner, and each mode at slow and fast.
 [[goal]]
 figure = "cells_added"
 max    = 40
@@ -59,11 +59,27 @@ figure = "setup_slack_func_fast_1p32V_m40C_ns"
 min    = 1.617
 
 [[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min    = 16.158
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min    = 18.285
+
+[[goal]]
 figure = "hold_slack_func_slow_1p08V_125C_ns"
 min    = 0.363
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.091
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.363
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min    = 0.091
 
 # ----------------------------------------------------------------------------
