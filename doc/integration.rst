@@ -347,12 +347,15 @@ Chains                      Owner          Flip-flops each   Lockup latches
 4k and 4k + 2, k = 0 to 3   ``u_lane{k}``  735               none
 4k + 1, k = 0 to 3          ``u_lane{k}``  734               none
 4k + 3, k = 0 to 3          ``u_lane{k}``  734               2 on each
-16 and 18                   top            1640              none
-17                          top            1641              none
+16 and 17                   top            1641              none
+18                          top            1640              none
 19                          top            1640              2
 =========================== ============== ================= ==============
 
-The chains hold 18,313 scan flip-flops in all, every flip-flop of the block,
+In release 1.1 chain 16 holds the ECO's register previous_lossy between two
+flip-flops of its clock leaf, one more than in release 1.0, whose chains 16
+and 18 hold 1640. The chains hold 18,314 scan flip-flops in all (18,313 in
+release 1.0), every flip-flop of the block,
 and ``make check-scan-shift`` shifts a pattern through each of them in a
 gate-level simulation of the final netlists. Only the shift itself is a
 timed mode. A capture cycle with test_mode at 1 and scan_en at 0 is not among
@@ -421,8 +424,13 @@ incomplete.
 
 The hand-off holds the files below for each level, ``lane_slice`` and
 ``volume_assembler``, built by ``make handoff`` from the final layouts into
-``build/LEVEL/views/``. The views handed over are those of release 1.0, commit
-``8badc47``, runs ls-14 and va-19, whose layouts equal those of ls-13 and va-18.
+``build/LEVEL/views/``. The views handed over are those of release 1.1: the
+partition's of release 1.0 (commit ``8badc47``, run ls-14), and the top's of
+functional ECO 1, built by ``make eco1-handoff`` from the ECO's final layout
+into ``build/volume_assembler_eco1/views/`` under the same names, read back by
+``make eco1-readback``, with the reports of ``make eco1-reports`` in
+``reports/volume_assembler_eco1/``. Release 1.0's top views stay buildable by
+``make handoff``.
 
 =============================== ========================================== ===========================
 View                            Files                                      Make target

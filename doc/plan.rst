@@ -1199,9 +1199,11 @@ extractor and the record stream's timing.
 ===============
 
 The self-checking testbench drives the block's ports from the lane, register
-and stream models and compares every record with the reference model. Its seven
-runs (workload, resets, align, labels, topology, backpressure, lanes) and the
-labeler testbench are listed in the README. One scene of test=resets moves
+and stream models and compares every record with the reference model. Release 1.0 has seven
+runs (workload, resets, align, labels, topology, backpressure, lanes), and
+release 1.1 adds lossy, whose scenes cut objects by partial rows at a seam
+and by a truncated row. The runs and the labeler testbench are listed in the
+README. One scene of test=resets moves
 cfg_addr and cfg_wdata a cfg_clk cycle after the edge that samples cfg_req,
 which the interface does not allow the host. It checks the statement of the
 interface, section 4.1, that the address and data are taken at that edge and
