@@ -37,6 +37,7 @@ kit's KLayout deck where it ran.
    ls-12  ``lane_slice_08_reset.rst``    sign-off, PASS      +0.922  0.000   +0.106   0         0    310,339
    ls-13  ``lane_slice_08_reset.rst``    sign-off, PASS      +0.920  0.000   +0.116   0         0    311,275
    ls-14  ``release_1_0.rst``            release, PASS       +0.920  0.000   +0.116   0         0    311,275
+   ls-15  ``release_1_1.rst``            release, PASS       +0.920  0.000   +0.116   0         0    311,275
    =====  =============================  ==================  ======  ======  =======  ========  ===  ========
 
 Runs ls-02 and ls-03 differ only in the clock tree (ls-03 has the planned
@@ -50,7 +51,8 @@ are buffer trees and the resets have their shares by level and mode; ls-12
 times the cells with the Liberty that sign-off reads and writes each view
 on its corner's SPEF, with 13,424 cells, and ls-13 runs the ECO rounds at
 sign-off's slow capacitance. Run ls-14 is release 1.0, built from a clean
-checkout.
+checkout, and ls-15 the same layout built again byte for byte for release
+1.1, whose top takes its views.
 
 2. volume_assembler
 ===================
@@ -87,6 +89,11 @@ va-03 on. Cell area counts the top's standard cells without fill.
    va-17  ``volume_assembler_07_setup.rst``       sign-off, failed    -0.182  -0.398  +0.145   0         0    806,840
    va-18  ``volume_assembler_07_setup.rst``       sign-off, PASS      +0.195  0.000   +0.141   0         0    807,036
    va-19  ``release_1_0.rst``                     release, PASS       +0.195  0.000   +0.141   0         0    807,036
+   va-20  ``volume_assembler_eco1.rst``           sign-off, failed    n/a     n/a     n/a      0         n/a  807,161
+   va-21  ``volume_assembler_eco1.rst``           sign-off, PASS      +0.195  0.000   +0.141   0         0    807,165
+   va-22  ``volume_assembler_eco1.rst``           timing sign-off     +0.195  0.000   +0.141   0         0    807,174
+   va-23  ``release_1_1.rst``                     release, PASS       +0.195  0.000   +0.141   0         0    807,036
+   va-24  ``volume_assembler_eco1.rst``           release, PASS       +0.195  0.000   +0.141   0         0    807,174
    =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
 
 Run va-09 passed sign-off's slack and electrical groups and the kit's DRC
@@ -105,6 +112,18 @@ add a setup margin to the repair on the global routes, and va-18 runs the
 ECO rounds at sign-off's slow capacitance on a top synthesized again
 against the partition's final views (40,446 cells). Run va-19 is release
 1.0, built from a clean checkout.
+
+Runs va-20 to va-22 and va-24 are functional ECO 1 of release 1.1 on
+va-19's final database, with the top's RTL patched and synthesized again
+(40,370 cells); no start cell moves, and the area counts the patch's cells
+less those it removes. Run va-20 failed sign-off on the testbench's old
+model, a reset leaf over its fanout limit and the frozen check's
+exceptions; its slack group passed, and the run was stopped before its
+figures were written. Run va-21 passes, with the new register's reset on a
+leaf 1.1 mm away, and va-22 splits a near reset leaf instead (timing,
+electrical, clock, frozen and goal checks run). Release 1.1 is built from a
+clean checkout: va-23 is release 1.0's top built again in it, byte for
+byte, and va-24 the ECO.
 
 3. Files
 ========
