@@ -9,6 +9,8 @@ SHELL       := /bin/bash
 
 .DEFAULT_GOAL := all
 
+BUILD ?= build
+
 include tools/tools.mk
 -include mk/ci.mk
 -include mk/checks.mk
@@ -17,8 +19,8 @@ include tools/tools.mk
 -include mk/release.mk
 -include mk/reports.mk
 -include mk/eco.mk
+-include mk/lp.mk
 
-BUILD     ?= build
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PDK_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -62,8 +64,8 @@ cts:       lane_slice-cts volume_assembler-cts
 # change, so a stage reruns on content and never on dates alone
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "changed: $@"; fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -73,7 +75,8 @@ endef
 # Settings of the layout scripts
 # $(1) level, $(2) its folder
 layout_env = LEVEL=$(1) RESULTS=$(2) THREADS=$(THREADS) SDC=$($(1)_SDC) \
-             NETLIST=$(2)/synth/$(1).v BLOCK_VIEWS=$(abspath $(BUILD))/lane_slice/views
+             NETLIST=$(2)/synth/$(1).v BLOCK_VIEWS=$(abspath $(BUILD))/lane_slice/views \
+             $(if $(LAYOUT_VARIANT),VARIANT=$(LAYOUT_VARIANT))
 
 define level_rules
 $(1)_DIR   = $(BUILD)/$(1)
@@ -110,7 +113,7 @@ $$($(1)_DIR)/stamps/floorplan.sum: FORCE $$($(1)_DIR)/synth/$(1).v
 	$$(call stamp,$$($(1)_DIR)/synth/$(1).v $(COMMON_FLOW) flow/floorplan.tcl flow/tracks.tcl \
 	  flow/grid_settings.tcl flow/floorplan_procs.tcl flow/scan_swap.tcl flow/$(1)/settings.tcl \
 	  flow/$(1)/floorplan.tcl \
-	  $$($(1)_VIEWS),$(1))
+	  $$($(1)_VIEWS) $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sum
 	$$($(1)_ENV) $(LAYOUT) flow/floorplan.tcl > $$($(1)_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/floorplan.log; exit 1; }
@@ -118,7 +121,7 @@ $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sum
 # power grid
 $$($(1)_DIR)/stamps/grid.sum: FORCE $$($(1)_DIR)/1_floorplan.odb
 	$$(call stamp,$$($(1)_DIR)/1_floorplan.odb $(COMMON_FLOW) flow/grid.tcl flow/supplies.tcl \
-	  flow/grid_settings.tcl flow/$(1)/settings.tcl flow/$(1)/grid.tcl,$(1))
+	  flow/grid_settings.tcl flow/$(1)/settings.tcl flow/$(1)/grid.tcl $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/2_grid.odb: $$($(1)_DIR)/stamps/grid.sum
 	$$($(1)_ENV) $(LAYOUT) flow/grid.tcl > $$($(1)_DIR)/grid.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/grid.log; exit 1; }
@@ -126,7 +129,7 @@ $$($(1)_DIR)/2_grid.odb: $$($(1)_DIR)/stamps/grid.sum
 # placement with scan chains
 $$($(1)_DIR)/stamps/place.sum: FORCE $$($(1)_DIR)/2_grid.odb
 	$$(call stamp,$$($(1)_DIR)/2_grid.odb $$($(1)_SDC) $(COMMON_FLOW) flow/place.tcl \
-	  flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/settings.tcl,$(1))
+	  flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/settings.tcl $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place.sum
 	$$($(1)_ENV) $(LAYOUT) flow/place.tcl > $$($(1)_DIR)/place.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/place.log; exit 1; }
@@ -134,7 +137,7 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place.sum
 # port buffers and electrical repair
 $$($(1)_DIR)/stamps/resize.sum: FORCE $$($(1)_DIR)/3_place.odb
 	$$(call stamp,$$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
-	  flow/resize.tcl flow/reset_tree.tcl flow/report_mode.tcl flow/$(1)/settings.tcl,$(1))
+	  flow/resize.tcl flow/reset_tree.tcl flow/report_mode.tcl flow/$(1)/settings.tcl $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/3_resize.odb: $$($(1)_DIR)/stamps/resize.sum
 	$$($(1)_ENV) $(LAYOUT) flow/resize.tcl > $$($(1)_DIR)/resize.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/resize.log; exit 1; }
@@ -154,7 +157,7 @@ $$($(1)_DIR)/reports/3_resize_congestion.log: $$($(1)_DIR)/3_resize.odb flow/con
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $$($(1)_DIR)/stamps/cts.sum: FORCE $$($(1)_DIR)/3_resize.odb
 	$$(call stamp,$$($(1)_DIR)/3_resize.odb $$($(1)_SDC) $(COMMON_FLOW) flow/cts.tcl \
-	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/clock_skew.tcl flow/$(1)/clock_tree.tcl) tools/tools.mk,$(1))
+	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/clock_skew.tcl flow/$(1)/clock_tree.tcl) tools/tools.mk $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sum
 	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS) $(CTS_OPTIONS_$(1))" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
@@ -167,7 +170,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sum
 $(1)-grt: $$($(1)_DIR)/5_1_grt.odb
 $$($(1)_DIR)/stamps/grt.sum: FORCE $$($(1)_DIR)/4_cts.odb
 	$$(call stamp,$$($(1)_DIR)/4_cts.odb $$($(1)_SDC) $(COMMON_FLOW) flow/checks.tcl \
-	  flow/global_route.tcl flow/$(1)/settings.tcl,$(1))
+	  flow/global_route.tcl flow/$(1)/settings.tcl $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sum
 	$$($(1)_ENV) $(LAYOUT) flow/global_route.tcl > $$($(1)_DIR)/grt.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/grt.log; exit 1; }
@@ -177,7 +180,7 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sum
 $(1)-route: $$($(1)_DIR)/5_2_route.odb
 $$($(1)_DIR)/stamps/route.sum: FORCE $$($(1)_DIR)/5_1_grt.odb
 	$$(call stamp,$$($(1)_DIR)/5_1_grt.odb $$($(1)_SDC) $(COMMON_FLOW) flow/route.tcl \
-	  flow/$(1)/settings.tcl,$(1))
+	  flow/$(1)/settings.tcl $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route.sum
 	$$($(1)_ENV) $(LAYOUT) flow/route.tcl > $$($(1)_DIR)/route.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/route.log; exit 1; }
@@ -188,7 +191,7 @@ $(1)-eco: $$($(1)_DIR)/5_3_eco.odb
 $$($(1)_DIR)/stamps/eco.sum: FORCE $$($(1)_DIR)/5_2_route.odb
 	$$(call stamp,$$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
 	  flow/eco.tcl flow/checks.tcl tools/layout_hooks.tcl flow/$(1)/settings.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$(1))
+	  $$(wildcard flow/$(1)/eco.tcl) $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco.sum
 	$$($(1)_ENV) $(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/eco.log; exit 1; }
@@ -202,7 +205,7 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/eco.sum
 $(1)-final: $$($(1)_DIR)/6_final.odb
 $$($(1)_DIR)/stamps/final.sum: FORCE $$($(1)_DIR)/5_3_eco.odb
 	$$(call stamp,$$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(COMMON_FLOW) \
-	  flow/finish.tcl flow/report_mode.tcl flow/clock_report.tcl flow/$(1)/settings.tcl,$(1))
+	  flow/finish.tcl flow/report_mode.tcl flow/clock_report.tcl flow/$(1)/settings.tcl $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final.sum
 	$$($(1)_ENV) $(LAYOUT) flow/finish.tcl > $$($(1)_DIR)/final.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/final.log; exit 1; }
@@ -236,6 +239,7 @@ $$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/6_final.odb scripts/layout_image.tcl
 # floorplan and scan targets on the placed DEF
 $$($(1)_DIR)/reports/check_floorplan.rpt: $$($(1)_DIR)/3_place.odb scripts/check_floorplan.tcl flow/$(1)/settings.tcl
 	CHECK_DEF=$$($(1)_DIR)/3_place.def CHECK_LEVEL=$(1) CHECK_LEFS="$$(call lefs,$(1))" \
+	  $(if $(LAYOUT_VARIANT),CHECK_VARIANT=$(LAYOUT_VARIANT)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $$@.log 2>&1 || { cat $$@.log; exit 1; }
 	mv $$@.log $$@
 

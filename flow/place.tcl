@@ -22,6 +22,11 @@ if {![info exists place_aims]} {
     set place_aims -skip_io
 }
 global_placement -incremental -density $place_density -pad_left 1 -pad_right 1 {*}$place_aims
+
+# a revision's spare cells
+if {[info exists ::env(VARIANT)]} {
+    source $flow_dir/$::env(VARIANT)/spares.tcl
+}
 detailed_placement
 check_placement -verbose
 check_macros

@@ -32,6 +32,11 @@ set sram_corner(typ)  typ_1p20V_25C
 # level settings: macro masters, hardened blocks, sizes
 source $flow_dir/$level/settings.tcl
 
+# settings of a revision, where one is built
+if {[info exists ::env(VARIANT)]} {
+    source $flow_dir/$::env(VARIANT)/settings.tcl
+}
+
 # LEF
 read_lef $tech_lef
 read_lef $cell_lef

@@ -3,14 +3,14 @@
 # ============================================================================
 
 # Release 1.0's top unless set: its layout folder, where the checks write,
-# and the RTL of the four-state and Gray-bus checks. The partition is always
-# read from build/lane_slice.
-CHECKS        := build/checks
-CHECK_LAYOUT  := build/volume_assembler
+# and the RTL of the four-state and Gray-bus checks. The partition is read
+# from the build folder's lane_slice.
+CHECKS        := $(BUILD)/checks
+CHECK_LAYOUT  := $(BUILD)/volume_assembler
 CHECK_RTL     := rtl
 CHECK_THREADS := 4
 FLAT_SESSIONS := scripts/flat_sessions.sh
-FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=build/lane_slice/views
+FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=$(BUILD)/lane_slice/views
 FLAT_INPUTS    = $(CHECKS)/flat/lane_slice.ready $(CHECKS)/flat/volume_assembler.ready scripts/flat_design.tcl
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-gray-bus check-clock-slew \
@@ -63,7 +63,7 @@ $(CHECKS)/flat/$(1).ready: $(2)/6_final.odb $(2)/views/$(1)_slow.spef $(2)/views
 	touch $$@
 	@cat $(CHECKS)/flat/$(1).source
 endef
-$(eval $(call flat_level,lane_slice,build/lane_slice))
+$(eval $(call flat_level,lane_slice,$(BUILD)/lane_slice))
 $(eval $(call flat_level,volume_assembler,$(CHECK_LAYOUT)))
 
 # ----------------------------------------------------------------------------
@@ -139,12 +139,12 @@ $(CHECKS)/topmetal2/$(1).rpt: $(call topmetal2_def,$(2)) scripts/topmetal2.tcl
 	  || { tail -5 $(CHECKS)/topmetal2/$(1).log; exit 1; }
 	mv $$@.tmp $$@
 endef
-$(eval $(call topmetal2_level,lane_slice,build/lane_slice))
+$(eval $(call topmetal2_level,lane_slice,$(BUILD)/lane_slice))
 $(eval $(call topmetal2_level,volume_assembler,$(CHECK_LAYOUT)))
 
-check-topmetal2-case: build/lane_slice/6_final.def scripts/topmetal2.tcl tests/cases/topmetal2_faults.tcl
+check-topmetal2-case: $(BUILD)/lane_slice/6_final.def scripts/topmetal2.tcl tests/cases/topmetal2_faults.tcl
 	@mkdir -p $(CHECKS)/cases
-	! CHECK_DEF=build/lane_slice/6_final.def CHECK_LEFS="$(call lefs,lane_slice)" \
+	! CHECK_DEF=$(BUILD)/lane_slice/6_final.def CHECK_LEFS="$(call lefs,lane_slice)" \
 	  CHECK_FAULTS=tests/cases/topmetal2_faults.tcl CHECK_REPORT=$(CHECKS)/cases/topmetal2.rpt \
 	  $(OPENROAD) scripts/topmetal2.tcl > $(CHECKS)/cases/topmetal2.log 2>&1
 	cat $(CHECKS)/cases/topmetal2.rpt

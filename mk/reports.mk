@@ -56,7 +56,7 @@ GRAY_ENV     = GRAY_FLAT=$(CHECKS)/flat REPORT_RUNS="$(REPORT_RUNS)" REPORT_COMM
 # clock-tree database and build it, so the report stops first. Old reports
 # are removed, so a session that stops early cannot leave them in the table.
 report-gray-bus: scripts/gray_bus_report.tcl $(REPORT_SCRIPTS)
-	for spef in build/lane_slice/views/lane_slice_slow.spef $(CHECK_LAYOUT)/views/volume_assembler_slow.spef; do \
+	for spef in $(BUILD)/lane_slice/views/lane_slice_slow.spef $(CHECK_LAYOUT)/views/volume_assembler_slow.spef; do \
 	  test -f $$spef || { echo "no routed parasitics $$spef"; exit 1; }; \
 	done
 	rm -f $(GRAY_REPORTS)

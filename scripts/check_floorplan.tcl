@@ -108,7 +108,15 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set utilization [expr {$cell_area / $row_area}]
-if {$level eq "lane_slice"} {
+if {[info exists ::env(CHECK_VARIANT)]} {
+    # A revision keeps release 1.0's outline, so its utilization follows
+    # its cells and is reported, while the outline is held
+    puts [format "INFO utilization %.2f %% of %.0f um2 of rows (%.0f um2 of cells), outline of release 1.0" \
+          [expr {100 * $utilization}] $row_area $cell_area]
+    verdict [expr {abs($die_right - $die_left - $die_width) < 0.005 && abs($die_top - $die_bottom - $die_height) < 0.005}] \
+        outline [format "die %.2f x %.2f um, release 1.0 %.2f x %.2f um" \
+                 [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_width $die_height]
+} elseif {$level eq "lane_slice"} {
     verdict [expr {abs($utilization - $required_utilization) <= $utilization_tolerance}] utilization \
         [format "%.2f %% of %.0f um2 of rows (%.0f um2 of cells), target 56 +/- 1 %%" \
          [expr {100 * $utilization}] $row_area $cell_area]
