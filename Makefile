@@ -96,10 +96,10 @@ $(1)-image:     $$($(1)_DIR)/$(1)_placed.png
 
 # synthesis
 $$($(1)_DIR)/stamps/synth.sum: FORCE $$($(1)_VIEWS)
-	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIB) $$($(1)_VIEWS),$(1))
+	$$(call stamp,$$(RTL_FILES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIB) $$($(1)_VIEWS),$$(strip $(1) $$(SYNTH_ENV_$(LAYOUT_VARIANT)_$(1))))
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth.sum
 	@mkdir -p $$(@D)
-	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D) SYNTH_THREADS=$(THREADS) \
+	$$(SYNTH_ENV_$(LAYOUT_VARIANT)_$(1)) SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D) SYNTH_THREADS=$(THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CELL_LIB=$(CELL_LIB) \
 	SYNTH_MACRO_LIBS="$$(foreach m,$$($(1)_SRAMS),$(SRAM_LIB)/$$(m)_slow_1p08V_125C.lib) $$(filter %.lib,$$($(1)_VIEWS))" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) \

@@ -42,6 +42,9 @@ proc kind_of {name master} {
     if {[regexp {^scan_lockup} $name]} {
         return "scan lockup latches"
     }
+    if {[regexp {^spare_[0-9]+_} $name]} {
+        return "spare cells"
+    }
     if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
         return $unit
     }
@@ -154,7 +157,7 @@ proc cone {inst direction} {
             set next_owner [dict get $owner $next]
             if {$next_owner in $through} {
                 set mask [expr {$mask | [cone $next $direction]}]
-            } elseif {$next_owner in {partition physical "scan lockup latches"}} {
+            } elseif {$next_owner in {partition physical "scan lockup latches" "spare cells"}} {
                 continue
             } else {
                 set mask [expr {$mask | [dict get $bit $next_owner]}]

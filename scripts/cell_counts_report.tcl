@@ -5,7 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] report_table.tcl]
 
 set levels {lane_slice volume_assembler}
-set flow_rows {"clock tree" "port buffers" "scan lockup latches"}
+set flow_rows {"clock tree" "port buffers" "scan lockup latches" "spare cells"}
 set failures {}
 
 # ----------------------------------------------------------------------------
