@@ -34,7 +34,20 @@ link_design
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# A level can ask for more effort, and for setup margin on some clocks
+# beyond the SDC's uncertainty, where placement reads its paths slower
+# than the estimate does (pairs of clock and setup uncertainty in ns)
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)]} {
+    foreach {clock uncertainty} $::env(SYNTH_SETUP_UNCERTAINTY) {
+        set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+    }
+}
+
+synthesize -effort $effort
 
 write_netlist $netlist
 

@@ -11,6 +11,11 @@ SYNTH_RUN      = $(SYNTHESIS) $(SYNTH_SCRIPT)
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp \
                  sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_IOPad*
 
+# Synthesis of the revision's top aims 0.4 ns inside the core clock, since
+# placement read its paths up to 0.6 ns slower than the estimate at the
+# SDC's uncertainty (runs/lp_01_placement.rst)
+SYNTH_ENV_lp_volume_assembler = SYNTH_SETUP_UNCERTAINTY="core_clk 0.65"
+
 # layout: OpenROAD scripts
 LAYOUT_HOOKS   = $(CURDIR)/tools/layout_hooks.tcl
 LAYOUT         = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
