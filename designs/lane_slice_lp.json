@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/lane_slice/settings.tcl",
     "sdc": [
-      "constraints/lane_slice_func.sdc"
+      "constraints/lane_slice_lp_func.sdc"
     ]
   },
   "goal": null,

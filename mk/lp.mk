@@ -28,8 +28,11 @@ $(LP_SRC)/patched.sum: $(LP_BUILD)/stamps/sources.sum
 # The level rules in the revision's build folder, on its sources and with
 # the flow's steps of the revision (flow/lp/)
 lp_rtl  = $(LP_SRC)/rtl/va_pkg.sv $(filter-out $(LP_SRC)/rtl/va_pkg.sv,$(sort $(wildcard $(LP_SRC)/rtl/*.sv)))
+# The partition's constraints lose the run_empty port, which the revision
+# removes
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(lp_rtl)" \
-          LAYOUT_VARIANT=lp LAYOUT_VARIANT_FILES="$(LP_FLOW)" CHECK_RTL=$(LP_SRC)/rtl
+          LAYOUT_VARIANT=lp LAYOUT_VARIANT_FILES="$(LP_FLOW)" CHECK_RTL=$(LP_SRC)/rtl \
+          lane_slice_SDC=constraints/lane_slice_lp_func.sdc lane_slice_SHIFT_SDC=constraints/lane_slice_lp_shift.sdc
 
 # for example make lane_slice_lp-final or volume_assembler_lp-grt
 lane_slice_lp-%: lp-sources
@@ -64,3 +67,139 @@ signoff-volume_assembler_lp: lp-sources
 	signoff run signoff/volume_assembler_lp.toml --out $(LP_BUILD)/signoff/volume_assembler $(SIGNOFF_FLAGS) \
 	  2>&1 | tee $(LP_BUILD)/signoff/volume_assembler.log
 	@grep -q "^SIGNOFF PASS" $(LP_BUILD)/signoff/volume_assembler.log
+
+# Power of release 1.1 over the window, the baseline of the revision's
+# goals, and of the revision over the whole workload run. Each partition
+# run comes first, since the top counts its partitions at its power.
+.PHONY: power-baseline power-run
+power-baseline:
+	signoff run signoff/lane_slice_window.toml --only power --out $(BUILD)/signoff/lane_slice_window
+	signoff run signoff/volume_assembler_eco1_window.toml --only power --out $(BUILD)/signoff/volume_assembler_eco1_window
+
+power-run: lp-sources
+	signoff run signoff/lane_slice_lp_run.toml --only power --out $(LP_BUILD)/signoff/lane_slice_run
+	signoff run signoff/volume_assembler_lp_run.toml --only power --out $(LP_BUILD)/signoff/volume_assembler_run
+
+# ----------------------------------------------------------------------------
+# Pictures of the revision's routed levels, spare cells highlighted
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-images
+lp-images: $(LP_BUILD)/lane_slice/lane_slice_lp_spares.png $(LP_BUILD)/volume_assembler/volume_assembler_lp_spares.png
+
+$(LP_BUILD)/lane_slice/lane_slice_lp_spares.png: $(LP_BUILD)/lane_slice/6_final.odb scripts/eco_image.tcl
+	IMAGE_DEF=$(LP_BUILD)/lane_slice/6_final.def IMAGE_PNG=$(abspath $@) IMAGE_LEFS="$(call lefs,lane_slice)" \
+	  IMAGE_AREA="0 0 1080.00 725.76" IMAGE_CELLS="spare_*" IMAGE_WIDTH=640 \
+	  $(subst -exit,-gui,$(OPENROAD)) scripts/eco_image.tcl > $@.log 2>&1
+
+$(LP_BUILD)/volume_assembler/volume_assembler_lp_spares.png: $(LP_BUILD)/volume_assembler/6_final.odb scripts/eco_image.tcl
+	IMAGE_DEF=$(LP_BUILD)/volume_assembler/6_final.def IMAGE_PNG=$(abspath $@) \
+	  IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(volume_assembler_SRAMS),$(SRAM_LEF)/$(m).lef) $(LP_BUILD)/lane_slice/views/lane_slice.lef" \
+	  IMAGE_AREA="0 0 1861.44 3008.88" IMAGE_CELLS="spare_*" IMAGE_WIDTH=400 \
+	  $(subst -exit,-gui,$(OPENROAD)) scripts/eco_image.tcl > $@.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Reports of the revision
+# ----------------------------------------------------------------------------
+
+REPORT_LP ?= reports/lp
+
+.PHONY: report-activity report-activity-case report-power report-power-case
+
+# ----------------------------------------------------------------------------
+# Register activity while imaging
+# ----------------------------------------------------------------------------
+
+# Release 1.1 is the RTL and testbench of ECO 1. The window is the power
+# window of the sign-off runs, inside the sustained phase of the workload.
+ACTIVITY_DIR      ?= $(BUILD)/activity
+ACTIVITY_SOURCES  ?= $(ECO1_SOURCES)
+ACTIVITY_FROM_NS  ?= 699000
+ACTIVITY_TO_NS    ?= 847000
+ACTIVITY_JOBS     ?= 3
+ACTIVITY_NETLISTS ?= lane_slice=$(BUILD)/lane_slice/synth/lane_slice.v \
+                     volume_assembler=$(BUILD)/$(ECO1_LAYOUT)/synth/volume_assembler.v
+ACTIVITY_RTL       = $(call rtl_sources,$(ACTIVITY_SOURCES)/rtl)
+ACTIVITY_TB        = $(ACTIVITY_SOURCES)/tb/va_model.sv $(ACTIVITY_SOURCES)/tb/volume_assembler_tb.sv
+ACTIVITY_CELLS     = $(OCCUPANCY_DIR)/cells.v scripts/scan_clock_gates.sv
+ACTIVITY_REPORT    = python3 scripts/register_activity.py report --map $(ACTIVITY_DIR)/registers.json \
+                     $(foreach netlist,$(ACTIVITY_NETLISTS),--netlist $(netlist))
+
+# counters bound into every module that has registers
+$(ACTIVITY_DIR)/binds.sv: $(ACTIVITY_SOURCES)/patched.sum scripts/register_activity.py $(ACTIVITY_CELLS)
+	@mkdir -p $(@D)/tree
+	verilator --json-only --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-MULTIDRIVEN --top-module volume_assembler -Mdir $(@D)/tree $(VERIF_MODELS) $(ACTIVITY_CELLS) \
+	  $(ACTIVITY_RTL) > $(@D)/tree.log 2>&1 || { tail -20 $(@D)/tree.log; exit 1; }
+	python3 scripts/register_activity.py binds --tree $(@D)/tree/Vvolume_assembler.tree.json \
+	  --binds $@.tmp --map $(@D)/registers.json $(ACTIVITY_RTL)
+	mv $@.tmp $@
+
+$(ACTIVITY_DIR)/Vvolume_assembler_tb: $(ACTIVITY_DIR)/binds.sv scripts/register_activity_probe.sv
+	verilator $(subst -j 4,-j $(ACTIVITY_JOBS),$(VERIF_FLAGS)) --top-module volume_assembler_tb -Mdir $(@D)/bench \
+	  $(VERIF_MODELS) $(ACTIVITY_CELLS) $(ACTIVITY_RTL) $(ACTIVITY_TB) scripts/register_activity_probe.sv $< \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	cp $(@D)/bench/Vvolume_assembler_tb $@
+
+$(ACTIVITY_DIR)/workload.log: $(ACTIVITY_DIR)/Vvolume_assembler_tb
+	$< +test=workload +period_ns=7.518 +activity_from_ns=$(ACTIVITY_FROM_NS) +activity_to_ns=$(ACTIVITY_TO_NS) \
+	  > $@.tmp 2>&1 || { grep -E "^(BENCH|ERROR)" $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+report-activity: $(ACTIVITY_DIR)/workload.log
+	$(ACTIVITY_REPORT) --log $< --csv-dir $(ACTIVITY_DIR) --sources $(ACTIVITY_SOURCES) \
+	  --command "make report-activity" --out $(REPORT_LP)/activity.rst
+
+# a window that ends after the sustained phase must fail
+report-activity-case: $(ACTIVITY_DIR)/workload.log scripts/register_activity.py tests/cases/activity_window_late.sed
+	@mkdir -p $(ACTIVITY_DIR)/case
+	sed -f tests/cases/activity_window_late.sed $< > $(ACTIVITY_DIR)/case/workload.log
+	! cmp -s $< $(ACTIVITY_DIR)/case/workload.log
+	! $(ACTIVITY_REPORT) --log $(ACTIVITY_DIR)/case/workload.log --csv-dir $(ACTIVITY_DIR)/case \
+	  --out $(ACTIVITY_DIR)/case/activity.rst 2> $(ACTIVITY_DIR)/case/report.log
+	cat $(ACTIVITY_DIR)/case/report.log
+	grep -q "^FAIL window $(ACTIVITY_FROM_NS) to 851000 ns is not inside the sustained phase" $(ACTIVITY_DIR)/case/report.log
+
+# ----------------------------------------------------------------------------
+# Power of release 1.1 and the revision
+# ----------------------------------------------------------------------------
+
+# Sign-off folders of the power runs, over the whole workload run and over
+# the window, and the synthesized and placed cells of each design
+POWER_RUNS     ?= \
+  --run lane_slice release run $(BUILD)/signoff/lane_slice \
+  --run lane_slice release window $(BUILD)/signoff/lane_slice_window \
+  --run lane_slice revision run $(LP_BUILD)/signoff/lane_slice_run \
+  --run lane_slice revision window $(LP_BUILD)/signoff/lane_slice \
+  --run volume_assembler release run $(BUILD)/signoff/$(ECO1_LAYOUT) \
+  --run volume_assembler release window $(BUILD)/signoff/$(ECO1_LAYOUT)_window \
+  --run volume_assembler revision run $(LP_BUILD)/signoff/volume_assembler_run \
+  --run volume_assembler revision window $(LP_BUILD)/signoff/volume_assembler
+POWER_CELLS    ?= \
+  --cells lane_slice release $(BUILD)/lane_slice/synth/lane_slice.v $(BUILD)/lane_slice/6_final.def \
+  --cells lane_slice revision $(LP_BUILD)/lane_slice/synth/lane_slice.v $(LP_BUILD)/lane_slice/6_final.def \
+  --cells volume_assembler release $(BUILD)/$(ECO1_LAYOUT)/synth/volume_assembler.v $(BUILD)/$(ECO1_LAYOUT)/6_final.def \
+  --cells volume_assembler revision $(LP_BUILD)/volume_assembler/synth/volume_assembler.v \
+          $(LP_BUILD)/volume_assembler/6_final.def
+POWER_CASE     ?= $(BUILD)/reports/power_case
+POWER_CASE_RUN ?= $(BUILD)/signoff/lane_slice
+
+report-power: scripts/power_report.py
+	python3 scripts/power_report.py $(POWER_RUNS) $(POWER_CELLS) --command "make report-power" \
+	  --out $(REPORT_LP)/power.rst
+
+# a partition's instance table cut inside a line must fail
+report-power-case: scripts/power_report.py tests/cases/power_truncated.sed
+	@mkdir -p $(POWER_CASE)/power
+	test -f $(POWER_CASE_RUN)/power/instances.tsv || { echo "no sign-off run $(POWER_CASE_RUN)"; exit 1; }
+	sed -f tests/cases/power_truncated.sed $(POWER_CASE_RUN)/power/instances.tsv > $(POWER_CASE)/power/instances.tsv
+	cp $(POWER_CASE_RUN)/report.json $(POWER_CASE)/report.json
+	! cmp -s $(POWER_CASE_RUN)/power/instances.tsv $(POWER_CASE)/power/instances.tsv
+	! python3 scripts/power_report.py --run lane_slice release run $(POWER_CASE) \
+	  --run lane_slice release window $(POWER_CASE_RUN) --run lane_slice revision run $(POWER_CASE_RUN) \
+	  --run lane_slice revision window $(POWER_CASE_RUN) \
+	  --cells lane_slice release $(BUILD)/lane_slice/synth/lane_slice.v $(BUILD)/lane_slice/6_final.def \
+	  --cells lane_slice revision $(BUILD)/lane_slice/synth/lane_slice.v $(BUILD)/lane_slice/6_final.def \
+	  --out $(POWER_CASE)/power.rst 2> $(POWER_CASE)/report.log
+	cat $(POWER_CASE)/report.log
+	grep -q "^FAIL .*instances.tsv:1000: 5 fields, 6 expected" $(POWER_CASE)/report.log

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_image.tcl : PNG of an ECO's cells in the routed layout
+# eco_image.tcl : PNG of named cells highlighted in a layout
 # ============================================================================
 
 # LEF files in reading order, then the DEF
@@ -10,7 +10,7 @@ read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# the patch's cells, by name pattern, inside the window of interest
+# cells by name pattern, inside the window of interest
 set window [lmap value $::env(IMAGE_AREA) {expr {round($value * $dbu)}}]
 lassign $window x0 y0 x1 y1
 set cells {}
@@ -24,7 +24,7 @@ foreach pattern $::env(IMAGE_CELLS) {
         }
     }
 }
-puts "IMAGE: [llength $cells] cells of the patch in the window"
+puts "IMAGE: [llength $cells] cells highlighted in the window"
 
 # signal wires and cells; the grid and fill would hide them
 gui::set_display_controls "Nets/Power" visible false

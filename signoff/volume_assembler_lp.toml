@@ -1,17 +1,8 @@
 # ============================================================================
-# volume_assembler_lp.toml : sign-off of the clock-gated block
+# volume_assembler_lp.toml : sign-off of the clock-gated block while imaging
 # ============================================================================
 
-include = "signoff/volume_assembler_lp.limits.toml"
-design  = "designs/volume_assembler_lp.json"
-
-# the kit's decks on a die of 5.6 mm2 run close to their stock time-outs
-patience = 2
-
-[files]
-synth = "build/lp/volume_assembler/synth/volume_assembler.v"
-def   = "build/lp/volume_assembler/6_final.def"
-gds   = "build/lp/volume_assembler/6_final.gds"
+include = ["signoff/volume_assembler_lp.limits.toml", "signoff/volume_assembler_lp.common.toml"]
 
 # ----------------------------------------------------------------------------
 # Power while imaging
@@ -26,29 +17,8 @@ from_ns = 699000
 to_ns   = 847000
 
 # ----------------------------------------------------------------------------
-# Modes
+# Partition
 # ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/volume_assembler_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/volume_assembler_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # hardened partition, placed four times
 [[macro]]
@@ -57,74 +27,3 @@ lef    = "build/lp/lane_slice/views/lane_slice.lef"
 gds    = "build/lp/lane_slice/6_final.gds"
 report = "build/lp/signoff/lane_slice/report.json"
 lib    = { slow = "build/lp/lane_slice/views/lane_slice_slow.lib", typical = "build/lp/lane_slice/views/lane_slice_typ.lib", fast = "build/lp/lane_slice/views/lane_slice_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Ports the specification leaves open
-# ----------------------------------------------------------------------------
-
-[timing]
-max_slew_ns = 1.0
-max_fanout  = 8
-
-# the tester takes half the period on either side
-[[timing.port]]
-name       = ["scan_in*", "scan_out*"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# every port: a mid-size buffer drives it, 10 fF loads it
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_register_port.request", "u_register_file.core_ack"]
-reason = "four-phase request and acknowledge through sync_bits"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_port.request_write", "u_register_port.request_addr*", "u_register_port.request_wdata*",
-          "u_register_file.core_rdata*"]
-reason = "held while the request or the acknowledge is high, and taken only after its synchroniser"
-
-# Each partition takes the raw resets and releases them through its own
-# reset_sync chains, which its own sign-off holds to the reset scheme.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lane_rst_n*"]
-to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
-modes  = ["func"]
-reason = "raw resets into the hardened partitions, synchronised inside them"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously, released through reset_sync in each domain"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
-
-[[allow]]
-what   = "latch"
-names  = ["*scan_lockup_*"]
-reason = "lockup latches where a chain changes clock tree"

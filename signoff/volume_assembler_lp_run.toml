@@ -1,0 +1,16 @@
+# ============================================================================
+# volume_assembler_lp_run.toml : power of the clock-gated block over the whole workload
+# ============================================================================
+
+# The same set-up as volume_assembler_lp.toml, with power over the whole workload run
+# beside the window that sign-off judges
+include = ["signoff/volume_assembler_lp.limits.toml", "signoff/volume_assembler_lp.common.toml"]
+name    = "volume_assembler_lp_run"
+
+# each partition at the power of its own whole run
+[[macro]]
+name   = "lane_slice"
+lef    = "build/lp/lane_slice/views/lane_slice.lef"
+gds    = "build/lp/lane_slice/6_final.gds"
+report = "build/lp/signoff/lane_slice_run/report.json"
+lib    = { slow = "build/lp/lane_slice/views/lane_slice_slow.lib", typical = "build/lp/lane_slice/views/lane_slice_typ.lib", fast = "build/lp/lane_slice/views/lane_slice_fast.lib" }
