@@ -84,7 +84,8 @@ run_start            out   8     core_clk    first column of the run
 run_end              out   8     core_clk    last column of the run, inclusive
 run_sum              out   20    core_clk    sum of the run's corrected pixels
 run_last             out   1     core_clk    end-of-row record (start, end and sum zero)
-run_empty            out   1     core_clk    no run was sent in this row
+run_empty            out   1     core_clk    no run was sent in this row (releases 1.0 and 1.1;
+                                             release 2.0 has no such port)
 run_truncated        out   1     core_clk    runs were dropped or the deadline hit
 run_partial          out   1     core_clk    the row was not fully written
 reg_req              in    1     core_clk    one-cycle pulse, a register access
