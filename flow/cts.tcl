@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers
 load_constraints
 estimate_parasitics -placement
 
+# a revision's clock gates
+if {[info exists ::env(VARIANT)]} {
+    source $flow_dir/$::env(VARIANT)/clock_gates.tcl
+}
+
 # planned offsets of the level, if it has any
 if {[file exists $flow_dir/$level/clock_skew.tcl]} {
     source $flow_dir/$level/clock_skew.tcl
@@ -25,6 +30,12 @@ if {[file exists $flow_dir/$level/clock_tree.tcl]} {
         -balance_levels {*}$::env(CTS_OPTIONS)
 }
 detailed_placement
+
+# A revision's gate clock pins are early in the built tree; their asked
+# latencies would override the tree's arrivals there
+if {[info exists ::gate_clock_pins] && [llength $::gate_clock_pins]} {
+    unset_clock_latency $::gate_clock_pins
+}
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again with the tree in place

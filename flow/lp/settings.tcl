@@ -24,3 +24,20 @@ set spare_ties {
     1 {nand nor inv buf}
     2 {aoi oai}
 }
+
+# The top's placement also weighs timing. The run arbiter's read pointer
+# into the labeler's lane counts placed 0.57 ns short before repair with
+# routability alone, and 0.32 ns over with timing weights as well
+# (runs/lp_01_placement.rst)
+if {$level eq "volume_assembler"} {
+    set place_aims {-routability_driven -timing_driven}
+}
+
+# Clock gates of more than this many sinks are split by place. At the top,
+# whose tree is built on listed nets, the trees below the gates come first
+# and each gate's clock pin is then taken ahead by its measured delay. The
+# partition's tree balances its gates unaided (0.14 ns of spread at its
+# registers).
+set gate_split_fanout  [dict get {lane_slice 0 volume_assembler 40} $level]
+set gate_split_size    32
+set gate_clock_advance [dict get {lane_slice none volume_assembler measured} $level]

@@ -39,7 +39,7 @@ foreach row $rows {
         set tie_of {}
         foreach {tie kinds} $spare_ties {
             set cell [odb::dbInst_create $block $tie_master spare_${group}_tie$tie]
-            set net  [odb::dbNet_create $block spare_${group}_tie$tie]
+            set net  [odb::dbNet_create $block spare_${group}_low$tie]
             [$cell findITerm L_LO] connect $net
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
@@ -66,9 +66,6 @@ foreach row $rows {
                 $cell setDoNotTouch 1
             }
             incr x [$master getWidth]
-        }
-        foreach net [lsort -unique [dict values $tie_of]] {
-            $net setDoNotTouch 1
         }
         incr group
     }

@@ -150,6 +150,14 @@ foreach pin [all_registers -clock_pins] {
     if {$driver ne "" && [get_full_name [get_cells -of_objects $driver]] in [lmap inst $trunk_cells {get_full_name $inst}]} {
         continue
     }
+
+    # a spare flop's clock is tied off, and a tree built before stays
+    if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] in {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    if {$driver ne "" && [string match clkbuf_* [get_full_name [get_cells -of_objects $driver]]]} {
+        continue
+    }
     lappend tree_nets [get_full_name $net]
 }
 puts "CLOCK: trees on [join $tree_nets {, }]"
