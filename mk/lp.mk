@@ -48,6 +48,24 @@ lp-checks: lp-sources
 lp-readback: lp-sources
 	$(lp_make) handoff-readback
 
+# The labeling core's testbench, unchanged, on the revision's units, with
+# the clock gate wrapper and a model of its cell
+.PHONY: lp-labeler-bench
+lp-labeler-bench: lp-sources
+	$(MAKE) --no-print-directory labeler-bench VERIF_BUILD=$(LP_BUILD)/verif \
+	  LABELER_FILES="$(addprefix $(LP_SRC)/,$(LABELER_FILES)) $(LP_SRC)/rtl/clock_gate.sv scripts/scan_clock_gates.sv"
+
+# The Gray-bus, occupancy and cell-count reports of the revision, made as
+# the releases' are, in reports/lp/
+LP_RUN_lane_slice       ?= ls2-03
+LP_RUN_volume_assembler ?= va2-10
+
+.PHONY: lp-reports
+lp-reports: lp-sources
+	$(lp_make) reports REPORTS=reports/lp REPORT_BUILD=$(LP_BUILD)/reports \
+	  REPORT_RUN_lane_slice=$(LP_RUN_lane_slice) REPORT_RUN_volume_assembler=$(LP_RUN_volume_assembler) \
+	  REPORT_GOAL=lp-reports REPORT_PATCHES=revision/lp OCCUPANCY_RTL=$(LP_SRC)/rtl OCCUPANCY_TESTS=$(LP_SRC)/tb
+
 # ----------------------------------------------------------------------------
 # Sign-off of the revision
 # ----------------------------------------------------------------------------

@@ -29,25 +29,36 @@ eco1-readback: $(ECO1_LAYOUT)-readback
 # sign-off run at a time, the partition first, since the top reads its
 # views and its verdict. The project's own checks, the read-back of the
 # hand-off constraints and the reports follow. The ECO of the top then goes
-# through the same steps. Every step runs whatever the others gave, and a
-# miss fails the target. SIGNOFF_FLAGS passes options to the sign-off runs,
-# for example --record.
+# through the same steps. Release 2.0 goes through them beside the frozen
+# releases, in a sequence of its own. Every step runs whatever the others
+# gave, and a miss fails the target. SIGNOFF_FLAGS passes options to the
+# sign-off runs, for example --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
                  signoff-lane_slice signoff-volume_assembler checks handoff-readback reports \
                  eco1-handoff volume_assembler_eco1-final-equivalence signoff-volume_assembler_eco1 \
                  eco1-checks eco1-readback eco1-reports
+LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_lp-final-equivalence \
+                    lp-labeler-bench signoff-lane_slice_lp signoff-volume_assembler_lp lp-checks lp-readback \
+                    lp-reports
 
-signoff: handoff
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; \
-	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
-	test $$failed -eq 0
+signoff_sequence = for step in $(1); do \
+                     start=$$(date +%s); \
+                     if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then verdict=PASS; \
+                     else verdict=FAIL; fi; \
+                     echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(BUILD)/signoff_steps/$$step.log)"; \
+                   done
+
+signoff: handoff lp-sources
+	@rm -rf $(BUILD)/signoff_steps && mkdir -p $(BUILD)/signoff_steps; \
+	( $(call signoff_sequence,$(SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
+	( $(call signoff_sequence,$(LP_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/lp.tally & \
+	wait; \
+	cat $(BUILD)/signoff_steps/releases.tally $(BUILD)/signoff_steps/lp.tally; \
+	failed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^FAIL" || true); \
+	passed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^PASS" || true); \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS))
 
 # Only SIGNOFF PASS passes: an open item ends the command with exit 0
 signoff-lane_slice signoff-volume_assembler signoff-volume_assembler_eco1: signoff-%: %-views

@@ -14,3 +14,9 @@ include = ["signoff/lane_slice_lp.limits.toml", "signoff/lane_slice_lp.common.to
 [power]
 from_ns = 699000
 to_ns   = 847000
+
+# Power goals of the revision: each at least 30% below release 1.1's
+# partition over the same window (26.42 mW, lane_slice_window.toml)
+[[goal]]
+figure = "power_mw"
+max    = 18.49

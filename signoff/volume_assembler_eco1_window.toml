@@ -9,7 +9,10 @@ include = "signoff/volume_assembler_eco1.toml"
 
 [[macro]]
 name   = "lane_slice"
+lef    = "build/lane_slice/views/lane_slice.lef"
+gds    = "build/lane_slice/6_final.gds"
 report = "build/signoff/lane_slice_window/report.json"
+lib    = { slow = "build/lane_slice/views/lane_slice_slow.lib", typical = "build/lane_slice/views/lane_slice_typ.lib", fast = "build/lane_slice/views/lane_slice_fast.lib" }
 
 [power]
 from_ns = 699000

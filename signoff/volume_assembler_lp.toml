@@ -16,6 +16,18 @@ include = ["signoff/volume_assembler_lp.limits.toml", "signoff/volume_assembler_
 from_ns = 699000
 to_ns   = 847000
 
+# Power goals of the revision: each at least 30% below release 1.1 over the
+# same window (volume_assembler_eco1_window.toml): the block with its
+# partitions 156.16 mW, the top's own logic 49.46 mW
+[[goal]]
+figure = "power_mw"
+max    = 109.30
+
+[[goal]]
+figure = "own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 34.62
+
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
