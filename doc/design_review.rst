@@ -244,9 +244,9 @@ and the test or run that covers it, is listed in the table below.
      - medium
      - Fixed in release 1.1 by functional ECO 1 of the top: a partial row makes
        its plane lossy (specification, sections 4.3, 5 and 7), with the review of
-       rows 24 to 27. run_empty still reaches only assertions. Its removal
-       changes the partition, which keeps release 1.0's layout, and waits for the
-       partition's next full build.
+       rows 24 to 27. run_empty still reached only assertions in release 1.1,
+       and release 2.0, the partition's next full build, removes it (row
+       28).
      - ``test=lossy``, partial rows at a seam (fails on release 1.0, passes on
        release 1.1); the mutant survivor on the empty flag is argued in section
        16.1 of the specification.
@@ -347,3 +347,190 @@ The cases below were worked through and did not fail.
        The capture of run_truncated had 5.16 to 5.71 ns, and run_partial's
        clock-to-out stays within the partition's output share while its new net
        is under about 40 fF. Both ports stay registered on both sides.
+
+===========================================
+3 Review of the clock gating of release 2.0
+===========================================
+
+Release 2.0 clocks registers by bank through the ``clock_gate`` wrapper, whose
+test enable is scan_en, and must leave every port, clock, limit, outline and
+pin of release 1.1 as it was. The revision was reviewed as an architecture
+change by simulating both releases side by side in the testbench
+``tests/lp/gating_tb.sv`` (``make lp-gating``). Both designs take the same
+lane words, register accesses, resets, scan_en and test_mode, and every block
+port, every partition port and the gated registers that a port shows only later
+are compared in every cycle. Each case runs from a zero start state and from a
+random one, in which the SRAM contents and every flop differ between the two
+designs until reset. The bench was seen to fail on a copy of the revision whose
+lane-register control gate opens one cycle late (``make lp-gating-case``).
+
+The findings are listed in the table below. Rows 31 to 35 come from a
+reading of the revision's plan against the requirements, before its design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - The revision removes the partition output run_empty and the empty flag
+       of the run extractor, and ties the run arbiter's input to zero. The
+       partition has 31 ports against release 1.1's 32, so its pins, its
+       abstract and the interface, section 2.2, change, and release 1.1's top
+       does not elaborate against the revised partition.
+     - medium
+     - Kept. The removal is the change that row 22 left for the partition's
+       next full build, which release 2.0 is. The interface, section 2.2, the
+       specification, section 17.3, and the revision's partition constraints
+       state it, the partition check moves into the run extractor, and the
+       top's pins are unchanged. Release 1.1's top is not meant to take the
+       revised partition.
+     - ``make lp-pins``, part of ``make lp-gating``, which compares the port
+       lists of both levels and allows only run_empty to go.
+   * - 29
+     - The revision adds an input scan_en to the run arbiter, labeler, merge
+       table, label allocator, seam stitcher, feature accumulator and record
+       output. The labeler testbench instantiates these units and leaves the
+       input open. In the four-state simulator it is then unknown, and the
+       bench fails with 68 errors (a record of count 0 at cycle 819) where
+       release 1.1 passes. In Verilator from a random start an open input is
+       a random constant, and the bench fails with 12 and 362 errors (seeds 1
+       and 2).
+     - medium
+     - Fixed (``revision/lp/05_port_defaults.patch``). The input is declared
+       with a default of zero in those seven units, and so is the allocator's
+       free_mask_idle, so that an open port reads low. The top's synthesized
+       netlist is the same byte for byte.
+     - The labeler testbench in the four-state simulator and in Verilator with
+       +verilator+rand+reset+2; ``make lp-labeler-bench``.
+   * - 30
+     - Most gates clock registers that keep their value while the enable is
+       low, and many keep their own load condition inside the gated block. A
+       copy of the revision whose lane-register control gate is held open
+       passes every case with every port and compared register equal, so an
+       enable stuck at 1 survives every functional test and costs its power
+       unseen.
+     - low
+     - ``make lp-gating`` fails a gate of the revision that never closes in
+       ``test=traffic``. The specification, section 17.2, gives the reason for
+       the surviving mutants of this class once.
+     - ``make lp-gating``, ``test=traffic``. The copy with the gate held open
+       fails it on the gate of every lane.
+   * - 31
+     - Power over the whole workload run is mostly the register programming
+       with the lanes off, so a gate of a unit that closes while the lanes are
+       off would meet a goal over the whole run and save nothing while
+       imaging.
+     - high
+     - Power is judged over the workload's sustained phase, 699 to 847 us,
+       inside the two reads of PLANE_COUNT (specification, section 17.6), for
+       the baseline and for the revision alike. The whole run's figure is
+       reported beside it.
+     - The ``[power]`` window of ``signoff/lane_slice_lp.toml`` and
+       ``signoff/volume_assembler_lp.toml`` and of the baseline
+       configurations; ``reports/lp/power.rst``.
+   * - 32
+     - A ``macro_mw`` setting for the partition would replace its measured
+       power in the block's figure, and the block goal could then be met by
+       a figure that was never measured.
+     - high
+     - No configuration sets ``macro_mw``. Each partition counts at the power
+       of its own signed-off run, and the top's own power (the block less its
+       macros) has a goal of its own.
+     - The goals ``power_mw`` and ``own_power_mw`` of
+       ``signoff/volume_assembler_lp.toml``.
+   * - 33
+     - The labeler's and allocator's label state (1,024 flops, about 5.8 mW)
+       has no enable in the RTL, and an enable taken from the 256-bit free
+       mask or the close path is too deep for a gate's early clock pin (19
+       cells, 5.55 ns to the gate in synthesis).
+     - medium
+     - Banks of 16 labels are enabled by a registered plane end or a decode
+       of a registered label, and the allocator's by the labeler's registered
+       free_mask_idle (specification, section 17.2).
+     - Sign-off timing of every gate enable in every mode and corner;
+       ``make lp-gating``.
+   * - 34
+     - With a third design to check, CI would run the bench, coverage and
+       mutants three times and exceed its 20 minutes.
+     - medium
+     - Bench, coverage and mutants run once, on the revision's top, whose
+       bench runs the partition's RTL. The frozen releases keep their lock,
+       design and early sign-off in CI and leave the rest to ``make
+       signoff``, and the three sequences run side by side.
+     - ``make ci``; its time is in the README.
+   * - 35
+     - The revision keeps release 1.0's outline, so the partition's
+       utilization falls below the 56% that the floorplan check demanded, and
+       the check would fail a correct layout.
+     - low
+     - For a revision the check holds the outline to release 1.0's and
+       reports the utilization (52.8% before repair).
+     - ``make lane_slice_lp-check``.
+
+The cases below were worked through on the revision and did not fail, each
+with seeds 1 to 3 and the reset and register cases with seeds up to 40. Every
+comparison was equal in every cycle, and the scan checks held for all 485
+gates of the revision. In ``test=traffic`` the gates passed 2.0% of the clock
+edges that reached them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Power-on reset and the first cycles after it
+     - An access raised during the reset and lane words from the first lane
+       cycle are served alike. Every gated register is cleared, also from a
+       random start, although most gates are closed during the reset.
+   * - core_rst_n alone in mid-traffic, and every reset together
+     - Three resets per run at random phases, from the minimum of 200 ns up,
+       with an access raised 0 to 160 ns before the release, so that it
+       reaches the core in the first cycles after it. Then all six resets
+       together for 200 ns with an access pending. Registers, records and the
+       pending access match.
+   * - cfg_rst_n alone at each phase of an access
+     - Twelve resets stepped by one cfg_clk cycle across an access, each
+       followed by an access in the first cfg cycle after the release. The
+       register port's address, data and read-data registers, now clocked only
+       while cfg_req or the acknowledge is seen, are taken at the same edges.
+   * - lane_rst_nk alone in mid-traffic, each lane
+     - Resets of 100 to 130 ns. LANE_STATUS read during the reset and across
+       its release, WATERMARK and
+       THRESHOLD written at once after it. A lane disabled through its reset
+       and enabled in the first access after it. The deskew entries, elastic
+       buffer groups and lane registers match, as do the skew errors and
+       flushes that follow.
+   * - Scan shift (scan_en and test_mode at 1)
+     - Every gate of both designs passes an edge in every shift cycle, and no
+       gated clock rises while its clock is low.
+   * - Capture (scan_en 0, test_mode 1)
+     - Every gate's test enable follows scan_en in every cycle of every mode,
+       so no gate is held open by test_mode. Sixteen lines at the test clock,
+       and a second run after raw resets, give equal ports.
+   * - Gate enable against the cycle of a write
+     - Back-to-back writes to SHEAR0 to SHEAR7, THRESHOLD written, read and
+       written twice, TABLE_ADDR and TABLE_DATA, WATERMARK restarts, flag and
+       counter clears beside their events, and writes to unmapped addresses.
+       The gated lane registers, register file counters, labeler windows,
+       preloads and label maps and the allocator's map match in every cycle,
+       including after 4,000 idle cycles.
+   * - Register handshake between cfg_clk and core_clk
+     - Reads and writes back to back, random register traffic while imaging,
+       and accesses held across core and cfg resets. cfg_ack and cfg_rdata
+       match in every cfg_clk and core_clk cycle.
+   * - Lane enable, disable and realign
+     - Six enable changes within and between lines and a CTRL.realign.
+   * - Sustained traffic
+     - Random objects across seams, m_axis_tready at 70% and low for three
+       lines, eight lines of 86 runs per row, and gap words that raise framing
+       errors. Run drops, truncations, record drops, skew errors and flushes
+       occur in both designs alike.
+   * - Release 1.1's own tests on the revision
+     - The block testbench's eight runs (seed 1) and the four-state check after
+       reset pass.

@@ -1269,3 +1269,137 @@ after every step                   run. The unions of a plane give the same sets
                                    field is a sum, a minimum or a maximum. Closes keep their
                                    order, so only the timing of the record stream changes.
 ================================== ==========================================================
+
+17 Release 2.0, the clock-gated revision
+=========================================
+
+Release 2.0 gates the clock of every register bank that idles while the
+block images, and changes nothing else. Every port, clock, limit, the
+outline of both levels and the top's pins stay as in release 1.1, and the
+function is release 1.1's at every block and partition port, cycle for
+cycle. The revision's sources are release 1.1's with the patches in
+``revision/lp/``, applied in name order to a copy. The partition module
+keeps its name ``lane_slice``, and its revision is signed off as
+``lane_slice_lp``, the top's as ``volume_assembler_lp``.
+
+17.1 Gated banks
+----------------
+
+The gated banks are listed below with the share of core cycles in which
+each gate is open over the imaging window (section 17.6). The load shares
+of every register in release 1.1 are in ``reports/lp/activity.rst``.
+
+================== ========================================== ===== ===== ========
+Unit               Bank                                       Flops Gates Open
+================== ========================================== ===== ===== ========
+deskew_fifo        entries, one gate an entry                 1,024 64    0.011
+run_extractor      queue entries                              312   8     0.03
+run_extractor      run record; open run                       68    2     0.09; 0.25
+elastic_buffer     entries, one gate per four (lane_clk)      272   4     0.25
+lane_registers     control, access, status and counters       347   3     0.004
+shear_writer       pack words; write word                     93    4     0.24
+feature_accum.     slot_data, one gate a slot                 1,024 8     0.045
+feature_accum.     tags, op and job queues, read data, stages 919   13    0.01-0.40
+run_arbiter        capture, lane queue entries, output queue  856   22    0.02-0.17
+record_output      queue entries; stream beat                 579   5     0.002
+register_file      request, read data, counters               336   6     0.01
+register_port      request and read capture (cfg_clk)         105   2     0
+merge_table        queue entries; last write                  240   9     0.04
+lane_aligner       next-line tags                             32    1     0.33
+seam_stitcher      west and east roots                        48    1     0.37
+labeler            root_live, referenced, pending_map, banks  768   48    0.004-0.34
+                   of 16 labels
+label_allocator    map, banks of 16 labels                    256   16    0.005
+labeler            walk windows, preloads, last labels, rows  688   14    0.07-0.23
+================== ========================================== ===== ===== ========
+
+The partition has 85 gates over 2,116 of its 2,926 flops, and the top 145
+over 5,851 of its 6,562. Left free are registers that load in most cycles
+of the window (the column correction and extraction pipelines, the elastic
+buffer's read side, the labeler's operation and list registers, the stage
+valids), every synchronizer and Gray pointer, and registers too small to
+pay for a gate.
+
+17.2 Gating rules
+-----------------
+
+Every gate is a ``clock_gate`` with scan_en as its test enable, so every
+gate is open in scan shift, and the capture cycle sees the functional
+enables. A gate's enable is a register, or a decode of registered indexes
+and requests of at most a few levels. The labeler drives the allocator's
+bank enables from a register of its own (free_mask_idle), because an
+enable taken from the 256-bit free mask was 19 cells deep. Every register
+keeps its asynchronous reset, each gate is also open while its domain's
+reset is asserted, and a synchronous clear (flush, plane end, lane
+disable) is part of the enable of the registers it clears.
+
+Where a gate's enable is exactly the load condition, the hold multiplexer
+is gone. Registers that loaded in every cycle in release 1.1 and reached
+no port then (the accumulator's read data and later stages, the arbiter's
+capture registers, the aligner's tags, the register port's request copy)
+now hold their value while their gate is closed. No port shows the
+difference.
+
+A gate whose enable is held at 1 changes no port either, because every
+gated register keeps its value, or its own load condition, behind the gate.
+Such mutants survive every functional test and cost only power. The gating
+testbench (``make lp-gating``) fails a gate that never closes in its
+traffic case.
+
+17.3 Partition changes
+----------------------
+
+The partition's run_empty output and the 12 flops behind it are removed,
+as design review row 22 planned for the partition's next full build. The
+check that a partial row sends no run moves from the top's run arbiter
+into the run extractor, where runs are queued. The arbiter keeps a
+run_empty input, tied low at the top, because the labeling core's
+testbench drives it. The revision's partition constraints
+(``constraints/lane_slice_lp_*.sdc``) drop the port.
+
+17.4 Clock trees
+----------------
+
+The partition's tree is built as in release 1.0 and balances its gates
+unaided. At the top, whose tree is built on listed nets, a gate of more
+than 40 registers is split by place into copies of at most 32 registers,
+each beside its registers (96 copies of 24 gates). The trees below the
+gates are built first, and each gate's clock pin is then asked to be early
+by its measured delay to the mean of its registers, which the top's tree
+builds as skew. Gate clock pins thus sit 0.5 to 2.4 ns ahead of the
+registers, and the clock-gating setup check of each enable is timed in
+every mode and corner.
+
+17.5 Spare cells
+----------------
+
+Both levels carry groups of spare cells for metal-only ECOs, about 1% of
+each level's cells, spread at equal steps along the rows: 20 groups in the
+partition and 60 in the top. Each group holds a reset scan flop
+(sg13g2_sdfrbpq_1), a two-input multiplexer, NAND, NOR, inverter, buffer,
+AOI and OAI, named ``spare_GROUP_KIND``, with every input on one of three
+tie-low cells (``spare_GROUP_tieN``, at most eight pins each). The flop is
+held in reset and joins no scan chain or clock tree. The spares are placed
+after global placement and count in a row of their own in the cell-count
+report.
+
+17.6 Outline, utilization and power
+-----------------------------------
+
+The revision keeps release 1.0's outline: partition die 1080.00 by 725.76
+um, top die 1861.44 by 3008.88 um. The partition's cells fill 52.8% of its
+rows before timing repair, against 56% in release 1.0, and the floorplan
+check holds the outline and reports the utilization.
+
+Power is judged while imaging: over the workload's sustained phase, from
+699 to 847 us of the workload run, 2 us inside the two reads of
+PLANE_COUNT. Release 1.1 measured over the same window gives the baseline
+below, and each revision figure must be at least 30% lower.
+
+=============================================  ==========  ============
+Figure                                         Release 1.1 Goal
+=============================================  ==========  ============
+lane_slice power                               26.42 mW    <= 18.49 mW
+block power, each partition at its own run     156.16 mW   <= 109.30 mW
+the top's own power (block less its macros)    49.46 mW    <= 34.62 mW
+=============================================  ==========  ============

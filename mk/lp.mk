@@ -221,3 +221,97 @@ report-power-case: scripts/power_report.py tests/cases/power_truncated.sed
 	  --out $(POWER_CASE)/power.rst 2> $(POWER_CASE)/report.log
 	cat $(POWER_CASE)/report.log
 	grep -q "^FAIL .*instances.tsv:1000: 5 fields, 6 expected" $(POWER_CASE)/report.log
+
+# ----------------------------------------------------------------------------
+# The revision against release 1.1, cycle by cycle
+# ----------------------------------------------------------------------------
+
+# Both designs run side by side in one simulation. Release 1.1's modules and
+# package are renamed with the prefix release_, so the revision keeps its own
+# names. The mux cell comes from Liberty and the clock gate cell from its
+# behavioural model. A partition without run_empty is still compared on every
+# other port, and lp-pins reports the missing pin.
+LP_RELEASE_SRC    ?= $(ECO1_SRC)
+LP_REVISION_SRC   ?= $(LP_SRC)
+LP_GATING_DIR     ?= $(LP_BUILD)/gating
+LP_GATING_SEED    ?= 1
+LP_GATING_TESTS   ?= start traffic core_reset cfg_reset lane_reset enable registers scan
+LP_GATING_FLAGS    = $(subst -j 4,-j 2,$(VERIF_FLAGS))
+LP_GATING_CELLS    = $(LP_GATING_DIR)/cells.v tests/lp/sg13g2_slgcp_1_model.sv
+LP_GATING_BENCH    = tests/lp/gating_tb.sv
+LP_GATING_DEFINES  = $(if $(shell grep -s -l '\<run_empty\>' $(LP_REVISION_SRC)/rtl/lane_slice.sv),,-DREVISION_WITHOUT_RUN_EMPTY)
+
+.PHONY: lp-gating lp-gating-case lp-pins
+
+# ports of the block and of the partition, one per line
+lp_ports = awk '/^module/ {inside = 1} inside && /^ *(input|output|inout) / {gsub(/,/, ""); $$1 = $$1; print} \
+             inside && /^\);/ {exit}' $(1)
+
+# The revision keeps every pin of release 1.1 but the partition's
+# run_empty, which it removes (specification, section 17.3). The check sets
+# status.
+define lp_pin_check
+for level in lane_slice volume_assembler; do \
+	  $(call lp_ports,$(LP_RELEASE_SRC)/rtl/$$level.sv) | grep -v '^output logic run_empty$$' > $(LP_GATING_DIR)/$$level.release.ports; \
+	  $(call lp_ports,$(LP_REVISION_SRC)/rtl/$$level.sv) > $(LP_GATING_DIR)/$$level.revision.ports; \
+	  test -s $(LP_GATING_DIR)/$$level.release.ports || status=1; \
+	  diff $(LP_GATING_DIR)/$$level.release.ports $(LP_GATING_DIR)/$$level.revision.ports \
+	    || { echo "PINS DIFFER $$level"; status=1; }; \
+	done
+endef
+
+lp-pins: $(LP_RELEASE_SRC)/patched.sum $(LP_REVISION_SRC)/patched.sum
+	@mkdir -p $(LP_GATING_DIR)
+	status=0; $(lp_pin_check); exit $$status
+
+$(LP_GATING_DIR)/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  write_verilog -noattr $@.tmp" > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+	! grep -q "module sg13g2_slgcp_1 " $@.tmp
+	mv $@.tmp $@
+
+# release 1.1 renamed
+$(LP_GATING_DIR)/release/renamed: $(LP_RELEASE_SRC)/patched.sum
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed -n 's/^\(module\|package\)  *\([A-Za-z0-9_]*\).*/s\/\\<\2\\>\/release_\2\/g/p' $(LP_RELEASE_SRC)/rtl/*.sv > $(@D)/prefix.sed
+	test -s $(@D)/prefix.sed
+	for file in $(LP_RELEASE_SRC)/rtl/*.sv; do sed -f $(@D)/prefix.sed $$file > $(@D)/$$(basename $$file); done
+	touch $@
+
+# $(1) folder of the build, $(2) the revision's RTL files
+define lp_gating_build
+	@mkdir -p $(1)
+	verilator $(LP_GATING_FLAGS) $(LP_GATING_DEFINES) --top-module gating_tb -Mdir $(1) $(VERIF_MODELS) \
+	  $(LP_GATING_CELLS) $(call rtl_sources,$(LP_GATING_DIR)/release) $(2) $(LP_GATING_BENCH) \
+	  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+$(LP_GATING_DIR)/bench/Vgating_tb: $(LP_GATING_DIR)/release/renamed $(LP_REVISION_SRC)/patched.sum \
+                                   $(LP_GATING_BENCH) $(LP_GATING_CELLS)
+	$(call lp_gating_build,$(@D),$(call rtl_sources,$(LP_REVISION_SRC)/rtl))
+
+# Every case runs from a zero start state and from a random one, in which
+# the SRAM contents and every flop differ between the designs until reset.
+# A pin change, any mismatch, a gate fault or a missing PASS fails.
+lp-gating: $(LP_GATING_DIR)/bench/Vgating_tb
+	status=0; $(lp_pin_check); \
+	for test in $(LP_GATING_TESTS); do for start in 0 2; do \
+	  log=$(LP_GATING_DIR)/$$test-$$start.log; \
+	  $< +verilator+seed+$(LP_GATING_SEED) +verilator+rand+reset+$$start +seed=$(LP_GATING_SEED) +test=$$test \
+	    > $$log 2>&1 || status=1; \
+	  grep -E "^(GATING|MISMATCH|ERROR)" $$log | head -12; \
+	  grep -q "^GATING PASS" $$log || status=1; \
+	done; done; exit $$status
+
+# the lane registers' control gate opened a cycle late in a copy of the revision must fail
+lp-gating-case: $(LP_GATING_DIR)/release/renamed $(LP_REVISION_SRC)/patched.sum $(LP_GATING_BENCH) \
+                $(LP_GATING_CELLS) tests/cases/lp_gate_enable.sed
+	rm -rf $(LP_GATING_DIR)/case && mkdir -p $(LP_GATING_DIR)/case/rtl
+	cp $(LP_REVISION_SRC)/rtl/*.sv $(LP_GATING_DIR)/case/rtl/
+	sed -f tests/cases/lp_gate_enable.sed $(LP_REVISION_SRC)/rtl/lane_registers.sv > $(LP_GATING_DIR)/case/rtl/lane_registers.sv
+	! cmp -s $(LP_REVISION_SRC)/rtl/lane_registers.sv $(LP_GATING_DIR)/case/rtl/lane_registers.sv
+	$(call lp_gating_build,$(LP_GATING_DIR)/case/bench,$(patsubst $(LP_REVISION_SRC)/rtl/%,$(LP_GATING_DIR)/case/rtl/%,$(call rtl_sources,$(LP_REVISION_SRC)/rtl)))
+	$(LP_GATING_DIR)/case/bench/Vgating_tb +verilator+seed+1 +seed=1 +test=traffic > $(LP_GATING_DIR)/case/traffic.log 2>&1 || true
+	grep -E "^(GATING|MISMATCH)" $(LP_GATING_DIR)/case/traffic.log | head -5
+	grep -q "^GATING FAIL" $(LP_GATING_DIR)/case/traffic.log

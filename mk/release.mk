@@ -39,7 +39,7 @@ SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence
                  eco1-handoff volume_assembler_eco1-final-equivalence signoff-volume_assembler_eco1 \
                  eco1-checks eco1-readback eco1-reports
 LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_lp-final-equivalence \
-                    lp-labeler-bench signoff-lane_slice_lp signoff-volume_assembler_lp lp-checks lp-readback \
+                    lp-labeler-bench lp-gating signoff-lane_slice_lp signoff-volume_assembler_lp lp-checks lp-readback \
                     lp-reports
 
 signoff_sequence = for step in $(1); do \

@@ -338,10 +338,16 @@ proc clock_root {inst pin} {
     return ""
 }
 
+# Spare flops (spare_*) wait for a metal-only ECO and join no chain
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 
@@ -408,7 +414,8 @@ for {set c 0} {$c < [llength $scan_in_ports]} {incr c} {
     lappend chain_notes "$port_in->$port_out $length flops $lockups lockups[expr {$ends_on_port ? "" : " open end"}][expr {$first_stage ? " ends on a first stage" : ""}][expr {$broken ne "" ? " $broken" : ""}]"
 }
 verdict [expr {$chains_ok && [llength $scan_in_ports] == $chains_per_level}] scan_chains [join $chain_notes "; "]
-verdict [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage "$chained of $scan_flops scan flops on a chain"
+verdict [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage \
+    "$chained of $scan_flops scan flops on a chain, $spare_flops spare flops apart"
 
 # partition chains reach the top's scan ports
 if {$level eq "volume_assembler"} {

@@ -1,0 +1,22 @@
+// ============================================================================
+// sg13g2_slgcp_1_model.sv : behavioural clock gate cell for Verilator
+// ============================================================================
+module sg13g2_slgcp_1 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    logic enable;
+
+    // transparent while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule
