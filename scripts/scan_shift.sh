@@ -22,9 +22,9 @@ done
 yosys -q -p "$liberty_args write_verilog -noattr $output/cells.v; write_verilog -noattr -blackboxes $output/macros.v" > "$output/cells.log" 2>&1
 
 # Scan flops expected in the chains: the level's own and those of every
-# partition instance it holds
+# partition instance it holds. Spare flops (spare_*) join no chain.
 count_flops() {
-    grep -cE '^\s*sg13g2_sdf\w+\s' "$1" || true
+    grep -E '^\s*sg13g2_sdf\w+\s' "$1" | grep -cvE '^\s*sg13g2_sdf\w+\s+\\?spare_' || true
 }
 top_netlist=${netlists[-1]}
 flops=$(count_flops "$top_netlist")
