@@ -57,7 +57,7 @@ if {$gate_split_fanout > 0} {
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_clock]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
             set x 0
