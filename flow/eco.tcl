@@ -30,6 +30,11 @@ if {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
 }
 
+# a revision's own edits
+if {[info exists ::env(VARIANT)]} {
+    source $flow_dir/$::env(VARIANT)/eco.tcl
+}
+
 # Sign-off extracts the slow corner with more capacitance than these
 # rules, so slew and load keep a margin here
 lassign [split $signal_layers -] bottom_layer top_layer
