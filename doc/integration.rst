@@ -513,3 +513,27 @@ Placement    core_clk at the pin, slow  core_clk at the pin, fast
 The partitions' registers therefore run within 0.011 ns (slow) and 0.036 ns
 (fast) of the top's own, and one abstract times in all four places. Each
 lane_clk reaches its partition's pin 0.033 ns (slow) after the block pin.
+
+14 Release 2.0
+==============
+
+Release 2.0 is the clock-gated revision of release 1.1 (specification,
+section 17). It drops into the same place: the outline, the pins of the
+block, its clocks, resets, port budgets, register map and record stream are
+release 1.1's, and so is the function at every block port, cycle for cycle.
+Its layouts are built in ``build/lp/`` (``make lp-handoff``), where the
+partition's and the top's views keep their names (``lane_slice.*``,
+``volume_assembler.*``) in ``build/lp/LEVEL/views/``.
+
+The partition has no run_empty pin in release 2.0, so its abstract, netlist
+and constraints (``constraints/lane_slice_lp_*.sdc``) differ from release
+1.1's in that one output. A release 1.1 top does not take the revised
+partition, and the revised top does not take release 1.1's.
+
+Every clock gate is open while scan_en is high, so scan shift clocks every
+flop as before, and the chains are the 20 chains of section 11. Each
+level also carries spare cells for metal-only ECOs: groups named
+``spare_N_KIND`` (a reset scan flop, a multiplexer, NAND, NOR, inverter,
+buffer, AOI and OAI) with their inputs on tie-low cells ``spare_N_tieK``,
+20 groups in each partition and 60 in the top. The spare flops are held in
+reset and are on no scan chain and no clock tree.

@@ -58,7 +58,7 @@ lp-labeler-bench: lp-sources
 # The Gray-bus, occupancy and cell-count reports of the revision, made as
 # the releases' are, in reports/lp/
 LP_RUN_lane_slice       ?= ls2-03
-LP_RUN_volume_assembler ?= va2-09
+LP_RUN_volume_assembler ?= va2-10
 
 .PHONY: lp-reports
 lp-reports: lp-sources

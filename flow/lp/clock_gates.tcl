@@ -96,6 +96,21 @@ proc registers_below {pin} {
     return $found
 }
 
+# Register clock pins below a pin, through buffers and clock gates
+proc registers_through {pin} {
+    set found {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+            lappend found {*}[registers_through [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {$master ni {sg13g2_dllrq_1}} {
+            lappend found $load
+        }
+    }
+    return $found
+}
+
 # Where the level's own tree is built on listed nets, the trees below the
 # gates are built first. Each gate's clock pin is then asked to be early by
 # the delay from it to the mean of its registers, so that the tree above
@@ -123,6 +138,29 @@ if {$gate_clock_advance eq "measured"} {
         set_clock_latency [expr {-$delay}] $clock_pin
         lappend advances $delay
         lappend ::gate_clock_pins $clock_pin
+    }
+
+    # A clock mux's tree is built next, on the gates' early pins, and the
+    # mux's test clock pin is then asked to be early by the delay to its
+    # registers, so that they arrive beside core_clk's own in scan shift
+    foreach mux $clock_mux_cells {
+        set mux_net [get_full_name [get_nets -of_objects [get_pins $mux/X]]]
+        clock_tree_synthesis -clk_nets [list $mux_net] \
+            -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+            -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+            -balance_levels {*}$::env(CTS_OPTIONS)
+        detailed_placement
+        estimate_parasitics -placement
+        unset_clock_latency $::gate_clock_pins
+        set below [registers_through [get_pins $mux/X]]
+        set arrivals [lmap pin $below {get_property $pin arrival_max_rise}]
+        set delay [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+        foreach pin $::gate_clock_pins advance $advances {
+            set_clock_latency [expr {-$advance}] $pin
+        }
+        set_clock_latency [expr {-$delay}] [get_pins $mux/A1]
+        lappend ::gate_clock_pins [get_pins $mux/A1]
+        puts [format "GATES: %s test clock pin %.2f ns early, %d registers" $mux $delay [llength $below]]
     }
     unset_propagated_clock [all_clocks]
 }

@@ -41,3 +41,6 @@ if {$level eq "volume_assembler"} {
 set gate_split_fanout  [dict get {lane_slice 0 volume_assembler 40} $level]
 set gate_split_size    32
 set gate_clock_advance [dict get {lane_slice none volume_assembler measured} $level]
+
+# clock muxes whose test clock joins the top's core_clk tree in scan shift
+set clock_mux_cells [dict get {lane_slice {} volume_assembler {u_cfg_clock_mux.u_cell}} $level]
