@@ -125,7 +125,49 @@ electrical, clock, frozen and goal checks run). Release 1.1 is built from a
 clean checkout: va-23 is release 1.0's top built again in it, byte for
 byte, and va-24 the ECO.
 
-3. Files
+3. Release 2.0
+==============
+
+Runs ls2-01 to ls2-04 are the revision's partition (release 1.1's RTL with
+the patches of ``revision/lp/``), 10,661 synthesized cells, spare cells
+included in the placed count, in release 1.0's outline. Runs va2-01 to
+va2-12 are the revision's top; va2-01 to va2-07 stop after placement
+(``lp_01_placement.rst``). Slack is the worst over both modes and corners
+from sign-off where it ran, else the flow's own func slow figure; placed is
+before timing repair.
+
+.. table::
+
+   ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
+   Run     Record                       Stage reached          Placed    WNS ns  Hold ns  Overflow  DRC  Area um2
+   ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
+   ls2-01  ``lp_03_signoff.rst``        sign-off, failed       +0.276    +0.972  +0.363   0         0    299,630
+   ls2-02  ``lp_03_signoff.rst``        sign-off, record only  +0.276    +0.944  +0.131   0         0    299,630
+   ls2-03  ``lp_03_signoff.rst``        sign-off, PASS         +0.276    +0.944  +0.131   0         0    299,630
+   ls2-04  ``release_2_0.rst``          release                RELLS_P   RELLS_W RELLS_H  0         0    RELLS_A
+   va2-01  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
+   va2-02  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
+   va2-03  ``lp_01_placement.rst``      placement              +0.244    n/a     n/a      n/a       n/a  n/a
+   va2-04  ``lp_01_placement.rst``      placement              -0.240    n/a     n/a      n/a       n/a  n/a
+   va2-05  ``lp_01_placement.rst``      GDS                    -0.571    +0.272  n/a      0         0    n/a
+   va2-06  ``lp_01_placement.rst``      placement              +0.320    n/a     n/a      n/a       n/a  n/a
+   va2-07  ``lp_01_placement.rst``      placement              +0.042    n/a     n/a      n/a       n/a  n/a
+   va2-08  ``lp_02_clock_gates.rst``    GDS, checks failed     +0.320    +0.221  n/a      0         0    n/a
+   va2-09  ``lp_02_clock_gates.rst``    GDS, checks            +0.320    +0.515  n/a      0         0    n/a
+   va2-10  ``lp_03_signoff.rst``        sign-off, failed       +0.320    +0.490  VA10_H   0         0    n/a
+   va2-11  ``lp_03_signoff.rst``        sign-off               +0.320    VA11_W  VA11_H   0         0    VA11_A
+   va2-12  ``release_2_0.rst``          release                RELVA_P   RELVA_W RELVA_H  0         0    RELVA_A
+   ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
+
+Run ls2-01 named its spare cells' tie nets as their cells, which netlist
+readers refuse, and ls2-02 had no top RTL yet for its testbench at first;
+ls2-03 adds the port defaults of patch 05 and is recorded. Run va2-08
+missed the block's clock skew, va2-09 splits and advances the gates, va2-10
+adds the scan-enable slew repair and failed the port skew in shift, and
+va2-11 advances the cfg clock mux's test clock. Runs ls2-04 and va2-12 are
+release 2.0, built from a clean checkout by ``make signoff``.
+
+4. Files
 ========
 
 ``lane_slice_routed.png`` and ``volume_assembler_routed.png`` are written
