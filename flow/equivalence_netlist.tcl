@@ -24,4 +24,10 @@ foreach bterm $removed {
 }
 puts "EQUIVALENCE: [llength $removed] scan output bits of $buses removed"
 
+# A revision's clock gate copies, split by place, take the same enable and
+# test enable as their gate, so the check sees them merged back into it
+if {[info exists ::env(VARIANT)]} {
+    source $flow_dir/$::env(VARIANT)/equivalence.tcl
+}
+
 write_verilog -remove_cells {sg13g2_fill_*} $::env(EQUIVALENCE_NETLIST)
