@@ -315,3 +315,52 @@ lp-gating-case: $(LP_GATING_DIR)/release/renamed $(LP_REVISION_SRC)/patched.sum 
 	$(LP_GATING_DIR)/case/bench/Vgating_tb +verilator+seed+1 +seed=1 +test=traffic > $(LP_GATING_DIR)/case/traffic.log 2>&1 || true
 	grep -E "^(GATING|MISMATCH)" $(LP_GATING_DIR)/case/traffic.log | head -5
 	grep -q "^GATING FAIL" $(LP_GATING_DIR)/case/traffic.log
+
+# ----------------------------------------------------------------------------
+# The revision's RTL against release 1.1's, clock gates taken as enables
+# ----------------------------------------------------------------------------
+
+# Release 1.1's patched sources and the revision's, each holding rtl/
+LP_RELEASE_SRC         ?= $(ECO1_SRC)
+LP_REVISION_SRC        ?= $(LP_SRC)
+LP_EQUIVALENCE         ?= $(LP_BUILD)/rtl_equivalence
+LP_EQUIVALENCE_THREADS  = 3
+LP_EQUIVALENCE_LIBS     = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $(foreach m,$(volume_assembler_SRAMS),$(SRAM_LIB)/$(m)_slow_1p08V_125C.lib)
+LP_EQUIVALENCE_FILES    = scripts/rtl_equivalence.py scripts/rtl_equivalence_run.py scripts/rtl_equivalence.jobs \
+                          scripts/rtl_equivalence_lane_slice.map
+
+# Yosys's ABC hangs where TMPDIR is long
+# $(1) release rtl/, $(2) revision rtl/, $(3) output folder, $(4) more options
+lp_equivalence_run = TMPDIR=/tmp python3 scripts/rtl_equivalence_run.py --reference $(1) --revision $(2) \
+                     --output $(3) --threads $(LP_EQUIVALENCE_THREADS) \
+                     $(foreach lib,$(LP_EQUIVALENCE_LIBS),--liberty $(lib)) $(4)
+
+.PHONY: lp-rtl-equivalence lp-rtl-equivalence-controls lp-rtl-equivalence-case
+
+lp-rtl-equivalence: $(LP_EQUIVALENCE_FILES) $(LP_RELEASE_SRC)/patched.sum $(LP_REVISION_SRC)/patched.sum
+	rm -rf $(LP_EQUIVALENCE)/revision
+	$(call lp_equivalence_run,$(LP_RELEASE_SRC)/rtl,$(LP_REVISION_SRC)/rtl,$(LP_EQUIVALENCE)/revision,\
+	  --map scripts/rtl_equivalence_lane_slice.map)
+
+# Release 1.1 against itself, and against a copy whose two clock gates are
+# plain enables: both must pass
+lp-rtl-equivalence-controls: $(LP_EQUIVALENCE_FILES) tests/lp/release_plain_enables.patch $(LP_RELEASE_SRC)/patched.sum
+	rm -rf $(LP_EQUIVALENCE)/release_self $(LP_EQUIVALENCE)/release_plain_enables $(LP_EQUIVALENCE)/plain_enables
+	$(call lp_equivalence_run,$(LP_RELEASE_SRC)/rtl,$(LP_RELEASE_SRC)/rtl,$(LP_EQUIVALENCE)/release_self)
+	mkdir -p $(LP_EQUIVALENCE)/plain_enables && cp -r $(LP_RELEASE_SRC)/rtl $(LP_EQUIVALENCE)/plain_enables/
+	patch -p1 --no-backup-if-mismatch -d $(LP_EQUIVALENCE)/plain_enables < tests/lp/release_plain_enables.patch
+	$(call lp_equivalence_run,$(LP_RELEASE_SRC)/rtl,$(LP_EQUIVALENCE)/plain_enables/rtl,\
+	  $(LP_EQUIVALENCE)/release_plain_enables)
+
+# a revision whose tag gate opens for lane 0 alone must fail
+lp-rtl-equivalence-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equivalence_enable.sed \
+                         $(LP_RELEASE_SRC)/patched.sum $(LP_REVISION_SRC)/patched.sum
+	rm -rf $(LP_EQUIVALENCE)/case && mkdir -p $(LP_EQUIVALENCE)/case
+	cp -r $(LP_REVISION_SRC)/rtl $(LP_EQUIVALENCE)/case/
+	sed -i -f tests/cases/lp_equivalence_enable.sed $(LP_EQUIVALENCE)/case/rtl/lane_aligner.sv
+	! cmp -s $(LP_REVISION_SRC)/rtl/lane_aligner.sv $(LP_EQUIVALENCE)/case/rtl/lane_aligner.sv
+	! $(call lp_equivalence_run,$(LP_RELEASE_SRC)/rtl,$(LP_EQUIVALENCE)/case/rtl,$(LP_EQUIVALENCE)/case/run,\
+	  --only volume_assembler.lane_aligner)
+	grep -q "^UNPROVEN volume_assembler.lane_aligner: tag_q$$" $(LP_EQUIVALENCE)/case/run/summary.txt
+	grep -q "^REASON volume_assembler.lane_aligner: counterexample from reset$$" $(LP_EQUIVALENCE)/case/run/summary.txt
