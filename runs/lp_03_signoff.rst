@@ -45,7 +45,19 @@ netlist written for the check merges each copy back into its gate, after
 checking that both take the same enable and test enable; the proof is then
 EQUIVALENT. Sign-off's own equivalence check passed on va2-10 and va2-11.
 
-TOP_RESULT
+Run va2-11 then passed 29 checks of sign-off, every goal among them
+(power 90.62 mW against 109.30, the top's own 20.39 mW against 34.62), and
+is open on its mutant score: the locked testbench catches 25 of 30, one
+short of the bar (``signoff/pending``).
+
+::
+
+   PASS  clocks       13 of 13 items passed
+   PASS  electrical   19 of 19 items passed
+   OPEN  mutants      1 of 2 items passed, 4794 s
+   PASS  goals        9 of 9 items passed
+   SIGNOFF OPEN volume_assembler_lp (not signed off): 29 passed; open:
+   mutants; not applicable: frozen, rebuilt, faults, record
 
 3. Slack by stage
 =================
@@ -62,5 +74,5 @@ flow's reports, and sign-off's worst over every mode and corner.
    ls2-03  +0.276    +1.235    +1.336    +0.972    +0.972    +0.972    +0.944
    va2-09  +0.320    +0.990    +0.988    +0.451    +0.525    +0.515    n/a
    va2-10  +0.320    +0.990    +0.988    +0.451    +0.490    +0.490    passed
-   va2-11  +0.320    +0.963    +1.090    +0.565    +0.713    +0.479    VA11_S
+   va2-11  +0.320    +0.963    +1.090    +0.565    +0.713    +0.479    +0.260
    ======  ========  ========  ========  ========  ========  ========  ==========

@@ -73,6 +73,43 @@ lane_slice_lp,setup_slack_ns,0.943959
 lane_slice_lp,synth_cells,10658
 lane_slice_lp,timed_endpoints,18227
 lane_slice_lp,wire_length_um,805957
+lane_slice_window,bench_cycles,20443
+lane_slice_window,bench_eb_max_occupancy_lane0,3
+lane_slice_window,bench_eb_max_occupancy_lane1,1
+lane_slice_window,bench_eb_max_occupancy_lane2,1
+lane_slice_window,bench_eb_max_occupancy_lane3,1
+lane_slice_window,bench_eb_min_occupancy_lane0,0
+lane_slice_window,bench_eb_min_occupancy_lane1,0
+lane_slice_window,bench_eb_min_occupancy_lane2,0
+lane_slice_window,bench_eb_min_occupancy_lane3,0
+lane_slice_window,bench_eb_overflow_lane0,0
+lane_slice_window,bench_eb_overflow_lane1,0
+lane_slice_window,bench_eb_overflow_lane2,0
+lane_slice_window,bench_eb_overflow_lane3,0
+lane_slice_window,bench_eb_underflow_lane0,0
+lane_slice_window,bench_eb_underflow_lane1,0
+lane_slice_window,bench_eb_underflow_lane2,0
+lane_slice_window,bench_eb_underflow_lane3,0
+lane_slice_window,bench_lane_skew_words,61.9
+lane_slice_window,bench_pixels_per_cycle,3.907
+lane_slice_window,bench_rows_truncated_at_132_labels,3
+lane_slice_window,bench_runs_per_cycle,0.977
+lane_slice_window,bench_skew_63_words_measured,62.9
+lane_slice_window,bench_skew_64_words_measured,63.9
+lane_slice_window,bench_skew_65_words_measured,64.9
+lane_slice_window,cell_area_um2,311275
+lane_slice_window,core_area_um2,760669
+lane_slice_window,die_area_um2,783821
+lane_slice_window,excepted_endpoints,88
+lane_slice_window,exceptions,13
+lane_slice_window,hold_slack_ns,0.11623
+lane_slice_window,max_delays_ns,10
+lane_slice_window,period_ns,7.518
+lane_slice_window,power_mw,26.4195
+lane_slice_window,setup_slack_ns,0.91956
+lane_slice_window,synth_cells,13424
+lane_slice_window,timed_endpoints,18135
+lane_slice_window,wire_length_um,854608
 volume_assembler,bench_cycles,20443
 volume_assembler,bench_eb_max_occupancy_lane0,3
 volume_assembler,bench_eb_max_occupancy_lane1,1
@@ -147,40 +184,41 @@ volume_assembler_eco1,setup_slack_ns,0.194555
 volume_assembler_eco1,synth_cells,40370
 volume_assembler_eco1,timed_endpoints,40560
 volume_assembler_eco1,wire_length_um,3.38973e+06
-lane_slice_window,bench_cycles,20443
-lane_slice_window,bench_eb_max_occupancy_lane0,3
-lane_slice_window,bench_eb_max_occupancy_lane1,1
-lane_slice_window,bench_eb_max_occupancy_lane2,1
-lane_slice_window,bench_eb_max_occupancy_lane3,1
-lane_slice_window,bench_eb_min_occupancy_lane0,0
-lane_slice_window,bench_eb_min_occupancy_lane1,0
-lane_slice_window,bench_eb_min_occupancy_lane2,0
-lane_slice_window,bench_eb_min_occupancy_lane3,0
-lane_slice_window,bench_eb_overflow_lane0,0
-lane_slice_window,bench_eb_overflow_lane1,0
-lane_slice_window,bench_eb_overflow_lane2,0
-lane_slice_window,bench_eb_overflow_lane3,0
-lane_slice_window,bench_eb_underflow_lane0,0
-lane_slice_window,bench_eb_underflow_lane1,0
-lane_slice_window,bench_eb_underflow_lane2,0
-lane_slice_window,bench_eb_underflow_lane3,0
-lane_slice_window,bench_lane_skew_words,61.9
-lane_slice_window,bench_pixels_per_cycle,3.907
-lane_slice_window,bench_rows_truncated_at_132_labels,3
-lane_slice_window,bench_runs_per_cycle,0.977
-lane_slice_window,bench_skew_63_words_measured,62.9
-lane_slice_window,bench_skew_64_words_measured,63.9
-lane_slice_window,bench_skew_65_words_measured,64.9
-lane_slice_window,cell_area_um2,311275
-lane_slice_window,core_area_um2,760669
-lane_slice_window,die_area_um2,783821
-lane_slice_window,excepted_endpoints,88
-lane_slice_window,exceptions,13
-lane_slice_window,hold_slack_ns,0.11623
-lane_slice_window,max_delays_ns,10
-lane_slice_window,period_ns,7.518
-lane_slice_window,power_mw,26.4195
-lane_slice_window,setup_slack_ns,0.91956
-lane_slice_window,synth_cells,13424
-lane_slice_window,timed_endpoints,18135
-lane_slice_window,wire_length_um,854608
+volume_assembler_lp,bench_cycles,20443
+volume_assembler_lp,bench_eb_max_occupancy_lane0,3
+volume_assembler_lp,bench_eb_max_occupancy_lane1,1
+volume_assembler_lp,bench_eb_max_occupancy_lane2,1
+volume_assembler_lp,bench_eb_max_occupancy_lane3,1
+volume_assembler_lp,bench_eb_min_occupancy_lane0,0
+volume_assembler_lp,bench_eb_min_occupancy_lane1,0
+volume_assembler_lp,bench_eb_min_occupancy_lane2,0
+volume_assembler_lp,bench_eb_min_occupancy_lane3,0
+volume_assembler_lp,bench_eb_overflow_lane0,0
+volume_assembler_lp,bench_eb_overflow_lane1,0
+volume_assembler_lp,bench_eb_overflow_lane2,0
+volume_assembler_lp,bench_eb_overflow_lane3,0
+volume_assembler_lp,bench_eb_underflow_lane0,0
+volume_assembler_lp,bench_eb_underflow_lane1,0
+volume_assembler_lp,bench_eb_underflow_lane2,0
+volume_assembler_lp,bench_eb_underflow_lane3,0
+volume_assembler_lp,bench_lane_skew_words,61.9
+volume_assembler_lp,bench_pixels_per_cycle,3.907
+volume_assembler_lp,bench_rows_truncated_at_132_labels,3
+volume_assembler_lp,bench_runs_per_cycle,0.977
+volume_assembler_lp,bench_skew_63_words_measured,62.9
+volume_assembler_lp,bench_skew_64_words_measured,63.9
+volume_assembler_lp,bench_skew_65_words_measured,64.9
+volume_assembler_lp,cell_area_um2,928303
+volume_assembler_lp,core_area_um2,5.54396e+06
+volume_assembler_lp,die_area_um2,5.60085e+06
+volume_assembler_lp,excepted_endpoints,192
+volume_assembler_lp,exceptions,16
+volume_assembler_lp,hold_slack_ns,0.119338
+volume_assembler_lp,max_delays_ns,8
+volume_assembler_lp,own_power_mw,20.3906
+volume_assembler_lp,period_ns,7.518
+volume_assembler_lp,power_mw,90.6156
+volume_assembler_lp,setup_slack_ns,0.260158
+volume_assembler_lp,synth_cells,36892
+volume_assembler_lp,timed_endpoints,41042
+volume_assembler_lp,wire_length_um,3.65808e+06

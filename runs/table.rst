@@ -144,7 +144,7 @@ before timing repair.
    ls2-01  ``lp_03_signoff.rst``        sign-off, failed       +0.276    +0.972  +0.363   0         0    299,630
    ls2-02  ``lp_03_signoff.rst``        sign-off, record only  +0.276    +0.944  +0.131   0         0    299,630
    ls2-03  ``lp_03_signoff.rst``        sign-off, PASS         +0.276    +0.944  +0.131   0         0    299,630
-   ls2-04  ``release_2_0.rst``          release                RELLS_P   RELLS_W RELLS_H  0         0    RELLS_A
+   ls2-04  ``release_2_0.rst``          release, layout only   +0.276    n/a     n/a      0         0    299,630
    va2-01  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
    va2-02  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
    va2-03  ``lp_01_placement.rst``      placement              +0.244    n/a     n/a      n/a       n/a  n/a
@@ -154,9 +154,9 @@ before timing repair.
    va2-07  ``lp_01_placement.rst``      placement              +0.042    n/a     n/a      n/a       n/a  n/a
    va2-08  ``lp_02_clock_gates.rst``    GDS, checks failed     +0.320    +0.221  n/a      0         0    n/a
    va2-09  ``lp_02_clock_gates.rst``    GDS, checks            +0.320    +0.515  n/a      0         0    n/a
-   va2-10  ``lp_03_signoff.rst``        sign-off, failed       +0.320    +0.490  VA10_H   0         0    n/a
-   va2-11  ``lp_03_signoff.rst``        sign-off               +0.320    VA11_W  VA11_H   0         0    VA11_A
-   va2-12  ``release_2_0.rst``          release                RELVA_P   RELVA_W RELVA_H  0         0    RELVA_A
+   va2-10  ``lp_03_signoff.rst``        sign-off, failed       +0.320    +0.490  n/a   0         0    n/a
+   va2-11  ``lp_03_signoff.rst``        sign-off               +0.320    +0.260  +0.119   0         0    928,303
+   va2-12  ``release_2_0.rst``          release, layout only   +0.320    n/a     n/a      0         0    928,303
    ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
 
 Run ls2-01 named its spare cells' tie nets as their cells, which netlist
@@ -165,7 +165,9 @@ ls2-03 adds the port defaults of patch 05 and is recorded. Run va2-08
 missed the block's clock skew, va2-09 splits and advances the gates, va2-10
 adds the scan-enable slew repair and failed the port skew in shift, and
 va2-11 advances the cfg clock mux's test clock. Runs ls2-04 and va2-12 are
-release 2.0, built from a clean checkout by ``make signoff``.
+release 2.0's levels built again from a clean checkout by ``make signoff``,
+byte for byte those of ls2-03 and va2-11; their sign-off runs did not end
+before the session stopped.
 
 4. Files
 ========

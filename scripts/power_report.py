@@ -73,6 +73,7 @@ def read_run(folder):
         run[figure] = float(value)
 
     units = {}
+    block_rows = {}
     instances = 0
     total_w = 0.0
     with open(table_path, newline="") as handle:
@@ -94,15 +95,28 @@ def read_run(folder):
             fail(f"{table_path}:{number}: total_w is not a number: {fields[5]}")
         if not math.isfinite(power) or power < 0.0:
             fail(f"{table_path}:{number}: total_w out of range: {fields[5]}")
+        block_rows[fields[1]] = block_rows.get(fields[1], 0) + 1
         unit = unit_of(fields[0], fields[1])
         units[unit] = units.get(unit, 0.0) + power * 1000.0
         total_w += power
         instances += 1
     if instances == 0:
         fail(f"{table_path}: no instance")
-    if abs(total_w * 1000.0 - run["power_mw"]) > SUM_TOLERANCE * run["power_mw"]:
-        fail(f"{table_path}: instances sum to {total_w * 1000.0:.4f} mW, the run's power_mw is "
-             f"{run['power_mw']:.4f} mW")
+    # A hardened block is a row of the table at no power, and counts at the
+    # power of its own run, which the power check's notes name
+    blocks_mw = 0.0
+    notes = (report.get("checks", {}).get("power", {}) or {}).get("notes") or []
+    for note in notes:
+        match = re.match(r"each (\S+) counts with the ([0-9.]+) mW of its own run", note)
+        if match:
+            copies = block_rows.get(match.group(1), 0)
+            if copies == 0:
+                fail(f"{report_path}: the notes name block {match.group(1)}, the table has no row of it")
+            blocks_mw += copies * float(match.group(2))
+    run["blocks_mw"] = blocks_mw
+    if abs(total_w * 1000.0 + blocks_mw - run["power_mw"]) > SUM_TOLERANCE * run["power_mw"]:
+        fail(f"{table_path}: instances sum to {total_w * 1000.0:.4f} mW and blocks to {blocks_mw:.4f} mW, "
+             f"the run's power_mw is {run['power_mw']:.4f} mW")
     run["units"] = units
     run["instances"] = instances
     return run
