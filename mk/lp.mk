@@ -364,3 +364,20 @@ lp-rtl-equivalence-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equivalence_enab
 	  --only volume_assembler.lane_aligner)
 	grep -q "^UNPROVEN volume_assembler.lane_aligner: tag_q$$" $(LP_EQUIVALENCE)/case/run/summary.txt
 	grep -q "^REASON volume_assembler.lane_aligner: counterexample from reset$$" $(LP_EQUIVALENCE)/case/run/summary.txt
+
+# ----------------------------------------------------------------------------
+# Survivors of the top's mutant check under other seeds
+# ----------------------------------------------------------------------------
+
+# The locked testbench's own seed option over every test, on the mutants
+# that the revision top's whole sign-off run left (its mutant folder), with
+# the mutant-free design and one caught mutant as controls
+.PHONY: lp-mutant-seeds
+
+LP_MUTANT_RUN   ?= $(LP_BUILD)/signoff/volume_assembler/mutants
+LP_MUTANT_SEEDS ?= 2,3
+LP_MUTANT_TESTS ?= workload,resets,align,labels,topology,backpressure,lanes,lossy
+
+lp-mutant-seeds:
+	python3 scripts/mutant_seeds.py $(LP_MUTANT_RUN) $(LP_BUILD)/mutant_seeds \
+	  --tests $(LP_MUTANT_TESTS) --seeds $(LP_MUTANT_SEEDS) --jobs $(THREADS)
