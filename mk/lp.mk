@@ -48,6 +48,11 @@ lp-checks: lp-sources
 lp-readback: lp-sources
 	$(lp_make) handoff-readback
 
+# the read-back fails on unclocked registers beside the spare flops
+.PHONY: lp-readback-case
+lp-readback-case: lp-sources
+	$(lp_make) handoff-readback-unclocked-case
+
 # The labeling core's testbench, unchanged, on the revision's units, with
 # the clock gate wrapper and a model of its cell
 .PHONY: lp-labeler-bench

@@ -103,12 +103,42 @@ set sta_gated_clock_checks_enabled 1
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_text [string trim [sta::redirect_string_end]]
-if {$setup_text eq ""} {
-    result check_setup clean PASS
-} else {
-    foreach line [lrange [split $setup_text \n] 0 9] {
+
+# The spare flops of a level with spare cells (spare_N_flop) have their
+# clock pins tied low until a metal-only ECO uses them, so the timer finds
+# them unclocked. Those pins, and only those, are taken out of the warning
+# on unclocked pins, and only when every spare flop of the netlist is among
+# them; every other line still fails.
+set spare_flops [lsort [lmap cell [get_cells -quiet -hierarchical spare_*_flop] {get_full_name $cell}]]
+set spare_clocks [lsort [lmap name $spare_flops {string cat $name /CLK}]]
+set warnings {}
+foreach line [split $setup_text \n] {
+    if {[regexp {^Warning: } $line]} {
+        lappend warnings [list $line {}]
+    } elseif {[string trim $line] ne ""} {
+        if {[llength $warnings] == 0} {
+            lappend warnings [list "" {}]
+        }
+        set last [lindex $warnings end]
+        lset warnings end [list [lindex $last 0] [concat [lindex $last 1] [list [string trim $line]]]]
+    }
+}
+set setup_failed 0
+foreach warning $warnings {
+    lassign $warning heading pins
+    if {[regexp {unclocked register/latch pins} $heading] && [llength $spare_flops] > 0
+        && [lsort $pins] eq $spare_clocks
+        && [regexp {There (?:are|is) ([0-9]+) } $heading -> count] && $count == [llength $spare_flops]} {
+        result check_setup "$count unclocked pins, the clocks of the $count spare flops, tied" PASS
+        continue
+    }
+    set setup_failed 1
+    foreach line [lrange [concat [list $heading] $pins] 0 9] {
         result check_setup $line FAIL
     }
+}
+if {!$setup_failed && [llength $warnings] == 0} {
+    result check_setup clean PASS
 }
 
 foreach {side check} {max setup min hold} {
