@@ -442,15 +442,15 @@ handoff-readback-case: $(lane_slice_VIEW_DIR)/lane_slice_func_slow.sdc $(lane_sl
 	grep -Eq "^objects +.* 1 not found: .* FAIL$$" $(HANDOFF_CASE)/readback.rpt
 	grep -q "^READBACK FAIL" $(HANDOFF_CASE)/readback.rpt
 
-# the partition's lane clock made virtual must fail the read-back on its
+# the partition's core clock made virtual must fail the read-back on its
 # unclocked registers, spare flops or not
 HANDOFF_UNCLOCKED_CASE = $(lane_slice_READBACK_DIR)/unclocked_case
 .PHONY: handoff-readback-unclocked-case
 handoff-readback-unclocked-case: $(lane_slice_VIEW_DIR)/lane_slice_func_slow.sdc $(lane_slice_VIEW_DIR)/lane_slice.v \
     $(lane_slice_VIEW_DIR)/lane_slice_slow.spef $(HANDOFF_SIGNOFF)/lane_slice/report.json \
-    scripts/handoff_readback.tcl tests/cases/readback_virtual_lane_clock.sed
+    scripts/handoff_readback.tcl tests/cases/readback_virtual_core_clock.sed
 	@mkdir -p $(HANDOFF_UNCLOCKED_CASE)
-	sed -f tests/cases/readback_virtual_lane_clock.sed $< > $(HANDOFF_UNCLOCKED_CASE)/lane_slice_func_slow.sdc
+	sed -f tests/cases/readback_virtual_core_clock.sed $< > $(HANDOFF_UNCLOCKED_CASE)/lane_slice_func_slow.sdc
 	! cmp -s $< $(HANDOFF_UNCLOCKED_CASE)/lane_slice_func_slow.sdc
 	! $(call handoff_readback,lane_slice,func,slow,$(HANDOFF_UNCLOCKED_CASE)/lane_slice_func_slow.sdc,$(HANDOFF_UNCLOCKED_CASE)/readback.rpt)
 	grep -E "^(sdc|objects|check_setup|READBACK) " $(HANDOFF_UNCLOCKED_CASE)/readback.rpt | head -8
