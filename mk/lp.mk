@@ -62,8 +62,8 @@ lp-labeler-bench: lp-sources
 
 # The Gray-bus, occupancy and cell-count reports of the revision, made as
 # the releases' are, in reports/lp/
-LP_RUN_lane_slice       ?= ls2-04
-LP_RUN_volume_assembler ?= va2-12
+LP_RUN_lane_slice       ?= ls2-05
+LP_RUN_volume_assembler ?= va2-13
 
 .PHONY: lp-reports
 lp-reports: lp-sources
