@@ -1381,7 +1381,10 @@ AOI and OAI, named ``spare_GROUP_KIND``, with every input on one of three
 tie-low cells (``spare_GROUP_tieN``, at most eight pins each). The flop is
 held in reset and joins no scan chain or clock tree. The spares are placed
 after global placement and count in a row of their own in the cell-count
-report.
+report. Since their clock pins are tied, the timer reports them as
+unclocked: the read-back of the hand-off SDC passes that warning only when
+its pins are exactly the clock pins of every spare flop of the level, and
+the scan-shift check leaves them out of its chain count.
 
 17.6 Outline, utilization and power
 -----------------------------------

@@ -1,23 +1,24 @@
 .. ===========================================================================
-.. release_2_0.rst : release 2.0, runs ls2-03 and va2-11
+.. release_2_0.rst : release 2.0, runs ls2-05 and va2-13
 .. ===========================================================================
 
 =======================================
-Release 2.0: runs ls2-03 and va2-11
+Release 2.0: runs ls2-05 and va2-13
 =======================================
 
 1. Runs
 =======
 
 Release 2.0 is the clock-gated revision of release 1.1. Its layouts were
-signed off as runs ls2-03 (``lane_slice_lp``) and va2-11
-(``volume_assembler_lp``) in the development build, with ``--record``, at
-commits ``d4b75f0`` and ``acb85e4``; the later commits change no layout.
+signed off first in the development build as runs ls2-03
+(``lane_slice_lp``) and va2-11 (``volume_assembler_lp``), at commits
+``d4b75f0`` and ``acb85e4``; no later commit changes a layout.
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was then started from a
-clean checkout of ``acb85e4`` with an empty build folder. It ran the frozen
-releases' steps and the revision's side by side. The steps it finished are
-below; it was stopped with the session before the rest ended.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` then ran from a clean
+checkout of commit ``909640c`` with an empty build folder, from 00:40 to
+02:52. It built release 1.0's two levels to their hand-off views, then ran
+the frozen releases' steps and the revision's side by side. The revision's
+sign-off runs in it are ls2-05 and va2-13. Of its 23 steps, 21 passed:
 
 .. table::
 
@@ -25,49 +26,124 @@ below; it was stopped with the session before the rest ended.
    Step                                      Time s   Result
    ========================================  =======  ==============================================
    flow of release 1.0, both levels, views   n/a      synthesized netlists and final DEFs with
-                                                      release 1.0's SHA-256 (6162c404, ff2edd03,
-                                                      58c23826, 651c9106)
+                                                      release 1.0's SHA-256 (section 3)
    lane_slice-final-equivalence              3        EQUIVALENT
-   volume_assembler-final-equivalence        9        EQUIVALENT
-   signoff-lane_slice (ls-16)                1379     SIGNOFF PASS
-   lp-handoff                                1688     both revision levels to their views; netlists
+   volume_assembler-final-equivalence        8        EQUIVALENT
+   signoff-lane_slice                        901      SIGNOFF PASS, 28 passed
+   signoff-volume_assembler                  2271     SIGNOFF PASS, 29 passed
+   checks                                    423      all seven PASS
+   handoff-readback                          149      PASS
+   reports                                   186      PASS
+   eco1-handoff                              398      ECO 1 on release 1.0's database, netlist and
+                                                      final DEF those of release 1.1 (section 3)
+   volume_assembler_eco1-final-equivalence   12       EQUIVALENT
+   signoff-volume_assembler_eco1             1860     SIGNOFF PASS, 30 passed
+   eco1-checks                               540      all seven PASS
+   eco1-readback                             199      PASS
+   eco1-reports                              316      PASS
+   lp-handoff                                1034     both revision levels to their views; netlists
                                                       and final DEFs byte for byte those of ls2-03
                                                       and va2-11
-   lane_slice_lp-final-equivalence           15       EQUIVALENT
-   volume_assembler_lp-final-equivalence     157      undecided at ``acb85e4``: the gate copies; the
-                                                      merge of ``0ab04b0`` makes it EQUIVALENT
-                                                      (development build, same layout)
-   lp-labeler-bench                          32       BENCH PASS, record latency at most 11
-   lp-gating                                 764      GATING PASS in every case, pins as stated
+   lane_slice_lp-final-equivalence           9        EQUIVALENT
+   volume_assembler_lp-final-equivalence     48       EQUIVALENT
+   lp-labeler-bench                          29       BENCH PASS, record latency at most 11
+   lp-gating                                 532      GATING PASS in every case, pins as stated
+   signoff-lane_slice_lp (ls2-05)            1789     SIGNOFF PASS, 28 passed
+   signoff-volume_assembler_lp (va2-13)      2821     SIGNOFF OPEN: 28 passed, open on mutants
+                                                      (25 of 30); the step fails
+   lp-checks                                 439      all seven PASS
+   lp-readback                               9        FAIL: check_setup reported the 20 spare flops'
+                                                      tied clock pins as unclocked
+   lp-reports                                406      PASS
    ========================================  =======  ==============================================
 
-2. Sign-off of the revision
-===========================
+The read-back's failure was in the project's script, not in the views: the
+spare flops' clock pins are tied low until a metal-only ECO uses them.
+Commits ``248325f`` and ``44d850a`` let check_setup's warning on unclocked
+pins pass only when its pins are exactly the clock pins of every spare flop
+in the netlist, and add ``make lp-readback-case``, in which core_clk loses
+its port and the read-back fails on 2,619 unclocked pins. In the same
+checkout, pulled to ``44d850a``, ``make lp-readback`` then passed all
+twelve read-backs (func and shift, slow, typical and fast, both levels;
+slack within 0.000002 ns of sign-off's), and ``make lp-readback-case``
+passed. At ``fee7774``, which names the runs ls2-05 and va2-13 in the
+reports, ``make lp-reports`` wrote ``reports/lp/`` again with the same
+figures.
 
-The sign-off runs of the revision, from the development build, end as
-below. Every window goal is met; the top is open on its mutant score alone
-(``signoff/pending``).
+2. Release bars
+===============
 
-::
+``signoff run --release`` ran in the same checkout on both revision
+configurations, on the layouts and sign-off runs above (out folders
+``build/lp/signoff/lane_slice_lp_release`` and
+``volume_assembler_lp_release``)::
 
-   SIGNOFF PASS lane_slice_lp: 29 passed; not applicable: frozen, rebuilt,
-   levels, faults, record
-   OPEN  mutants      1 of 2 items passed, 4794 s
-         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
-         equivalent)
-   PASS  goals        9 of 9 items passed
-   SIGNOFF OPEN volume_assembler_lp (not signed off): 29 passed; open:
-   mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS lane_slice_lp: 29 passed; not applicable: lock, frozen,
+   rebuilt, levels, faults                                      (33 min)
+   FAIL  mutants      1 of 2 items passed, 2829 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
+         proved equivalent)
+   SIGNOFF FAIL volume_assembler_lp (not signed off): 29 passed; failed:
+   mutants; not applicable: lock, frozen, rebuilt, faults       (47 min)
 
-3. Figures
+The top fails the release bars on its mutant score alone, which
+``signoff/pending`` lists. The five survivors are the same in every run
+(va2-11, va2-13 and the release run): an extra read of a ring SRAM that no
+output uses, the allocator's free term of label bank 15, a lane clock
+mux's scan-clock input, a synchronizer stage's lost reset and the
+accumulator's free-slot search. ``make lp-mutant-seeds`` ran the locked
+testbench that the check compiled on each survivor with its own seed option
+(seeds 2 and 3 over all eight tests), after the mutant-free design on the
+same runs and a caught mutant as control, on run va2-11's mutants::
+
+   no mutant   test=workload seed=2: pass      (and the other 15 runs)
+   control     mutant 0 test=lossy seed=1: caught
+   mutant    7 survived every run
+   mutant   16 survived every run
+   mutant   19 survived every run
+   mutant   24 survived every run
+   mutant   30 survived every run
+   MUTANT SEEDS DONE: 5 survivors, 0 caught here
+
+Sign-off's proofs that a survivor changes no output ended without an
+answer within their 20 s for four of them and found the clock mux's
+scan input observable; a larger ``patience`` leaves that time as it is.
+The testbench is locked, so the score stays open.
+
+3. Frozen releases built again
+==============================
+
+.. table::
+
+   ==================================================  =================  ==================
+   File                                                SHA-256, first 16  Same as
+   ==================================================  =================  ==================
+   ``lane_slice/synth/lane_slice.v``                   6162c40468f140fd   release 1.0, ls-14
+   ``lane_slice/6_final.def``                          ff2edd03bc7c7c7f   release 1.0, ls-14
+   ``volume_assembler/synth/volume_assembler.v``       58c238269348f5d9   release 1.0, va-19
+   ``volume_assembler/6_final.def``                    651c9106ed625430   release 1.0, va-19
+   ``volume_assembler_eco1/synth/volume_assembler.v``  b9b4c8a792aeb7ac   release 1.1, va-24
+   ``volume_assembler_eco1/6_final.def``               9186dbe7873de948   release 1.1, va-24
+   ``lp/lane_slice/synth/lane_slice.v``                d49c0e5abc5a....   ls2-03
+   ``lp/lane_slice/6_final.def``                       1be45c1c93cf....   ls2-03
+   ``lp/volume_assembler/synth/volume_assembler.v``    465fee8988f9....   va2-11
+   ``lp/volume_assembler/6_final.def``                 856272613853....   va2-11
+   ==================================================  =================  ==================
+
+The ECO's sign-off recorded a cell area 9 um2 larger, setup slack 0.04 ps
+better and wire length 0.03% shorter than va-24 on the same DEF, within
+the record check's 2%; ``runs/signoff.csv`` holds this run's figures.
+
+4. Figures
 ==========
 
-The figures below are sign-off's, over the imaging window for power.
+The figures below are sign-off's in runs ls2-05 and va2-13, equal to those
+of ls2-03 and va2-11, over the imaging window for power.
 
 .. table::
 
    ==============================  ==========  ===============  ==========
-   Figure                          ls2-03      va2-11           Goal
+   Figure                          ls2-05      va2-13           Goal
    ==============================  ==========  ===============  ==========
    setup slack, worst (ns)         +0.944      +0.260           >= 0
    hold slack, worst (ns)          +0.131      +0.119           >= 0
@@ -82,12 +158,18 @@ The figures below are sign-off's, over the imaging window for power.
                                    725.76      3008.88          1.0's
    ==============================  ==========  ===============  ==========
 
-4. Not done
-===========
+The project's checks on the revision's layouts (``make lp-checks`` in the
+same run): flat setup +0.261 ns and hold +0.119 ns, block core_clk skew
+0.652 ns slow (limit 0.8) and insertion 3.062 ns, lane_clk skew 0.430 ns
+(limit 0.5), Gray-bus skew 0.033 ns and delay 0.494 ns, clock slew,
+TopMetal2, scan shift through every chain of the partition (2,926 scan
+flops) and of the block (18,266), four-state; all PASS.
 
-The clean checkout's sign-off runs of the frozen top and ECO 1, and of
-both revision levels, did not end before the session stopped, nor did its
-checks, read-back and reports; the revision's checks, read-back and
-reports were run in the development build on the same layouts
-(``make lp-checks``, all seven PASS). ``signoff run --release`` was not run
-on the revision: its top's mutant score is open (``signoff/pending``).
+5. Not checked
+==============
+
+The lock check was not applicable in the release folder, which has no
+locked limits beside it; the project's copies are compared by ``signoff
+lock`` and the development runs. The sign-off command times the top's
+shift mode on the partition's func view (``signoff/pending``, a 'tool:'
+row); the read-back on the shift views and flat timing in shift stand in.

@@ -171,7 +171,7 @@ volume_assembler_eco1,bench_runs_per_cycle,0.977
 volume_assembler_eco1,bench_skew_63_words_measured,62.9
 volume_assembler_eco1,bench_skew_64_words_measured,63.9
 volume_assembler_eco1,bench_skew_65_words_measured,64.9
-volume_assembler_eco1,cell_area_um2,807165
+volume_assembler_eco1,cell_area_um2,807174
 volume_assembler_eco1,core_area_um2,5.54396e+06
 volume_assembler_eco1,die_area_um2,5.60085e+06
 volume_assembler_eco1,excepted_endpoints,192
@@ -180,10 +180,10 @@ volume_assembler_eco1,hold_slack_ns,0.14141
 volume_assembler_eco1,max_delays_ns,8
 volume_assembler_eco1,period_ns,7.518
 volume_assembler_eco1,power_mw,109.425
-volume_assembler_eco1,setup_slack_ns,0.194555
+volume_assembler_eco1,setup_slack_ns,0.194593
 volume_assembler_eco1,synth_cells,40370
 volume_assembler_eco1,timed_endpoints,40560
-volume_assembler_eco1,wire_length_um,3.38973e+06
+volume_assembler_eco1,wire_length_um,3.38864e+06
 volume_assembler_lp,bench_cycles,20443
 volume_assembler_lp,bench_eb_max_occupancy_lane0,3
 volume_assembler_lp,bench_eb_max_occupancy_lane1,1

@@ -128,10 +128,10 @@ byte, and va-24 the ECO.
 3. Release 2.0
 ==============
 
-Runs ls2-01 to ls2-04 are the revision's partition (release 1.1's RTL with
+Runs ls2-01 to ls2-05 are the revision's partition (release 1.1's RTL with
 the patches of ``revision/lp/``), 10,661 synthesized cells, spare cells
 included in the placed count, in release 1.0's outline. Runs va2-01 to
-va2-12 are the revision's top; va2-01 to va2-07 stop after placement
+va2-13 are the revision's top; va2-01 to va2-07 stop after placement
 (``lp_01_placement.rst``). Slack is the worst over both modes and corners
 from sign-off where it ran, else the flow's own func slow figure; placed is
 before timing repair.
@@ -145,6 +145,7 @@ before timing repair.
    ls2-02  ``lp_03_signoff.rst``        sign-off, record only  +0.276    +0.944  +0.131   0         0    299,630
    ls2-03  ``lp_03_signoff.rst``        sign-off, PASS         +0.276    +0.944  +0.131   0         0    299,630
    ls2-04  ``release_2_0.rst``          release, layout only   +0.276    n/a     n/a      0         0    299,630
+   ls2-05  ``release_2_0.rst``          release, PASS          +0.276    +0.944  +0.131   0         0    299,630
    va2-01  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
    va2-02  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
    va2-03  ``lp_01_placement.rst``      placement              +0.244    n/a     n/a      n/a       n/a  n/a
@@ -157,6 +158,7 @@ before timing repair.
    va2-10  ``lp_03_signoff.rst``        sign-off, failed       +0.320    +0.490  n/a   0         0    n/a
    va2-11  ``lp_03_signoff.rst``        sign-off               +0.320    +0.260  +0.119   0         0    928,303
    va2-12  ``release_2_0.rst``          release, layout only   +0.320    n/a     n/a      0         0    928,303
+   va2-13  ``release_2_0.rst``          release, mutants open  +0.320    +0.260  +0.119   0         0    928,303
    ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
 
 Run ls2-01 named its spare cells' tie nets as their cells, which netlist
@@ -167,7 +169,10 @@ adds the scan-enable slew repair and failed the port skew in shift, and
 va2-11 advances the cfg clock mux's test clock. Runs ls2-04 and va2-12 are
 release 2.0's levels built again from a clean checkout by ``make signoff``,
 byte for byte those of ls2-03 and va2-11; their sign-off runs did not end
-before the session stopped.
+before the session stopped. Runs ls2-05 and va2-13 are the same layouts
+built again by ``make signoff`` from a clean checkout of ``909640c`` and
+signed off there, with ``--record``: ls2-05 passes, also at the release
+bars, and va2-13 is open on its mutant score alone.
 
 4. Files
 ========
