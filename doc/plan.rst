@@ -1399,10 +1399,10 @@ Power is judged while imaging: over the workload's sustained phase, from
 PLANE_COUNT. Release 1.1 measured over the same window gives the baseline
 below, and each revision figure must be at least 30% lower.
 
-=============================================  ==========  ============
-Figure                                         Release 1.1 Goal
-=============================================  ==========  ============
-lane_slice power                               26.42 mW    <= 18.49 mW
-block power, each partition at its own run     156.16 mW   <= 109.30 mW
-the top's own power (block less its macros)    49.46 mW    <= 34.62 mW
-=============================================  ==========  ============
+=============================================  ===========  ============
+Figure                                         Release 1.1  Goal
+=============================================  ===========  ============
+lane_slice power                               26.42 mW     <= 18.49 mW
+block power, each partition at its own run     156.16 mW    <= 109.30 mW
+the top's own power (block less its macros)    49.46 mW     <= 34.62 mW
+=============================================  ===========  ============

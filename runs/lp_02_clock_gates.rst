@@ -53,16 +53,16 @@ the routed layout.
 
 .. table::
 
-   ==============================  ========  ========  =========  ============
-   Figure                          va-19     va2-08    va2-09     Limit
+   ==============================  =========  =========  =========  ============
+   Figure                          va-19      va2-08     va2-09     Limit
                                    (1.0)
-   ==============================  ========  ========  =========  ============
-   top registers, min to max (ns)  2.57-2.62 2.10-3.25 2.39-2.53  n/a
-   block skew at 4_cts (ns)        0.373     1.361     0.445      n/a
-   flat block skew, slow (ns)      0.553     2.179     0.654      <= 0.8
-   flat insertion, slow (ns)       3.024     4.203     2.921      <= 5.1
-   lane_clk skew, slow (ns)        0.415     0.430     0.430      <= 0.5
-   ==============================  ========  ========  =========  ============
+   ==============================  =========  =========  =========  ============
+   top registers, min to max (ns)  2.57-2.62  2.10-3.25  2.39-2.53  n/a
+   block skew at 4_cts (ns)        0.373      1.361      0.445      n/a
+   flat block skew, slow (ns)      0.553      2.179      0.654      <= 0.8
+   flat insertion, slow (ns)       3.024      4.203      2.921      <= 5.1
+   lane_clk skew, slow (ns)        0.415      0.430      0.430      <= 0.5
+   ==============================  =========  =========  =========  ============
 
 Setup slack of core_clk at slow went from +0.163 to +0.990 ns at the
 clock-tree stage, since no gated register is late any more. Run va2-09's

@@ -2,9 +2,9 @@
 .. lp_03_signoff.rst : runs ls2-01 to ls2-03 and va2-10 to va2-11, sign-off
 .. ===========================================================================
 
-=================================================
+==================================================
 Runs ls2-01 to ls2-03, va2-10 and va2-11: sign-off
-=================================================
+==================================================
 
 1. Partition
 ============

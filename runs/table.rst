@@ -155,7 +155,7 @@ before timing repair.
    va2-07  ``lp_01_placement.rst``      placement              +0.042    n/a     n/a      n/a       n/a  n/a
    va2-08  ``lp_02_clock_gates.rst``    GDS, checks failed     +0.320    +0.221  n/a      0         0    n/a
    va2-09  ``lp_02_clock_gates.rst``    GDS, checks            +0.320    +0.515  n/a      0         0    n/a
-   va2-10  ``lp_03_signoff.rst``        sign-off, failed       +0.320    +0.490  n/a   0         0    n/a
+   va2-10  ``lp_03_signoff.rst``        sign-off, failed       +0.320    +0.490  n/a      0         0    n/a
    va2-11  ``lp_03_signoff.rst``        sign-off               +0.320    +0.260  +0.119   0         0    928,303
    va2-12  ``release_2_0.rst``          release, layout only   +0.320    n/a     n/a      0         0    928,303
    va2-13  ``release_2_0.rst``          release, mutants open  +0.320    +0.260  +0.119   0         0    928,303
