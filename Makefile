@@ -401,14 +401,23 @@ $$($(1)_READBACK_DIR)/$(4)_$(2)_$(3).rpt: $$($(1)_VIEW_DIR)/$(4)_$(2)_$(3).sdc $
 	@grep -E "^(setup|hold) " $$@
 endef
 
+# Where the level's sign-off times its hardened blocks by their shift views
+# in scan shift (SHIFT_VIEWS_SIGNED=1, corners shift_slow, shift_typ and
+# shift_fast), the read-back in shift is compared with those figures; else
+# sign-off's shift figures come from the func views and are not compared.
+# $(1) layout folder, $(2) mode
+SHIFT_VIEWS_SIGNED ?=
+shift_views_signed = $(and $(SHIFT_VIEWS_SIGNED),$($($(1)_LEVEL)_BLOCKS),$(filter shift,$(2)))
+
 # A layout folder is read back against the sign-off run of the same name
 # $(1) layout folder, $(2) mode, $(3) corner, $(4) SDC, $(5) report
 handoff_readback = READBACK_LEVEL=$($(1)_LEVEL) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_SDC=$(4) \
   READBACK_LIBS="$(call handoff_libs,$($(1)_LEVEL),$(3),$(2))" READBACK_NETLIST=$($(1)_VIEW_DIR)/$($(1)_LEVEL).v \
   READBACK_SPEF=$($(1)_VIEW_DIR)/$($(1)_LEVEL)_$(3).spef READBACK_BLOCKS="$($($(1)_LEVEL)_BLOCKS)" \
-  READBACK_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json READBACK_SIGNOFF_CORNER=$(HANDOFF_SCENE_$(3)) \
-  READBACK_INPUTS="$(BUILD)/$(1)/6_final.def $(call handoff_source,$($(1)_LEVEL),$(2)) $(call handoff_block_libs,$($(1)_LEVEL),$(3),func)" \
-  READBACK_COMPARE=$(if $(and $($($(1)_LEVEL)_BLOCKS),$(filter shift,$(2))),0,1) \
+  READBACK_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json \
+  READBACK_SIGNOFF_CORNER=$(if $(call shift_views_signed,$(1),$(2)),shift_$(3),$(HANDOFF_SCENE_$(3))) \
+  READBACK_INPUTS="$(BUILD)/$(1)/6_final.def $(call handoff_source,$($(1)_LEVEL),$(2)) $(call handoff_block_libs,$($(1)_LEVEL),$(3),$(if $(call shift_views_signed,$(1),$(2)),shift,func))" \
+  READBACK_COMPARE=$(if $(and $($($(1)_LEVEL)_BLOCKS),$(filter shift,$(2)),$(if $(call shift_views_signed,$(1),$(2)),,1)),0,1) \
   READBACK_REPORT=$(5) $(STA) scripts/handoff_readback.tcl > $(basename $(basename $(5))).log 2>&1 \
   || { cat $(5) 2>/dev/null || tail -20 $(basename $(basename $(5))).log; exit 1; }
 

@@ -29,10 +29,12 @@ $(LP_SRC)/patched.sum: $(LP_BUILD)/stamps/sources.sum
 # the flow's steps of the revision (flow/lp/)
 lp_rtl  = $(LP_SRC)/rtl/va_pkg.sv $(filter-out $(LP_SRC)/rtl/va_pkg.sv,$(sort $(wildcard $(LP_SRC)/rtl/*.sv)))
 # The partition's constraints lose the run_empty port, which the revision
-# removes
+# removes. The top's sign-off times the partition by its shift views in scan
+# shift, and the read-back compares with it there too.
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(lp_rtl)" \
           LAYOUT_VARIANT=lp LAYOUT_VARIANT_FILES="$(LP_FLOW)" CHECK_RTL=$(LP_SRC)/rtl \
-          lane_slice_SDC=constraints/lane_slice_lp_func.sdc lane_slice_SHIFT_SDC=constraints/lane_slice_lp_shift.sdc
+          lane_slice_SDC=constraints/lane_slice_lp_func.sdc lane_slice_SHIFT_SDC=constraints/lane_slice_lp_shift.sdc \
+          SHIFT_VIEWS_SIGNED=1
 
 # for example make lane_slice_lp-final or volume_assembler_lp-grt
 lane_slice_lp-%: lp-sources

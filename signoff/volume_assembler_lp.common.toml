@@ -16,13 +16,51 @@ gds   = "build/lp/volume_assembler/6_final.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
+# Each mode has corners of its own, so that the partition is timed by the
+# Liberty view of the mode: the func views in func, and the shift views
+# (scan_en and test_mode at 1, lane clocks held) in scan shift. A shift
+# corner has the cell Liberty (the flow platform's copy, which sign-off's
+# own corners read), the macros' views and the RC of its namesake.
 [[mode]]
-name = "func"
-sdc  = ["constraints/volume_assembler_func.sdc"]
+name    = "func"
+sdc     = ["constraints/volume_assembler_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/volume_assembler_shift.sdc"]
+name    = "shift"
+sdc     = ["constraints/volume_assembler_shift.sdc"]
+corners = ["shift_slow", "shift_typ", "shift_fast"]
+
+# ----------------------------------------------------------------------------
+# Corners: the kit's three, and the same three again for scan shift
+# ----------------------------------------------------------------------------
+
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow"
+role = "slow"
+rc   = "max"
+lib  = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "shift_typ"
+role = "typical"
+rc   = "nom"
+lib  = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "shift_fast"
+role = "fast"
+rc   = "min"
+lib  = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -13,4 +13,5 @@ name   = "lane_slice"
 lef    = "build/lp/lane_slice/views/lane_slice.lef"
 gds    = "build/lp/lane_slice/6_final.gds"
 report = "build/lp/signoff/lane_slice_run/report.json"
-lib    = { slow = "build/lp/lane_slice/views/lane_slice_slow.lib", typical = "build/lp/lane_slice/views/lane_slice_typ.lib", fast = "build/lp/lane_slice/views/lane_slice_fast.lib" }
+# the func view in func and the shift view in scan shift, at each corner
+lib    = { slow_1p08V_125C = "build/lp/lane_slice/views/lane_slice_slow.lib", typ_1p20V_25C = "build/lp/lane_slice/views/lane_slice_typ.lib", fast_1p32V_m40C = "build/lp/lane_slice/views/lane_slice_fast.lib", shift_slow = "build/lp/lane_slice/views/lane_slice_shift_slow.lib", shift_typ = "build/lp/lane_slice/views/lane_slice_shift_typ.lib", shift_fast = "build/lp/lane_slice/views/lane_slice_shift_fast.lib" }
