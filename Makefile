@@ -343,7 +343,17 @@ $(1)_READBACK      = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOF
 
 .PHONY: $(1)-views $(1)-readback
 $(1)-views: $$($(1)_HANDOFF)
-$(1)-readback: $$($(1)_READBACK)
+$(1)-readback: $$($(1)_READBACK) $$($(1)_READBACK_DIR)/view_corners.rpt
+
+# Each timing view is timed at its own corner: its header's supply and
+# temperature, and every delay arc slower at slow than at typical and at
+# typical than at fast
+$$($(1)_READBACK_DIR)/view_corners.rpt: $$($(1)_VIEW_LIBS) scripts/check_view_corners.py
+	@mkdir -p $$(@D)
+	python3 scripts/check_view_corners.py $$($(1)_VIEW_DIR) $(2) --report $$@.tmp > /dev/null \
+	  || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	@grep -E "order|VIEWS" $$@
 
 # Liberty of each mode and corner and the abstract, one session each, from
 # the SDC without its port drivers and with the corner's parasitics
@@ -450,6 +460,17 @@ handoff-readback-case: $(lane_slice_VIEW_DIR)/lane_slice_func_slow.sdc $(lane_sl
 	grep -Eq "^sdc +.*not found.* FAIL$$" $(HANDOFF_CASE)/readback.rpt
 	grep -Eq "^objects +.* 1 not found: .* FAIL$$" $(HANDOFF_CASE)/readback.rpt
 	grep -q "^READBACK FAIL" $(HANDOFF_CASE)/readback.rpt
+
+# the partition's slow func view read as its fast one must fail the corner
+# check of the views
+.PHONY: view-corners-case
+view-corners-case: $(lane_slice_VIEW_LIBS) scripts/check_view_corners.py
+	@mkdir -p $(lane_slice_READBACK_DIR)/view_corners_case
+	! python3 scripts/check_view_corners.py $(lane_slice_VIEW_DIR) lane_slice --mode func \
+	  --fast-lib $(lane_slice_VIEW_DIR)/lane_slice_slow.lib --report $(lane_slice_READBACK_DIR)/view_corners_case/report.txt
+	grep -q "^func fast .*(corner 1.32 V -40 C).* FAIL$$" $(lane_slice_READBACK_DIR)/view_corners_case/report.txt
+	grep -q "^func order: 0 of [0-9]* arcs .* FAIL$$" $(lane_slice_READBACK_DIR)/view_corners_case/report.txt
+	grep -q "^VIEWS FAIL" $(lane_slice_READBACK_DIR)/view_corners_case/report.txt
 
 # the partition's core clock made virtual must fail the read-back on its
 # unclocked registers, spare flops or not

@@ -50,10 +50,11 @@ lp-checks: lp-sources
 lp-readback: lp-sources
 	$(lp_make) handoff-readback
 
-# the read-back fails on unclocked registers beside the spare flops
+# the read-back fails on unclocked registers beside the spare flops, and the
+# views' corner check on a slow view read as the fast one
 .PHONY: lp-readback-case
 lp-readback-case: lp-sources
-	$(lp_make) handoff-readback-unclocked-case
+	$(lp_make) handoff-readback-unclocked-case view-corners-case
 
 # The labeling core's testbench, unchanged, on the revision's units, with
 # the clock gate wrapper and a model of its cell
