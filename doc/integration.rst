@@ -474,17 +474,32 @@ resistance nominal, as sign-off reads them.
 13.3 Liberty views and modes
 ----------------------------
 
-Each ``LEVEL_CORNER.lib`` models func mode and is the view that the level
-above reads at its sign-off in every mode, since the sign-off command takes
-one view of a hardened block for each corner. Each
+Each ``LEVEL_CORNER.lib`` models func mode. Each
 ``LEVEL_shift_CORNER.lib`` models scan shift, with scan_en and test_mode at
 1 and the lane clocks held. In it the lane inputs and the raw resets are
 checked against core_clk, and the partition's reset trees are inside the
 arcs. Chip-level timing of scan shift should read the shift views. With the
 func view in shift, the lane inputs and lane_rst_n, which are checked
-against the held lane_clk, get no check; the top's read-back in shift
-therefore uses the partition's shift views, and flat timing of the block
-(``make check-flat-timing``) covers the paths through the partitions.
+against the held lane_clk, get no check.
+
+The sign-off command takes a hardened block's view by corner name, and each
+mode may have corners of its own. The revision's top (release 2.0) signs
+func off at the kit's three corners on the func views, and scan shift at
+three shift corners (``shift_slow``, ``shift_typ``, ``shift_fast``, with
+the same cell Liberty, macro views and RC as their namesakes) on the shift
+views; its read-back in shift compares with those figures. The released
+configurations of release 1.0 and ECO 1 take the func view in every mode,
+as released; for them the read-back in shift uses the shift views, flat
+timing of the block (``make check-flat-timing``) covers the paths through
+the partitions, and ``make shift-views-released`` runs sign-off's timing
+checks on both released layouts with shift corners, from configurations
+written by ``scripts/shift_view_config.py``.
+
+Each view is written in a session of its own, with only its corner loaded:
+with several corners loaded, a fast view can carry the slow corner's
+delays and hide hold misses at the level above. Each level's read-back
+runs ``scripts/check_view_corners.py``, which holds every view's supply
+and temperature to its corner and every delay arc to slow > typ > fast.
 
 13.4 Partition in its four places
 ---------------------------------

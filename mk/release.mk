@@ -37,7 +37,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
                  signoff-lane_slice signoff-volume_assembler checks handoff-readback reports \
                  eco1-handoff volume_assembler_eco1-final-equivalence signoff-volume_assembler_eco1 \
-                 eco1-checks eco1-readback eco1-reports
+                 eco1-checks eco1-readback eco1-reports shift-views-released
 LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_lp-final-equivalence \
                     lp-labeler-bench lp-gating signoff-lane_slice_lp signoff-volume_assembler_lp lp-checks lp-readback \
                     lp-reports
@@ -59,6 +59,23 @@ signoff: handoff lp-sources
 	passed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^PASS" || true); \
 	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0 -a $$passed -eq $(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS))
+
+# The released tops' scan shift mode timed by sign-off on the partition's
+# shift views: a timing run of each released layout with a configuration
+# written from the released one, whose modes have corners of their own
+# (scripts/shift_view_config.py). The released configurations time shift
+# on the func view and stay as released.
+SHIFT_VIEW_TOPS := volume_assembler volume_assembler_eco1
+.PHONY: shift-views-released $(addprefix shift-views-,$(SHIFT_VIEW_TOPS))
+shift-views-released: $(addprefix shift-views-,$(SHIFT_VIEW_TOPS))
+shift-views-volume_assembler: volume_assembler-views
+shift-views-volume_assembler_eco1: eco1-handoff
+$(addprefix shift-views-,$(SHIFT_VIEW_TOPS)): shift-views-%: scripts/shift_view_config.py
+	@mkdir -p $(BUILD)/shift_views
+	python3 scripts/shift_view_config.py signoff/$*.toml $(BUILD)/shift_views/$*.toml
+	signoff run $(BUILD)/shift_views/$*.toml --only timing -j $(THREADS) --out $(BUILD)/shift_views/$* \
+	  > $(BUILD)/shift_views/$*.log 2>&1; status=$$?; cat $(BUILD)/shift_views/$*.log; test $$status -eq 0
+	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/shift_views/$*.log && ! grep -Eq "^(FAIL|ERROR)" $(BUILD)/shift_views/$*.log
 
 # Only SIGNOFF PASS passes: an open item ends the command with exit 0
 signoff-lane_slice signoff-volume_assembler signoff-volume_assembler_eco1: signoff-%: %-views
