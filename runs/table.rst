@@ -94,6 +94,8 @@ va-03 on. Cell area counts the top's standard cells without fill.
    va-22  ``volume_assembler_eco1.rst``           timing sign-off     +0.195  0.000   +0.141   0         0    807,174
    va-23  ``release_1_1.rst``                     release, PASS       +0.195  0.000   +0.141   0         0    807,036
    va-24  ``volume_assembler_eco1.rst``           release, PASS       +0.195  0.000   +0.141   0         0    807,174
+   va-25  ``lp_04_shift_views.rst``               shift views only    +0.195  0.000   +0.141   n/a       n/a  n/a
+   va-26  ``lp_04_shift_views.rst``               shift views only    +0.195  0.000   +0.141   n/a       n/a  n/a
    =====  ======================================  ==================  ======  ======  =======  ========  ===  ========
 
 Run va-09 passed sign-off's slack and electrical groups and the kit's DRC
@@ -123,7 +125,9 @@ figures were written. Run va-21 passes, with the new register's reset on a
 leaf 1.1 mm away, and va-22 splits a near reset leaf instead (timing,
 electrical, clock, frozen and goal checks run). Release 1.1 is built from a
 clean checkout: va-23 is release 1.0's top built again in it, byte for
-byte, and va-24 the ECO.
+byte, and va-24 the ECO. Runs va-25 and va-26 are sign-off's timing group
+alone on the layouts of release 1.0 and ECO 1, with the shift mode timed on
+the partition's shift views (``make shift-views-released``).
 
 3. Release 2.0
 ==============
@@ -159,6 +163,8 @@ before timing repair.
    va2-11  ``lp_03_signoff.rst``        sign-off               +0.320    +0.260  +0.119   0         0    928,303
    va2-12  ``release_2_0.rst``          release, layout only   +0.320    n/a     n/a      0         0    928,303
    va2-13  ``release_2_0.rst``          release, mutants open  +0.320    +0.260  +0.119   0         0    928,303
+   va2-14  ``lp_04_shift_views.rst``    shift views, trial     +0.320    +0.260  +0.090   n/a       n/a  n/a
+   va2-15  ``lp_04_shift_views.rst``    shift views only       +0.320    +0.260  +0.119   n/a       n/a  n/a
    ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
 
 Run ls2-01 named its spare cells' tie nets as their cells, which netlist
@@ -172,7 +178,10 @@ byte for byte those of ls2-03 and va2-11; their sign-off runs did not end
 before the session stopped. Runs ls2-05 and va2-13 are the same layouts
 built again by ``make signoff`` from a clean checkout of ``909640c`` and
 signed off there, with ``--record``: ls2-05 passes, also at the release
-bars, and va2-13 is open on its mutant score alone.
+bars, and va2-13 is open on its mutant score alone. Runs va2-14 and
+va2-15 are sign-off's timing group alone on that layout with the shift mode
+on the partition's shift views: va2-14 a trial whose shift corners read
+the kit's cell Liberty, va2-15 as committed.
 
 4. Files
 ========
