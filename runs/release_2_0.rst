@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_2_0.rst : release 2.0, runs ls2-05 and va2-13
+.. release_2_0.rst : release 2.0, runs ls2-06 and va2-16
 .. ===========================================================================
 
 =======================================
-Release 2.0: runs ls2-05 and va2-13
+Release 2.0: runs ls2-06 and va2-16
 =======================================
 
 1. Runs
@@ -14,11 +14,13 @@ signed off first in the development build as runs ls2-03
 (``lane_slice_lp``) and va2-11 (``volume_assembler_lp``), at commits
 ``d4b75f0`` and ``acb85e4``; no later commit changes a layout.
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` then ran from a clean
-checkout of commit ``909640c`` with an empty build folder, from 00:40 to
-02:52. It built release 1.0's two levels to their hand-off views, then ran
-the frozen releases' steps and the revision's side by side. The revision's
-sign-off runs in it are ls2-05 and va2-13. Of its 23 steps, 21 passed:
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit ``edb5de4`` with an empty build folder, from 05:00 to
+07:18 (8,243 s). It built release 1.0's two levels to their hand-off
+views, then ran the frozen releases' steps and the revision's side by
+side. The revision's sign-off runs in it are ls2-06 and va2-16; from
+``ae92cb8`` on, the top's sign-off times scan shift on the partition's
+shift views (``lp_04_shift_views.rst``). Of its 24 steps, 23 passed:
 
 .. table::
 
@@ -27,48 +29,52 @@ sign-off runs in it are ls2-05 and va2-13. Of its 23 steps, 21 passed:
    ========================================  =======  ==============================================
    flow of release 1.0, both levels, views   n/a      synthesized netlists and final DEFs with
                                                       release 1.0's SHA-256 (section 3)
-   lane_slice-final-equivalence              3        EQUIVALENT
-   volume_assembler-final-equivalence        8        EQUIVALENT
-   signoff-lane_slice                        901      SIGNOFF PASS, 28 passed
-   signoff-volume_assembler                  2271     SIGNOFF PASS, 29 passed
-   checks                                    423      all seven PASS
-   handoff-readback                          149      PASS
-   reports                                   186      PASS
-   eco1-handoff                              398      ECO 1 on release 1.0's database, netlist and
+   lane_slice-final-equivalence              2        EQUIVALENT
+   volume_assembler-final-equivalence        7        EQUIVALENT
+   signoff-lane_slice                        753      SIGNOFF PASS, 28 passed
+   signoff-volume_assembler                  1893     SIGNOFF PASS, 29 passed
+   checks                                    553      all seven PASS
+   handoff-readback                          165      PASS, and every view at its corner
+   reports                                   223      PASS
+   eco1-handoff                              505      ECO 1 on release 1.0's database, netlist and
                                                       final DEF those of release 1.1 (section 3)
-   volume_assembler_eco1-final-equivalence   12       EQUIVALENT
-   signoff-volume_assembler_eco1             1860     SIGNOFF PASS, 30 passed
-   eco1-checks                               540      all seven PASS
-   eco1-readback                             199      PASS
-   eco1-reports                              316      PASS
-   lp-handoff                                1034     both revision levels to their views; netlists
+   volume_assembler_eco1-final-equivalence   14       EQUIVALENT
+   signoff-volume_assembler_eco1             2363     SIGNOFF PASS, 30 passed
+   eco1-checks                               504      all seven PASS
+   eco1-readback                             94       PASS, and every view at its corner
+   eco1-reports                              143      PASS
+   shift-views-released                      442      sign-off's timing group on both released
+                                                      tops with shift on the shift views, 8 of 8
+                                                      each (runs va-25 and va-26 gave the same)
+   lp-handoff                                947      both revision levels to their views; netlists
                                                       and final DEFs byte for byte those of ls2-03
                                                       and va2-11
-   lane_slice_lp-final-equivalence           9        EQUIVALENT
-   volume_assembler_lp-final-equivalence     48       EQUIVALENT
-   lp-labeler-bench                          29       BENCH PASS, record latency at most 11
-   lp-gating                                 532      GATING PASS in every case, pins as stated
-   signoff-lane_slice_lp (ls2-05)            1789     SIGNOFF PASS, 28 passed
-   signoff-volume_assembler_lp (va2-13)      2821     SIGNOFF OPEN: 28 passed, open on mutants
+   lane_slice_lp-final-equivalence           8        EQUIVALENT
+   volume_assembler_lp-final-equivalence     51       EQUIVALENT
+   lp-labeler-bench                          17       BENCH PASS, record latency at most 11
+                                                      with the output free
+   lp-gating                                 395      GATING PASS in all eight cases
+   signoff-lane_slice_lp (ls2-06)            1687     SIGNOFF PASS, 28 passed
+   signoff-volume_assembler_lp (va2-16)      3360     SIGNOFF OPEN: 28 passed, open on mutants
                                                       (25 of 30); the step fails
-   lp-checks                                 439      all seven PASS
-   lp-readback                               9        FAIL: check_setup reported the 20 spare flops'
-                                                      tied clock pins as unclocked
-   lp-reports                                406      PASS
+   lp-checks                                 407      all seven PASS
+   lp-readback                               120      PASS, all twelve, shift at the top compared
+                                                      with sign-off's shift-view figures; every
+                                                      view at its corner
+   lp-reports                                176      PASS
    ========================================  =======  ==============================================
 
-The read-back's failure was in the project's script, not in the views: the
-spare flops' clock pins are tied low until a metal-only ECO uses them.
-Commits ``248325f`` and ``44d850a`` let check_setup's warning on unclocked
-pins pass only when its pins are exactly the clock pins of every spare flop
-in the netlist, and add ``make lp-readback-case``, in which core_clk loses
-its port and the read-back fails on 2,619 unclocked pins. In the same
-checkout, pulled to ``44d850a``, ``make lp-readback`` then passed all
-twelve read-backs (func and shift, slow, typical and fast, both levels;
-slack within 0.000002 ns of sign-off's), and ``make lp-readback-case``
-passed. At ``fee7774``, which names the runs ls2-05 and va2-13 in the
-reports, ``make lp-reports`` wrote ``reports/lp/`` again with the same
-figures.
+The reports that the run wrote differ from the committed ones in the
+checkout's hash alone, and were not committed; they name runs ls2-05 and
+va2-13, whose figures ls2-06 and va2-16 repeat. ``runs/signoff.csv`` holds
+this run's figures: against the run at ``909640c`` only the top's timed
+endpoints moved (41,042 to 41,106), as the shift view checks the lane
+inputs and raw resets at the partitions' pins.
+
+An earlier clean run, at ``909640c`` (runs ls2-05 and va2-13), passed 21
+of 23 steps: the top's mutant score, and the revision's read-back, which
+failed there on the spare flops' tied clock pins in the project's script
+(fixed in ``248325f`` and ``44d850a``, with ``make lp-readback-case``).
 
 2. Release bars
 ===============
@@ -137,13 +143,13 @@ the record check's 2%; ``runs/signoff.csv`` holds this run's figures.
 4. Figures
 ==========
 
-The figures below are sign-off's in runs ls2-05 and va2-13, equal to those
-of ls2-03 and va2-11, over the imaging window for power.
+The figures below are sign-off's in runs ls2-06 and va2-16, equal to those
+of ls2-03, va2-11, ls2-05 and va2-13, over the imaging window for power.
 
 .. table::
 
    ==============================  ==========  ===============  ==========
-   Figure                          ls2-05      va2-13           Goal
+   Figure                          ls2-06      va2-16           Goal
    ==============================  ==========  ===============  ==========
    setup slack, worst (ns)         +0.944      +0.260           >= 0
    hold slack, worst (ns)          +0.131      +0.119           >= 0
@@ -170,6 +176,12 @@ flops) and of the block (18,266), four-state; all PASS.
 
 The lock check was not applicable in the release folder, which has no
 locked limits beside it; the project's copies are compared by ``signoff
-lock`` and the development runs. The sign-off command times the top's
-shift mode on the partition's func view (``signoff/pending``, a 'tool:'
-row); the read-back on the shift views and flat timing in shift stand in.
+lock`` and the development runs. The released configurations of release
+1.0 and ECO 1 time their top's shift mode on the partition's func view, as
+released (``signoff/pending``); ``shift-views-released`` ran sign-off's
+timing group on both with the shift views. The project's clock-slew check
+reads the slew at every clock-network pin (worst 0.279 ns at slow on
+core_clk in the revision's top), but the SDCs set no clock-path limit
+(``set_max_transition -clock_path``), so it holds those slews to nothing;
+sign-off's clock check holds clock-pin slew at typical to 150 ps (57 ps in
+va2-16).

@@ -220,5 +220,5 @@ volume_assembler_lp,period_ns,7.518
 volume_assembler_lp,power_mw,90.6156
 volume_assembler_lp,setup_slack_ns,0.260158
 volume_assembler_lp,synth_cells,36892
-volume_assembler_lp,timed_endpoints,41042
+volume_assembler_lp,timed_endpoints,41106
 volume_assembler_lp,wire_length_um,3.65808e+06
