@@ -82,19 +82,20 @@ failed there on the spare flops' tied clock pins in the project's script
 ``signoff run --release`` ran in the same checkout on both revision
 configurations, on the layouts and sign-off runs above (out folders
 ``build/lp/signoff/lane_slice_lp_release`` and
-``volume_assembler_lp_release``)::
+``volume_assembler_lp_release``, six cores each, side by side)::
 
    SIGNOFF PASS lane_slice_lp: 29 passed; not applicable: lock, frozen,
-   rebuilt, levels, faults                                      (33 min)
-   FAIL  mutants      1 of 2 items passed, 2829 s
+   rebuilt, levels, faults                                      (38 min)
+   FAIL  mutants      1 of 2 items passed, 4117 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
          proved equivalent)
    SIGNOFF FAIL volume_assembler_lp (not signed off): 29 passed; failed:
-   mutants; not applicable: lock, frozen, rebuilt, faults       (47 min)
+   mutants; not applicable: lock, frozen, rebuilt, faults       (69 min)
 
 The top fails the release bars on its mutant score alone, which
 ``signoff/pending`` lists. The five survivors are the same in every run
-(va2-11, va2-13 and the release run): an extra read of a ring SRAM that no
+(va2-11, va2-13, va2-16 and the release runs at ``909640c`` and
+``edb5de4``): an extra read of a ring SRAM that no
 output uses, the allocator's free term of label bank 15, a lane clock
 mux's scan-clock input, a synchronizer stage's lost reset and the
 accumulator's free-slot search. ``make lp-mutant-seeds`` ran the locked
