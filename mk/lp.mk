@@ -344,7 +344,7 @@ lp_equivalence_run = TMPDIR=/tmp python3 scripts/rtl_equivalence_run.py --refere
                      --output $(3) --threads $(LP_EQUIVALENCE_THREADS) \
                      $(foreach lib,$(LP_EQUIVALENCE_LIBS),--liberty $(lib)) $(4)
 
-.PHONY: lp-rtl-equivalence lp-rtl-equivalence-controls lp-rtl-equivalence-case
+.PHONY: lp-rtl-equivalence lp-rtl-equivalence-controls lp-rtl-equivalence-case lp-rtl-equivalence-conditions-case
 
 lp-rtl-equivalence: $(LP_EQUIVALENCE_FILES) $(LP_RELEASE_SRC)/patched.sum $(LP_REVISION_SRC)/patched.sum
 	rm -rf $(LP_EQUIVALENCE)/revision
@@ -372,6 +372,32 @@ lp-rtl-equivalence-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equivalence_enab
 	  --only volume_assembler.lane_aligner)
 	grep -q "^UNPROVEN volume_assembler.lane_aligner: tag_q$$" $(LP_EQUIVALENCE)/case/run/summary.txt
 	grep -q "^REASON volume_assembler.lane_aligner: counterexample from reset$$" $(LP_EQUIVALENCE)/case/run/summary.txt
+
+# One fault for each kind of condition that the jobs name: each job must
+# fail. record_output's fault is in both trees, so that only its --free-when
+# can find it.
+LP_CONDITION_JOBS = volume_assembler.units volume_assembler.register_port volume_assembler.labeler \
+                    volume_assembler.label_allocator
+
+lp-rtl-equivalence-conditions-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equivalence_conditions.sed \
+                                    tests/cases/lp_equivalence_conditions.jobs \
+                                    $(LP_RELEASE_SRC)/patched.sum $(LP_REVISION_SRC)/patched.sum
+	rm -rf $(LP_EQUIVALENCE)/conditions && mkdir -p $(LP_EQUIVALENCE)/conditions
+	cp -r $(LP_REVISION_SRC)/rtl $(LP_EQUIVALENCE)/conditions/
+	for unit in register_port record_output labeler label_allocator; do \
+	  sed -i -f tests/cases/lp_equivalence_conditions.sed $(LP_EQUIVALENCE)/conditions/rtl/$$unit.sv && \
+	  ! cmp -s $(LP_REVISION_SRC)/rtl/$$unit.sv $(LP_EQUIVALENCE)/conditions/rtl/$$unit.sv || exit 1; \
+	done
+	! $(call lp_equivalence_run,$(LP_RELEASE_SRC)/rtl,$(LP_EQUIVALENCE)/conditions/rtl,$(LP_EQUIVALENCE)/conditions/run,\
+	  --jobs-file tests/cases/lp_equivalence_conditions.jobs --only $(LP_CONDITION_JOBS))
+	! $(call lp_equivalence_run,$(LP_EQUIVALENCE)/conditions/rtl,$(LP_EQUIVALENCE)/conditions/rtl,\
+	  $(LP_EQUIVALENCE)/conditions/self,--jobs-file tests/cases/lp_equivalence_conditions.jobs \
+	  --only volume_assembler.record_output)
+	for job in $(LP_CONDITION_JOBS); do \
+	  grep -Eq "^$$job +FAIL " $(LP_EQUIVALENCE)/conditions/run/summary.txt || { echo "$$job did not fail"; exit 1; }; \
+	done
+	grep -Eq "^volume_assembler.record_output +FAIL " $(LP_EQUIVALENCE)/conditions/self/summary.txt
+	@echo "RTL EQUIVALENCE CONDITIONS CASE: every fault was found"
 
 # ----------------------------------------------------------------------------
 # Survivors of the top's mutant check under other seeds

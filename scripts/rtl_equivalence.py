@@ -421,6 +421,279 @@ def write_miter(design, args):
 
 
 # ----------------------------------------------------------------------------
+# Box inputs that the boxed module never reads
+# ----------------------------------------------------------------------------
+def unread_input(folder, libraries, box, port):
+    """True when module BOX of the tree in FOLDER, read alone without its
+    assertions, has no logic left that reads input PORT."""
+    scratch = ys.Design()
+    for library in libraries:
+        ys.run_pass(f"read_liberty -lib {library}", scratch)
+    files = " ".join(sources(folder))
+    ys.run_pass(f"read_slang --threads 1 --ignore-assertions {files} --top {box}", scratch)
+    ys.run_pass(f"hierarchy -top {box}; proc; flatten; chformal -remove; delete t:$print t:$scopeinfo; "
+                f"opt -purge; opt_clean -purge", scratch)
+    module = scratch.top_module()
+    wire = module.wire(ident("\\" + port))
+    if wire is None or not wire.port_input:
+        fail(f"--unread names {box}.{port}, which is not an input of {box}")
+    nets = Nets(module)
+    for offset in range(wire.width):
+        net = nets.find((wire.name.str(), offset))
+        if nets.readers.get(net):
+            return False
+        if any(other.port_output for other, _ in nets.names.get(net, [])):
+            return False
+    return True
+
+
+# ----------------------------------------------------------------------------
+# Qualified induction: points compared only while a condition holds
+# ----------------------------------------------------------------------------
+# The base case, every assertion in the first cycles from reset
+BASE_JOB = """[options]
+mode bmc
+depth 2
+
+[engines]
+smtbmc z3
+
+[script]
+read_rtlil miter.il
+hierarchy -top miter
+
+[files]
+MITER
+"""
+
+
+def split_rule(text, option):
+    """NAME=COND, with COND a list of terms joined by '|', each a signal,
+    '!signal' or 'any:signal' (at least one bit set)."""
+    name, sep, condition = text.partition("=")
+    if not sep or not name or not condition:
+        fail(f"{option} takes NAME=CONDITION, not '{text}'")
+    return name, condition
+
+
+def condition_of(module, condition, resolve, prefix):
+    """One bit that is true when any term of the condition holds."""
+    terms = []
+    for index, term in enumerate(condition.split("|")):
+        negate = term.startswith("!")
+        name = term.lstrip("!")
+        reduce = name.startswith("any:")
+        name = name.removeprefix("any:")
+        wire = resolve(name)
+        if wire is None:
+            fail(f"condition names {name}, which is not a signal here")
+        signal = ys.SigSpec(wire)
+        if reduce:
+            signal = module.ReduceOr(ident(f"${prefix}$any${index}"), signal)
+        elif wire.width != 1:
+            fail(f"condition term {name} has {wire.width} bits; write any:{name}")
+        if negate:
+            signal = module.Not(ident(f"${prefix}$not${index}"), signal)
+        terms.append(signal)
+    result = terms[0]
+    for index, term in enumerate(terms[1:]):
+        result = module.Or(ident(f"${prefix}$or${index}"), result, term)
+    return result
+
+
+def replace_readers(module, old, new):
+    """Readers of the bits of OLD take NEW instead."""
+    for cell in module.cells_.values():
+        for port, signal in list(cell.connections_.items()):
+            if cell.input(port):
+                updated = ys.SigSpec(signal)
+                updated.replace(old, new)
+                cell.setPort(port, updated)
+    connections = []
+    for left, right in module.connections():
+        updated = ys.SigSpec(right)
+        updated.replace(old, new)
+        connections.append((left, updated))
+    module.new_connections(ys.SigsigVector(connections))
+
+
+def free_when(modules, kept, rules):
+    """The revision reads an input of its own in place of NAME while COND is
+    false, so a proof that passes shows that NAME is not read then."""
+    added = []
+    for rule in rules:
+        name, condition = split_rule(rule, "--free-when")
+        gate = modules["gate"]
+        wire = gate.wire(ident("\\" + name))
+        if wire is None or not wire.port_input:
+            fail(f"--free-when names {name}, which is not an input of the revision")
+        other = f"{name}__other"
+        for side, module in modules.items():
+            extra = module.addWire(ident("\\" + other), wire.width)
+            extra.port_input = True
+            module.fixup_ports()
+            kept[side][other] = ("port", wire.width)
+        chosen = ys.SigSpec(gate.addWire(ident(f"$free_when${name}"), wire.width))
+        replace_readers(gate, ys.SigSpec(wire), chosen)
+        selected = condition_of(gate, condition, lambda n: gate.wire(ident("\\" + n)), f"free_when${name}")
+        gate.addMux(ident(f"$free_when$mux${name}"), ys.SigSpec(gate.wire(ident("\\" + other))),
+                    ys.SigSpec(wire), selected, chosen)
+        added.append(f"{name} is the revision's own while not ({condition})")
+    return added
+
+
+def substitute(miter, pairs, keep):
+    """Every reader of a revision register or output, other than its
+    assertion, reads the reference's instead, or, for a point compared only
+    while a condition holds, the reference's while the condition holds and
+    its own otherwise. Where the assertions hold, the revision so reads what
+    it read unchanged, and the two sides share their unchanged logic. The
+    selects are the named condition wires, which the induction step sets
+    to each of their values in turn."""
+    chosen = {}
+    for name, gold, gate, when in pairs:
+        if when is None:
+            chosen[name] = ys.SigSpec(gold)
+        else:
+            mux = f"$substitute${name}"
+            chosen[name] = miter.Mux(ident(mux), ys.SigSpec(gate), ys.SigSpec(gold), when)
+            keep.add(mux)
+    nets = Nets(miter)
+    changes = {}
+    for name, gold, gate, when in pairs:
+        replacement = bits(chosen[name])
+        for offset in range(gate.width):
+            net = nets.find((gate.name.str(), offset))
+            for cell, port, index in nets.readers.get(net, []):
+                if cell.name.str() in keep:
+                    continue
+                changes.setdefault((cell.name.str(), port), []).append((index, replacement[offset]))
+    for (cell_name, port), updates in changes.items():
+        cell = miter.cell(ident(cell_name))
+        signal = bits(cell.getPort(ident(port)))
+        for index, bit in updates:
+            signal[index] = bit
+        rebuilt = ys.SigSpec()
+        for bit in signal:
+            rebuilt.append(bit)
+        cell.setPort(ident(port), rebuilt)
+
+
+def flop_driven(miter, drivers, wire):
+    """True when every bit of the wire is a register's output."""
+    nets, flop_nets = drivers
+    return all(nets.find((wire.name.str(), offset)) in flop_nets for offset in range(wire.width))
+
+
+def write_induction(design, args, kept):
+    """A miter that asserts every output and every register pair equal, each
+    named point only while its condition holds, and each invariant of the
+    reference; with the revision's readers substituted (see substitute).
+    Assertions on a register, or an output that a register drives, are named
+    $register$NAME, those on other outputs $output$NAME, and invariants
+    $invariant$N; the reset of the first cycle is assumed by
+    cells named $reset_first$NAME, which the induction step leaves out."""
+    folder = os.path.abspath(args.induction)
+    os.makedirs(folder, exist_ok=True)
+    ys.run_pass("miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter", design)
+    miter = design.module(ident("\\miter"))
+    late = miter.Not(ident("$after_first"), miter.Initstate(ident("$first_cycle")))
+    for reset in args.reset:
+        name, _, level = reset.partition("=")
+        wire = miter.wire(ident(f"\\in_{name}"))
+        if wire is None:
+            continue
+        asserted = miter.Not(ident(f"$asserted${name}"), ys.SigSpec(wire)) if level == "0" else ys.SigSpec(wire)
+        miter.addAssume(ident(f"$reset_first${name}"), miter.Or(ident(f"$held${name}"), late, asserted),
+                        ys.SigSpec(ys.State.S1, 1))
+
+    def resolve(name):
+        for candidate in (f"\\gold.{name}", f"\\gold_{name}", f"\\in_{name}"):
+            wire = miter.wire(ident(candidate))
+            if wire is not None:
+                return wire
+        return None
+
+    conditions = {}
+
+    def condition_wire(text):
+        """One named wire for each condition text, shared by its points."""
+        if text not in conditions:
+            index = len(conditions)
+            signal = condition_of(miter, text, resolve, f"condition{index}")
+            wire = miter.addWire(ident(f"\\condition${index}"), 1)
+            wire.set_string_attribute(ident("\\condition"), text)
+            miter.connect(ys.SigSpec(wire), signal)
+            conditions[text] = wire
+        return ys.SigSpec(conditions[text])
+
+    qualified = [split_rule(rule, "--qualify") for rule in args.qualify]
+    used = set()
+    listed = []
+    pairs = []
+    keep = set()
+    nets = Nets(miter)
+    drivers = (nets, {net for net, entries in nets.drivers.items()
+                      if any(cell.type.str() in FLOP_TYPES and port == "\\Q" for cell, port, _ in entries)})
+    for name, (kind, width) in sorted(kept["gold"].items()):
+        if kept["gate"].get(name) != (kind, width):
+            continue
+        if kind == "port":
+            gold, gate = miter.wire(ident(f"\\gold_{name}")), miter.wire(ident(f"\\gate_{name}"))
+            if gold is None:
+                continue
+        else:
+            gold, gate = miter.wire(ident(f"\\gold.{name}")), miter.wire(ident(f"\\gate.{name}"))
+            if gold is None or gate is None:
+                fail(f"register {name} has no wire in the induction miter")
+        same = miter.Eq(ident(f"$same${name}"), ys.SigSpec(gold), ys.SigSpec(gate))
+        keep.add(f"$same${name}")
+        condition = None
+        for pattern, text in qualified:
+            if fnmatch.fnmatchcase(name, pattern):
+                condition = text
+                used.add(pattern)
+                break
+        when = None
+        if condition is not None:
+            when = condition_wire(condition)
+            same = miter.Or(ident(f"$qualified${name}"), miter.Not(ident(f"$outside${name}"), when), same)
+        label = "register" if kind == "register" or flop_driven(miter, drivers, gate) else "output"
+        miter.addAssert(ident(f"${label}${name}"), same, ys.SigSpec(ys.State.S1, 1))
+        pairs.append((name, gold, gate, when))
+        listed.append(f"{kind} {name}" + (f" while {condition}" if condition else ""))
+    for pattern, _ in qualified:
+        if pattern not in used:
+            fail(f"--qualify {pattern} matches no compare point")
+    for index, condition in enumerate(args.invariant):
+        holds = condition_of(miter, condition, resolve, f"invariant{index}")
+        miter.addAssert(ident(f"$invariant${index}"), holds, ys.SigSpec(ys.State.S1, 1))
+        listed.append(f"invariant of the reference: {condition}")
+    substitute(miter, pairs, keep)
+
+    for rule in args.assume_zero:
+        name, condition = split_rule(rule, "--assume-zero")
+        wire = miter.wire(ident(f"\\in_{name}"))
+        if wire is None:
+            fail(f"--assume-zero names {name}, which is not an input")
+        when = condition_of(miter, condition, lambda n: miter.wire(ident(f"\\in_{n}")), f"assume${name}")
+        zero = miter.Eq(ident(f"$zero${name}"), ys.SigSpec(wire), ys.SigSpec(ys.Const(0, wire.width)))
+        miter.addAssume(ident(f"$assume${name}"),
+                        miter.Or(ident(f"$assumed${name}"), miter.Not(ident(f"$outside_assume${name}"), when),
+                                 zero), ys.SigSpec(ys.State.S1, 1))
+        listed.append(f"assumed {name} zero while {condition}")
+
+    ys.run_pass("opt_merge miter; opt_clean miter", design)
+    miter_path = os.path.join(folder, "miter.il")
+    ys.run_pass(f"select miter; write_rtlil -selected {miter_path}; select -clear; delete miter", design)
+    with open(os.path.join(folder, "base.sby"), "w") as handle:
+        handle.write(BASE_JOB.replace("MITER", miter_path))
+    with open(os.path.join(folder, "points.txt"), "w") as handle:
+        handle.write("\n".join(listed) + "\n")
+    return listed
+
+
+# ----------------------------------------------------------------------------
 # Proof
 # ----------------------------------------------------------------------------
 def equiv_name(module, cell):
@@ -451,6 +724,19 @@ def main():
     parser.add_argument("--seq", type=int, default=1, help="induction depth")
     parser.add_argument("--miter", help="write a miter for a check from reset to this file")
     parser.add_argument("--reset", action="append", default=[], help="reset held in the miter's first cycle, NAME=0")
+    parser.add_argument("--induction", help="write a miter with every pair asserted, for induction, to this folder")
+    parser.add_argument("--qualify", action="append", default=[],
+                        help="NAME=COND: point NAME is compared only while COND holds (induction only)")
+    parser.add_argument("--invariant", action="append", default=[],
+                        help="COND: a condition on the reference that holds in every cycle (induction only)")
+    parser.add_argument("--assume-zero", action="append", default=[],
+                        help="NAME=COND: input NAME is zero while COND holds (induction only)")
+    parser.add_argument("--free-when", action="append", default=[],
+                        help="NAME=COND: the revision reads a free value for input NAME while COND is false")
+    parser.add_argument("--unread", action="append", default=[],
+                        help="MODULE.PORT: a box input that neither tree's MODULE reads is no compare point")
+    parser.add_argument("--guarantee", action="append", default=[],
+                        help="NAME=COND: prove that the revision's NAME is zero while COND, from any state")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(sys.argv[1:])
     os.makedirs(args.out, exist_ok=True)
@@ -544,6 +830,29 @@ def main():
             gold, gate = kept["gold"][name], kept["gate"][name]
             problems.append(f"{name} is {gold[0]} of {gold[1]} bits in the reference, "
                             f"{gate[0]} of {gate[1]} bits in the revision")
+    if args.free_when:
+        result["free_when"] = free_when(modules, kept, args.free_when)
+    for spec in args.unread:
+        box, _, port = spec.partition(".")
+        for side, folder in (("gold", args.gold), ("gate", args.gate)):
+            if not unread_input(folder, args.liberty, box, port):
+                fail(f"{box}.{port} is read in the {'reference' if side == 'gold' else 'revision'}")
+        instances = [entry.split()[0] for entry in result["gold_cut"] + result["gate_cut"]
+                     if entry.endswith(f"({box})")]
+        dropped = []
+        for instance in sorted(set(instances)):
+            name = f"{instance}.{port}"
+            for side, module in modules.items():
+                wire = module.wire(ident("\\" + name))
+                if wire is not None and wire.port_output:
+                    wire.port_output = False
+                    module.rename(wire, ident("$hidden$" + name))
+                    module.fixup_ports()
+                    kept[side].pop(name, None)
+                    dropped.append(name)
+        if not dropped:
+            fail(f"--unread {spec} matches no box input")
+        result.setdefault("unread", []).extend(sorted(set(dropped)))
     gold_ports = {plain(port.str()): modules["gold"].wire(port).port_input for port in modules["gold"].ports}
 
     # registers and ports that the revision removes on purpose
@@ -556,6 +865,29 @@ def main():
     # miter for a sequential check from reset, without paired registers
     if args.miter:
         write_miter(design, args)
+    if args.induction:
+        result["induction_points"] = len(write_induction(design, args, kept))
+
+    # Guarantees of the revision alone, over any register state: an assertion
+    # on the sequential module, proved at its first step with no initial state,
+    # with cut cells and macros as free inputs
+    result["guarantees"] = []
+    for rule in args.guarantee:
+        name, condition = split_rule(rule, "--guarantee")
+        gate = modules["gate"]
+        wire = gate.wire(ident("\\" + name))
+        if wire is None:
+            fail(f"--guarantee names {name}, which the revision lacks")
+        when = condition_of(gate, condition, lambda n: gate.wire(ident("\\" + n)), f"guarantee${name}")
+        zero = gate.Eq(ident(f"$guarantee_zero${name}"), ys.SigSpec(wire), ys.SigSpec(ys.Const(0, wire.width)))
+        gate.addAssert(ident(f"$guarantee${name}"),
+                       gate.Or(ident(f"$guaranteed${name}"), gate.Not(ident(f"$guarantee_out${name}"), when), zero),
+                       ys.SigSpec(ys.State.S1, 1))
+        # a failed proof ends the run here with an error, and so without a result
+        ys.run_pass("async2sync gate; sat -seq 1 -prove-asserts -verify gate", design)
+        result["guarantees"].append(f"{name} zero while {condition}: proved")
+        for cell in [c for c in gate.cells_.values() if c.type.str() == "$assert"]:
+            gate.remove(cell)
 
     # asynchronous resets as logic, then the equivalence cells
     ys.run_pass("async2sync gold gate; opt_clean gold gate", design)

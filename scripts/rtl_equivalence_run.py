@@ -5,8 +5,11 @@
 """Run the jobs of scripts/rtl_equivalence.jobs, each first with registers
 paired by name and scan_en held at 0, then, if that passes, with scan_en
 free. A unit that still has unproven points is checked once more from reset
-as a miter without pairing. A time-out or a tool that ends without an answer
-fails its job."""
+as a miter without pairing, or, where its job names conditions (--qualify,
+--assume-zero, --invariant), by induction over every output and register
+pair asserted equal, each named point only while its condition holds: a
+base case from reset and the step of rtl_equivalence_step.py. A time-out or a tool
+that ends without an answer fails its job."""
 
 import argparse
 import concurrent.futures
@@ -19,17 +22,32 @@ import time
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 PROOF = os.path.join(SCRIPTS, "rtl_equivalence.py")
+STEP = os.path.join(SCRIPTS, "rtl_equivalence_step.py")
+INDUCTION_ONLY = ("--qualify", "--assume-zero", "--invariant")
 RESETS = ["rst_n=0", "cfg_rst_n=0", "core_rst_n=0", "lane_rst_n=0",
           "lane_rst_n0=0", "lane_rst_n1=0", "lane_rst_n2=0", "lane_rst_n3=0"]
 
 
 def read_jobs(path, only):
+    """Jobs, and each level's links that are argued rather than proved
+    ('@argued LEVEL TEXT', continued on indented lines)."""
     jobs = []
+    argued = {}
+    last = None
     with open(path) as handle:
         for line in handle:
             text = line.split("#")[0].rstrip()
             if not text.strip():
                 continue
+            if text.startswith("@argued"):
+                _, level, words = text.split(None, 2)
+                argued.setdefault(level, []).append(words)
+                last = level
+                continue
+            if text[0].isspace() and last is not None:
+                argued[last][-1] += " " + text.strip()
+                continue
+            last = None
             if text[0].isspace():
                 jobs[-1]["options"] += text.split()
                 continue
@@ -37,7 +55,7 @@ def read_jobs(path, only):
             jobs.append({"name": name, "top": top, "options": options})
     if only:
         jobs = [job for job in jobs if job["name"] in only]
-    return jobs
+    return jobs, argued
 
 
 def run(command, log, timeout, folder=None):
@@ -82,7 +100,10 @@ def proof(job, args, scan_en, folder, miter):
     for library in args.liberty:
         command += ["--liberty", library]
     if miter:
-        command += ["--miter", os.path.join(folder, "sequential", "miter.il")]
+        if qualified(job):
+            command += ["--induction", os.path.join(folder, "induction")]
+        else:
+            command += ["--miter", os.path.join(folder, "sequential", "miter.il")]
         for reset in RESETS:
             command += ["--reset", reset]
     options = list(job["options"])
@@ -104,6 +125,20 @@ def proof(job, args, scan_en, folder, miter):
     return result
 
 
+def qualified(job):
+    return any(option in INDUCTION_ONLY for option in job["options"])
+
+
+def conditions(job):
+    """The job's conditions as 'option value' lines, for the summary."""
+    lines = []
+    options = job["options"]
+    for index, option in enumerate(options):
+        if option in INDUCTION_ONLY + ("--free-when", "--unread", "--guarantee") and index + 1 < len(options):
+            lines.append(f"{option.lstrip('-')} {options[index + 1]}")
+    return lines
+
+
 def run_job(job, args):
     folder = os.path.join(args.output, job["name"])
     record = {"job": job["name"], "top": job["top"], "steps": []}
@@ -123,6 +158,29 @@ def run_job(job, args):
         if free.get("status") == "PASS":
             final = free
             scan_en = "free"
+
+    # induction with conditions, for a unit whose job names them: the base
+    # case from reset, then the step from any state where the assertions hold
+    induction = os.path.join(folder, "held", "induction")
+    if held.get("status") != "PASS" and qualified(job) and unit and os.path.exists(
+            os.path.join(induction, "base.sby")):
+        code, seconds = run(["sby", "-f", "base.sby"], os.path.join(induction, "base.out"),
+                            args.timeout, folder=induction)
+        reason = "time-out" if code is None else ("" if code == 0 else f"base case failed or undecided, exit {code}")
+        record["steps"].append(("base case from reset, scan_en 0", "PASS" if code == 0 else f"FAIL ({reason})",
+                                seconds))
+        if code == 0:
+            code, seconds = run(["yosys", "-q", "-l", os.path.join(induction, "step.log"), "-y", STEP, "--",
+                                 os.path.join(induction, "miter.il")], os.path.join(induction, "step.out"),
+                                args.timeout)
+            reason = "time-out" if code is None else ("" if code == 0 else f"induction step failed, exit {code}")
+            record["steps"].append(("induction step, scan_en 0", "PASS" if code == 0 else f"FAIL ({reason})",
+                                    seconds))
+        if code == 0:
+            method = "conditional"
+            final = dict(held, unproven=[], status="PASS" if not held.get("problems") else "FAIL")
+        else:
+            record["reason"] = reason
 
     # from reset, no pairing, for a unit that still has unproven points
     sequential = os.path.join(folder, "held", "sequential")
@@ -151,20 +209,28 @@ def run_job(job, args):
     record["units"] = final.get("units", {})
     record["reason"] = record.get("reason") or final.get("reason", "")
     record["seconds"] = sum(step[2] for step in record["steps"])
+    record["conditions"] = conditions(job)
+    record["guarantees"] = held.get("guarantees", [])
+    record["unread"] = held.get("unread", [])
     return record
 
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-def level_status(level, records):
+def level_status(level, records, argued):
     flat = records.get(level)
     units = records.get(f"{level}.units")
     parts = [record for name, record in records.items() if name.startswith(level + ".") and name != f"{level}.units"]
-    if flat and flat["status"] == "PASS":
+    if flat and flat["status"] == "PASS" and not flat.get("conditions"):
         return "PASS", "flat, registers paired"
     if units and units["status"] == "PASS" and parts and all(part["status"] == "PASS" for part in parts):
-        return "PASS", "units and the logic between them"
+        how = "units and the logic between them"
+        if any(record.get("conditions") for record in [units] + parts):
+            how += ", with the conditions listed"
+        if argued.get(level):
+            return "OPEN", how + f"; {len(argued[level])} link(s) argued, not proved"
+        return "PASS", how
     return "FAIL", ""
 
 
@@ -186,7 +252,7 @@ def main():
     args.map = args.map and os.path.abspath(args.map)
     os.makedirs(args.output, exist_ok=True)
 
-    jobs = read_jobs(args.jobs_file, args.only)
+    jobs, argued = read_jobs(args.jobs_file, args.only)
     records = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         futures = {pool.submit(run_job, job, args): job["name"] for job in jobs}
@@ -208,9 +274,11 @@ def main():
     levels = sorted({record["job"].split(".")[0] for record in ordered})
     failed_levels = 0
     for level in levels:
-        status, how = level_status(level, records)
+        status, how = level_status(level, records, argued)
         failed_levels += status != "PASS"
         lines.append(f"LEVEL {level} {status}" + (f" ({how})" if how else ""))
+        for text in argued.get(level, []):
+            lines.append(f"ARGUED {level}: {text}")
     lines.append("")
     for record in ordered:
         for problem in record["problems"]:
@@ -221,6 +289,12 @@ def main():
             lines.append(f"ADDED {record['job']}: {name}")
         for name in record["removed"]:
             lines.append(f"REMOVED {record['job']}: {name}")
+        for line in record.get("conditions", []):
+            lines.append(f"CONDITION {record['job']}: {line}")
+        for line in record.get("guarantees", []):
+            lines.append(f"GUARANTEE {record['job']}: {line}")
+        for name in record.get("unread", []):
+            lines.append(f"UNREAD {record['job']}: box input {name}, read by neither tree's module")
         if record["status"] != "PASS" and record["reason"]:
             lines.append(f"REASON {record['job']}: {record['reason']}")
     passed = sum(record["status"] == "PASS" for record in ordered)
