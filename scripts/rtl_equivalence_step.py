@@ -88,9 +88,10 @@ def prepare(path):
     return design, miter, counts, hypotheses, selects, labels
 
 
-def merged_pairs(miter, selects):
-    """Points compared under a condition whose two sides the merging made
-    one net, which would assume them equal where the condition is false."""
+def merged_pairs(miter, selects, registers):
+    """Registers compared under a condition whose two sides the merging made
+    one, which would assume them equal where the condition is false. (Logic
+    that merges computes one function of the same inputs, which is sound.)"""
     parent = {}
 
     def find(key):
@@ -109,6 +110,8 @@ def merged_pairs(miter, selects):
     for cells in selects.values():
         for cell_name in cells:
             point = cell_name.split("$", 2)[2]
+            if point not in registers:
+                continue
             for gold, gate in ((f"\\gold.{point}", f"\\gate.{point}"), (f"\\gold_{point}", f"\\gate_{point}")):
                 wire = miter.wire(ident(gold))
                 other = miter.wire(ident(gate))
@@ -122,6 +125,8 @@ def merged_pairs(miter, selects):
 def prove_combination(path, number):
     """One combination of the condition values, each assertion alone."""
     design, miter, counts, hypotheses, selects, labels = prepare(path)
+    registers = {cell.name.str().split("$", 2)[2] for cell in miter.cells_.values()
+                 if cell.type.str() == "$assert" and cell.name.str().startswith("$register$")}
     names = sorted(selects)
     values = list(itertools.product((0, 1), repeat=len(names)))[number]
     for name, value in zip(names, values):
@@ -132,7 +137,7 @@ def prove_combination(path, number):
     # the constant selects let both sides' logic behind them merge
     ys.run_pass("opt_expr miter; opt_merge miter; opt_clean miter; opt_expr miter; opt_merge miter; "
                 "opt_clean miter; async2sync miter", design)
-    merged = merged_pairs(miter, selects)
+    merged = merged_pairs(miter, selects, registers)
     if merged:
         print(f"ERROR merging joined the two sides of points compared under a condition: {', '.join(merged)}")
         sys.exit(1)
