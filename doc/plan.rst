@@ -1406,3 +1406,64 @@ lane_slice power                               26.42 mW     <= 18.49 mW
 block power, each partition at its own run     156.16 mW    <= 109.30 mW
 the top's own power (block less its macros)    49.46 mW     <= 34.62 mW
 =============================================  ===========  ============
+
+17.7 Equivalence with release 1.1
+---------------------------------
+
+``make lp-rtl-equivalence`` compares the revision's RTL with release 1.1's,
+unit by unit and with the partition flat, with every clock gate taken as an
+enable: each gated register moves to the gate's clock and holds its value
+unless the gate's enable or test enable is set at the edge. Registers are
+paired by name. A unit that pairing leaves unproven is checked again from
+reset as a miter, without pairing. A level is proved when its flat job
+passes, or when its units job (every unit a box, so the logic between
+them) and every unit job pass.
+
+The registers of section 17.2 that now hold their value while their gate is
+closed differ from release 1.1 in cycles in which nothing reads them. For
+those the unit's job names conditions, and the unit is proved by induction
+over every output and every register pair at once, each named point
+compared only while its condition holds: a base case of two cycles from
+reset, and a step from any state in which all the assertions hold. In the
+step the revision's logic reads the reference's registers wherever the
+hypotheses make them equal, so that the two sides share their unchanged
+logic; the step is taken once for each combination of the conditions'
+values and proves each assertion on its own. The accumulator's induction
+also carries two invariants of the reference, that a slot update comes with
+a valid stage 3 and a slot fill with a valid read word. Each condition is
+matched where the value goes:
+
+.. table::
+
+   ===================  ==============================  ==================  =====================================
+   Unit                 Compared only while             Points              Matched by
+   ===================  ==============================  ==================  =====================================
+   feature_accumulator  stage_2_valid                   stage 2 fields      read only behind the stage's valid
+   feature_accumulator  stage_3_valid                   stage 3 fields,     read only behind the stage's valid
+                                                        operand and loser
+                                                        selects
+   feature_accumulator  read_valid_2                    read_data           read only into a slot that fills
+   feature_accumulator  record_valid                    output record_data  record_output is proved equal with
+                                                                            record_data a free value of the
+                                                                            revision's own while record_valid
+                                                                            is low
+   register_port        host_req, request or cfg_ack    outputs             register_file is proved equal with
+                                                        request_write,      them free while its request_synced
+                                                        request_addr,       is low; the link across the crossing
+                                                        request_wdata       is argued, below
+   label_allocator      input free_mask assumed zero    (assumption)        the labeler is proved to drive
+                        while free_mask_idle                                free_mask zero whenever it drives
+                                                                            free_mask_idle high, from any state
+   ===================  ==============================  ==================  =====================================
+
+The run arbiter's run_empty input, tied low at the top (section 17.3), is
+read by neither release's run arbiter outside its assertions, which the
+units job checks on both trees before it leaves that input out.
+
+One link is argued and not proved: register_file copies the request fields
+in IDLE while request_synced is high, two core_clk flops after request, and
+register_port holds them equal from the cfg_clk edge that first samples
+cfg_req until cfg_ack falls, which waits for the core's acknowledge to fall.
+A proof would need both clocks and each reset alone in one model. The
+locked testbench's register accesses and its resets test (each reset alone
+in mid-traffic) stand in, and the run's summary keeps the top open.

@@ -185,4 +185,8 @@ reads the slew at every clock-network pin (worst 0.279 ns at slow on
 core_clk in the revision's top), but the SDCs set no clock-path limit
 (``set_max_transition -clock_path``), so it holds those slews to nothing;
 sign-off's clock check holds clock-pin slew at typical to 150 ps (57 ps in
-va2-16).
+va2-16). The revision's RTL is proved equal to release 1.1's unit by unit,
+but one link across the cfg_clk to core_clk crossing (register_port's
+request fields to register_file) is argued and not proved
+(``runs/lp_05_rtl_equivalence.rst``, run after this release record's
+sign-off on the same RTL).
