@@ -375,7 +375,8 @@ lp-rtl-equivalence-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equivalence_enab
 
 # One fault for each kind of condition that the jobs name: each job must
 # fail. record_output's fault is in both trees, so that only its --free-when
-# can find it.
+# can find it, and a condition on a register that loads the same in both
+# trees must be refused by the induction step's merging guard.
 LP_CONDITION_JOBS = volume_assembler.units volume_assembler.register_port volume_assembler.labeler \
                     volume_assembler.label_allocator
 
@@ -397,6 +398,10 @@ lp-rtl-equivalence-conditions-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equiv
 	  grep -Eq "^$$job +FAIL " $(LP_EQUIVALENCE)/conditions/run/summary.txt || { echo "$$job did not fail"; exit 1; }; \
 	done
 	grep -Eq "^volume_assembler.record_output +FAIL " $(LP_EQUIVALENCE)/conditions/self/summary.txt
+	! $(call lp_equivalence_run,$(LP_RELEASE_SRC)/rtl,$(LP_REVISION_SRC)/rtl,$(LP_EQUIVALENCE)/conditions/merged,\
+	  --jobs-file tests/cases/lp_equivalence_conditions.jobs --only volume_assembler.register_port_merged)
+	grep -q "^ERROR merging joined the two sides of points compared under a condition: host_req$$" \
+	  $(LP_EQUIVALENCE)/conditions/merged/volume_assembler.register_port_merged/held/induction/step.out
 	@echo "RTL EQUIVALENCE CONDITIONS CASE: every fault was found"
 
 # ----------------------------------------------------------------------------

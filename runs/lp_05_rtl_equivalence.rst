@@ -141,11 +141,16 @@ requires each job to fail: register_port taking the request fields only for
 writes, record_output's idle beat carrying the arriving word (in both trees,
 so that only the free input can find it), the labeler's free_mask_idle held
 high, label_allocator's banks no longer open while free_mask_idle is low,
-and a units job that calls run_arbiter's run_last unread::
+and a units job that calls run_arbiter's run_last unread. A sixth job, on
+the revision as it is, puts a condition on register_port's host_req, which
+loads the same in both trees: the step's guard must refuse the merging of
+its two sides, which would assume them equal where the condition is false
+(added after the run above, at the next commit)::
 
    REASON volume_assembler.units: ERROR run_arbiter.run_last is read in the reference
    REASON volume_assembler.register_port: induction step failed, exit 1
    REASON volume_assembler.labeler: ERROR: Called with -verify and proof did fail!
    REASON volume_assembler.label_allocator: induction step failed, exit 1
    REASON volume_assembler.record_output: counterexample from reset
+   ERROR merging joined the two sides of points compared under a condition: host_req
    RTL EQUIVALENCE CONDITIONS CASE: every fault was found
