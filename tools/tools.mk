@@ -28,6 +28,11 @@ CTS_OPTIONS    = -max_skew 0.3
 CTS_OPTIONS_lane_slice       = -latency_as_skew
 CTS_OPTIONS_volume_assembler = -latency_as_skew
 
+# The revision's top: its tree's first level spans the 3 mm strip, and that
+# net routed a third above its estimate, to the clock-path slew limit; the
+# span between tree cells is bounded
+CTS_OPTIONS_lp_volume_assembler = -distance_between_buffers 600
+
 # simulation
 SIMULATOR      = poppy
 
