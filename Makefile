@@ -159,7 +159,7 @@ $$($(1)_DIR)/stamps/cts.sum: FORCE $$($(1)_DIR)/3_resize.odb
 	$$(call stamp,$$($(1)_DIR)/3_resize.odb $$($(1)_SDC) $(COMMON_FLOW) flow/cts.tcl \
 	  flow/$(1)/settings.tcl $$(wildcard flow/$(1)/clock_skew.tcl flow/$(1)/clock_tree.tcl) tools/tools.mk $(LAYOUT_VARIANT_FILES),$(1))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sum
-	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS) $(CTS_OPTIONS_$(1))" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
+	$$($(1)_ENV) CTS_OPTIONS="$(CTS_OPTIONS) $(CTS_OPTIONS_$(1)) $(CTS_OPTIONS_$(LAYOUT_VARIANT)_$(1))" $(LAYOUT) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
 	$$($(1)_ENV) STAGE=4_cts MODE=shift MODE_SDC=$$($(1)_SHIFT_SDC) \
 	  $(LAYOUT) flow/report_mode.tcl > $$($(1)_DIR)/cts_shift.log 2>&1 \
@@ -425,6 +425,7 @@ handoff_readback = READBACK_LEVEL=$($(1)_LEVEL) READBACK_MODE=$(2) READBACK_CORN
   READBACK_LIBS="$(call handoff_libs,$($(1)_LEVEL),$(3),$(2))" READBACK_NETLIST=$($(1)_VIEW_DIR)/$($(1)_LEVEL).v \
   READBACK_SPEF=$($(1)_VIEW_DIR)/$($(1)_LEVEL)_$(3).spef READBACK_BLOCKS="$($($(1)_LEVEL)_BLOCKS)" \
   READBACK_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json \
+  READBACK_SOURCE=$(call handoff_source,$($(1)_LEVEL),$(2)) \
   READBACK_SIGNOFF_CORNER=$(if $(call shift_views_signed,$(1),$(2)),shift_$(3),$(HANDOFF_SCENE_$(3))) \
   READBACK_INPUTS="$(BUILD)/$(1)/6_final.def $(call handoff_source,$($(1)_LEVEL),$(2)) $(call handoff_block_libs,$($(1)_LEVEL),$(3),$(if $(call shift_views_signed,$(1),$(2)),shift,func))" \
   READBACK_COMPARE=$(if $(and $($($(1)_LEVEL)_BLOCKS),$(filter shift,$(2)),$(if $(call shift_views_signed,$(1),$(2)),,1)),0,1) \
@@ -460,6 +461,20 @@ handoff-readback-case: $(lane_slice_VIEW_DIR)/lane_slice_func_slow.sdc $(lane_sl
 	grep -Eq "^sdc +.*not found.* FAIL$$" $(HANDOFF_CASE)/readback.rpt
 	grep -Eq "^objects +.* 1 not found: .* FAIL$$" $(HANDOFF_CASE)/readback.rpt
 	grep -q "^READBACK FAIL" $(HANDOFF_CASE)/readback.rpt
+
+# the partition's hand-off SDC without its clock-path slew limit must fail
+# the read-back where the source constraints set one
+.PHONY: handoff-readback-slew-case
+handoff-readback-slew-case: $(lane_slice_VIEW_DIR)/lane_slice_func_slow.sdc $(lane_slice_VIEW_DIR)/lane_slice.v \
+    $(lane_slice_VIEW_DIR)/lane_slice_slow.spef $(HANDOFF_SIGNOFF)/lane_slice/report.json \
+    scripts/handoff_readback.tcl tests/cases/handoff_clock_slew.sed
+	@mkdir -p $(HANDOFF_CASE)
+	grep -q -- "-clock_path" $(lane_slice_SDC)
+	sed -f tests/cases/handoff_clock_slew.sed $< > $(HANDOFF_CASE)/lane_slice_func_slow_slew.sdc
+	! cmp -s $< $(HANDOFF_CASE)/lane_slice_func_slow_slew.sdc
+	! $(call handoff_readback,lane_slice,func,slow,$(HANDOFF_CASE)/lane_slice_func_slow_slew.sdc,$(HANDOFF_CASE)/readback_slew.rpt)
+	grep -E "^(clock_slew|READBACK) " $(HANDOFF_CASE)/readback_slew.rpt
+	grep -Eq "^clock_slew +core_clk: .* none in the hand-off SDC +FAIL$$" $(HANDOFF_CASE)/readback_slew.rpt
 
 # the partition's slow func view read as its fast one must fail the corner
 # check of the views

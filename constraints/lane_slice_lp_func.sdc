@@ -38,6 +38,11 @@ set_load 0.010 [all_outputs]
 set_max_transition 1.0 [current_design]
 set_max_fanout     8   [current_design]
 
+# Clock edges: a sink's own delay grows with the slew at its clock pin,
+# beyond the arrival that the tree balances. At 0.24 ns that growth stays
+# within 0.1 ns at the slow corner.
+set_max_transition 0.24 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Lane input, on lane_clk
 # ----------------------------------------------------------------------------

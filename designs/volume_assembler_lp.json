@@ -128,7 +128,7 @@
   "flow": {
     "config": "flow/volume_assembler/settings.tcl",
     "sdc": [
-      "constraints/volume_assembler_func.sdc"
+      "constraints/volume_assembler_lp_func.sdc"
     ]
   },
   "goal": null,

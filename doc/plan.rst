@@ -1370,6 +1370,53 @@ builds as skew. Gate clock pins thus sit 0.5 to 2.4 ns ahead of the
 registers, and the clock-gating setup check of each enable is timed in
 every mode and corner.
 
+The revision's constraints at both levels, in both modes, limit the slew
+on every clock path to 0.24 ns (``set_max_transition -clock_path`` on
+each clock). The tree builder balances arrival at the clock pins, and the
+clock tree check measures that arrival, but a sink's own delay from its
+clock pin still grows with the slew there. The limit keeps that growth
+within 0.1 ns at the slow corner, a fifth of the 0.5 ns skew that section
+11 leaves to the registers under core_clk and that lane_clk allows, for a
+sink at the limit against one at the library's smallest characterized
+slew (0.0186 ns). The growth of each kind of clock sink at the slow corner
+is given below, from the Liberty tables at a load of 0.0234 pF for the
+cells and 0.0051 pF for the SRAMs.
+
+=============================== ========== ========== ========== ===========
+Clock sink, slow corner         0.0186 ns  0.174 ns   0.3294 ns  0.1 ns at
+=============================== ========== ========== ========== ===========
+scan flop sg13g2_sdfrbpq_1,     0.392 ns   +0.077 ns  +0.130 ns  0.239 ns
+clock to Q (fall: +0.078,
++0.131)
+clock gate sg13g2_slgcp_1,      0.222 ns   +0.065 ns  +0.114 ns  0.28 ns
+clock to gated clock rising
+(falling: +0.077, +0.130)
+SRAM, clock to data out         5.17 ns    +0.06 ns   +0.11 ns   0.33 ns
+(slews 0.008, 0.192, 0.3496)
+=============================== ========== ========== ========== ===========
+
+The flop and the gate's falling edge bind (0.1 ns at 0.239 and 0.241
+ns), and the limit is 0.24 ns. It lies well inside every clock
+pin's characterized range (2.507 ns for the cells, 0.5952 ns for the
+SRAMs' clock pins), and at the limit the SRAMs' input hold grows by about
+0.11 ns over its sharpest-edge figure, which the hold repair already
+covers. The limit binds the tree builder, which aims below it, and the
+project's clock-slew check reads the slew at every pin of every clock
+tree (buffers, gates, muxes and clock pins) at slow and fast in both
+modes, and fails where one is over or where a clock has no limit. The
+hand-off SDC carries the limit, and its read-back compares it with the
+source constraints.
+
+The trees are built to meet the limit at the slow corner. At the top, each
+gated subtree's root buffer is moved beside its gate, since the tree
+builder put it among the registers, up to 260 um away, and the gate's weak
+output then drove that wire at 0.26 ns. The span between the cells of the
+top's own tree is bounded to 600 um, as its first level crossed the 3 mm
+strip in one net. After the tree, a clock net whose placement estimate at
+the slow corner exceeds 0.17 ns gets a larger driver, or a buffer beside
+its gate, since routed clock nets came up to a third above their estimate
+(one deskew entry gate in the partition).
+
 17.5 Spare cells
 ----------------
 

@@ -29,6 +29,11 @@ if {[file exists $flow_dir/$level/clock_tree.tcl]} {
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
         -balance_levels {*}$::env(CTS_OPTIONS)
 }
+
+# a revision's repair of the built trees
+if {[info exists ::env(VARIANT)] && [file exists $flow_dir/$::env(VARIANT)/clock_repair.tcl]} {
+    source $flow_dir/$::env(VARIANT)/clock_repair.tcl
+}
 detailed_placement
 
 # A revision's gate clock pins are early in the built tree; their asked

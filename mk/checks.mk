@@ -10,7 +10,8 @@ CHECK_LAYOUT  := $(BUILD)/volume_assembler
 CHECK_RTL     := rtl
 CHECK_THREADS := 4
 FLAT_SESSIONS := scripts/flat_sessions.sh
-FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=$(BUILD)/lane_slice/views
+FLAT_ENV       = FLAT_DIR=$(CHECKS)/flat FLAT_VIEWS=$(BUILD)/lane_slice/views \
+                 FLAT_TOP_STEM=$(volume_assembler_SDC:_func.sdc=) FLAT_BLOCK_STEM=$(lane_slice_SDC:_func.sdc=)
 FLAT_INPUTS    = $(CHECKS)/flat/lane_slice.ready $(CHECKS)/flat/volume_assembler.ready scripts/flat_design.tcl
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-gray-bus check-clock-slew \
@@ -110,14 +111,20 @@ check-gray-bus-case: $(FLAT_INPUTS) scripts/gray_bus.tcl tests/cases/gray_bus_fa
 	grep -Eq "^slow +u_lane1 +u_elastic_buffer.u_write_pointer_sync .* FAIL" $(CHECKS)/cases/gray_bus/func_slow.rpt
 	grep -Eq "^slow +u_lane3 +u_elastic_buffer.u_read_pointer_sync .* FAIL" $(CHECKS)/cases/gray_bus/func_slow.rpt
 
+# With CLOCK_SLEW_REQUIRED set, a clock without a limit fails
+CLOCK_SLEW_REQUIRED ?=
+
 check-clock-slew: $(FLAT_INPUTS) scripts/clock_slew.tcl
-	$(FLAT_ENV) $(FLAT_SESSIONS) scripts/clock_slew.tcl $(CHECKS)/clock_slew \
+	$(FLAT_ENV) CLOCK_SLEW_REQUIRED=$(CLOCK_SLEW_REQUIRED) $(FLAT_SESSIONS) scripts/clock_slew.tcl $(CHECKS)/clock_slew \
 	  func:slow func:fast shift:slow shift:fast
 
 check-clock-slew-case: $(FLAT_INPUTS) scripts/clock_slew.tcl tests/cases/clock_slew_limit.sdc
 	! $(FLAT_ENV) FLAT_TOP_SDC=tests/cases/clock_slew_limit.sdc \
 	  $(FLAT_SESSIONS) scripts/clock_slew.tcl $(CHECKS)/cases/clock_slew func:slow
 	grep -Eq "^ +FAIL core_clk" $(CHECKS)/cases/clock_slew/func_slow.rpt
+	$(if $(CLOCK_SLEW_REQUIRED),! $(FLAT_ENV) CLOCK_SLEW_REQUIRED=1 FLAT_TOP_SDC=constraints/volume_assembler_func.sdc \
+	  FLAT_BLOCK_SDC=constraints/lane_slice_func.sdc $(FLAT_SESSIONS) scripts/clock_slew.tcl $(CHECKS)/cases/clock_slew_none func:slow)
+	$(if $(CLOCK_SLEW_REQUIRED),grep -q "^No set_max_transition -clock_path on core_clk" $(CHECKS)/cases/clock_slew_none/func_slow.rpt)
 
 # ----------------------------------------------------------------------------
 # TopMetal2 spacing on the final layout

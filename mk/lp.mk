@@ -29,12 +29,16 @@ $(LP_SRC)/patched.sum: $(LP_BUILD)/stamps/sources.sum
 # the flow's steps of the revision (flow/lp/)
 lp_rtl  = $(LP_SRC)/rtl/va_pkg.sv $(filter-out $(LP_SRC)/rtl/va_pkg.sv,$(sort $(wildcard $(LP_SRC)/rtl/*.sv)))
 # The partition's constraints lose the run_empty port, which the revision
-# removes. The top's sign-off times the partition by its shift views in scan
-# shift, and the read-back compares with it there too.
+# removes, and both levels' constraints add the clock-path slew limit, which
+# the clock-slew check then requires on every clock. The flat checks read
+# them too. The top's sign-off times the partition by its shift views in
+# scan shift, and the read-back compares with it there too.
 lp_make = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(lp_rtl)" \
           LAYOUT_VARIANT=lp LAYOUT_VARIANT_FILES="$(LP_FLOW)" CHECK_RTL=$(LP_SRC)/rtl \
           lane_slice_SDC=constraints/lane_slice_lp_func.sdc lane_slice_SHIFT_SDC=constraints/lane_slice_lp_shift.sdc \
-          SHIFT_VIEWS_SIGNED=1
+          volume_assembler_SDC=constraints/volume_assembler_lp_func.sdc \
+          volume_assembler_SHIFT_SDC=constraints/volume_assembler_lp_shift.sdc \
+          CLOCK_SLEW_REQUIRED=1 SHIFT_VIEWS_SIGNED=1
 
 # for example make lane_slice_lp-final or volume_assembler_lp-grt
 lane_slice_lp-%: lp-sources
@@ -47,14 +51,17 @@ lp-handoff: lp-sources
 	$(lp_make) handoff
 lp-checks: lp-sources
 	$(lp_make) checks
+lp-check-%: lp-sources
+	$(lp_make) check-$*
 lp-readback: lp-sources
 	$(lp_make) handoff-readback
 
-# the read-back fails on unclocked registers beside the spare flops, and the
-# views' corner check on a slow view read as the fast one
+# the read-back fails on unclocked registers beside the spare flops and on
+# a hand-off SDC without the clock-path slew limit, and the views' corner
+# check on a slow view read as the fast one
 .PHONY: lp-readback-case
 lp-readback-case: lp-sources
-	$(lp_make) handoff-readback-unclocked-case view-corners-case
+	$(lp_make) handoff-readback-unclocked-case handoff-readback-slew-case view-corners-case
 
 # The labeling core's testbench, unchanged, on the revision's units, with
 # the clock gate wrapper and a model of its cell

@@ -85,6 +85,25 @@ foreach handle [list stdout $report] {
 }
 close $report
 
+# where limits are required, a clock without one fails
+set unlimited {}
+if {[info exists ::env(CLOCK_SLEW_REQUIRED)] && $::env(CLOCK_SLEW_REQUIRED) ne ""} {
+    foreach name [dict keys $worst] {
+        if {![dict exists $limits $name]} {
+            lappend unlimited $name
+        }
+    }
+}
+set report [open $::env(CHECK_REPORT) a]
+foreach name $unlimited {
+    puts $report "No set_max_transition -clock_path on $name"
+}
+close $report
+if {[llength $unlimited]} {
+    puts "clock slew: no limit on [join $unlimited {, }]"
+    exit 1
+}
+
 # a limit on a clock that reaches no pin is a constraint that binds nothing
 foreach name [dict keys $limits] {
     if {![dict exists $worst $name]} {

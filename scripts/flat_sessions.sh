@@ -16,8 +16,8 @@ run_job() {
     IFS=: read -r mode corner view <<< "$1"
     local name="${mode}_${corner}${view:+_$view}"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_ABSTRACT=$([ "$view" = abstract ] && echo 1 || echo 0) \
-    FLAT_TOP_SDC=${FLAT_TOP_SDC:-constraints/volume_assembler_$mode.sdc} \
-    FLAT_BLOCK_SDC=${FLAT_BLOCK_SDC:-constraints/lane_slice_$mode.sdc} \
+    FLAT_TOP_SDC=${FLAT_TOP_SDC:-${FLAT_TOP_STEM:-constraints/volume_assembler}_$mode.sdc} \
+    FLAT_BLOCK_SDC=${FLAT_BLOCK_SDC:-${FLAT_BLOCK_STEM:-constraints/lane_slice}_$mode.sdc} \
     FLAT_REPORTS=$reports CHECK_REPORT=$reports/$name.rpt \
         sta -no_init -no_splash -threads 1 -exit "$script" > "$reports/$name.log" 2>&1
     echo $? > "$reports/$name.status"

@@ -68,6 +68,60 @@ if {$failed} {
 
 read_spef $::env(READBACK_SPEF)
 
+# Clock-path slew limits: the hand-off SDC names each clock with the value
+# of the source constraints, where [all_clocks] stands for every clock
+proc clock_path_limits {text} {
+    set limits {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_max_transition\s} $line] || ![regexp -- {-clock_path} $line]} {
+            continue
+        }
+        if {![regexp -- {([0-9.]+)} [regsub -- {-clock_path} $line ""] -> value]} {
+            lappend limits [list ? $line]
+        } elseif {[regexp {\[all_clocks\]} $line]} {
+            foreach clock [all_clocks] {
+                lappend limits [list [get_name $clock] $value]
+            }
+        } elseif {[regexp {\[get_clocks \{([^\}]*)\}\]} $line -> names]} {
+            foreach name $names {
+                lappend limits [list $name $value]
+            }
+        } else {
+            lappend limits [list ? $line]
+        }
+    }
+    return $limits
+}
+set in [open $::env(READBACK_SOURCE)]
+set source_limits [clock_path_limits [read $in]]
+close $in
+set in [open $sdc]
+set handoff_limits [clock_path_limits [read $in]]
+close $in
+set unread [concat [lsearch -all -inline -index 0 $source_limits ?] [lsearch -all -inline -index 0 $handoff_limits ?]]
+if {[llength $unread]} {
+    result clock_slew "limit not read: [lindex $unread 0 1]" FAIL
+} elseif {![llength $source_limits] && ![llength $handoff_limits]} {
+    result clock_slew "no clock-path limit in either SDC" PASS
+} else {
+    foreach entry [lsort -unique -index 0 $source_limits] {
+        lassign $entry name value
+        set found [lsearch -inline -index 0 $handoff_limits $name]
+        if {$found eq ""} {
+            result clock_slew "$name: $value ns in the source, none in the hand-off SDC" FAIL
+        } elseif {abs([lindex $found 1] - $value) > 1e-6} {
+            result clock_slew "$name: [lindex $found 1] ns, the source gives $value" FAIL
+        } else {
+            result clock_slew "$name: $value ns as in the source" PASS
+        }
+    }
+    foreach entry $handoff_limits {
+        if {[lsearch -index 0 $source_limits [lindex $entry 0]] < 0} {
+            result clock_slew "[lindex $entry 0]: [lindex $entry 1] ns, not in the source" FAIL
+        }
+    }
+}
+
 # Each object that the constraints name must be in the netlist
 set in [open $sdc]
 set text [read $in]
@@ -191,6 +245,7 @@ puts $out "read-back of $level, $mode mode, $corner corner"
 puts $out "netlist $::env(READBACK_NETLIST)"
 puts $out "spef    $::env(READBACK_SPEF)"
 puts $out "sdc     $sdc"
+puts $out "source  $::env(READBACK_SOURCE)"
 puts $out "against $::env(READBACK_SIGNOFF), corner $scene"
 puts $out ""
 puts $out [join $results \n]

@@ -23,12 +23,12 @@ gds   = "build/lp/volume_assembler/6_final.gds"
 # own corners read), the macros' views and the RC of its namesake.
 [[mode]]
 name    = "func"
-sdc     = ["constraints/volume_assembler_func.sdc"]
+sdc     = ["constraints/volume_assembler_lp_func.sdc"]
 corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name    = "shift"
-sdc     = ["constraints/volume_assembler_shift.sdc"]
+sdc     = ["constraints/volume_assembler_lp_shift.sdc"]
 corners = ["shift_slow", "shift_typ", "shift_fast"]
 
 # ----------------------------------------------------------------------------

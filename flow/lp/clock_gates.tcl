@@ -127,6 +127,19 @@ if {$gate_clock_advance eq "measured"} {
         -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
         -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
         -balance_levels {*}$::env(CTS_OPTIONS)
+
+    # The tree builder puts a subtree's root among its registers, up to
+    # 260 um from the gate, whose weak output then drove that wire past the
+    # clock-path slew limit. Each root is moved beside its gate, so that the
+    # buffer drives the long wire.
+    foreach gate $gates {
+        lassign [$gate getLocation] gate_x gate_y
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                [$iterm getInst] setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+            }
+        }
+    }
     detailed_placement
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement

@@ -44,3 +44,8 @@ set gate_clock_advance [dict get {lane_slice none volume_assembler measured} $le
 
 # clock muxes whose test clock joins the top's core_clk tree in scan shift
 set clock_mux_cells [dict get {lane_slice {} volume_assembler {u_cfg_clock_mux.u_cell}} $level]
+
+# Clock nets are repaired after the tree where the placement estimate of
+# their slew exceeds this aim, the clock-path slew limit of 0.24 ns with
+# room for the third that routing added to such nets
+set clock_slew_aim 0.17
