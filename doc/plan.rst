@@ -1421,8 +1421,17 @@ its gate, since routed clock nets came up to a third above their estimate
 ----------------
 
 Both levels carry groups of spare cells for metal-only ECOs, about 1% of
-each level's cells, spread at equal steps along the rows: 20 groups in the
-partition and 60 in the top. Each group holds a reset scan flop
+each level's cells: 20 groups in the partition and 60 in the top. The
+groups are spread over each level's logic area, the rows as the floorplan
+cuts them around the macros and partitions. Each group is placed in turn
+at the point of the rows farthest from those already placed, and each is
+then moved to the middle of the rows nearest to it. No logic cell may be
+more than 150 um from the centre of its nearest group in the final
+layout, and the cell-count report gives the largest distance at each
+level. In release 2.0 as first built the groups stood at equal steps
+along the rows taken end to end, which put the partition's on one
+diagonal of its core, 252 um from the farthest logic, and left the top's
+286 um from a strip beside a partition. Each group holds a reset scan flop
 (sg13g2_sdfrbpq_1), a two-input multiplexer, NAND, NOR, inverter, buffer,
 AOI and OAI, named ``spare_GROUP_KIND``, with every input on one of three
 tie-low cells (``spare_GROUP_tieN``, at most eight pins each). The flop is

@@ -81,6 +81,12 @@ lp-reports: lp-sources
 	  REPORT_RUN_lane_slice=$(LP_RUN_lane_slice) REPORT_RUN_volume_assembler=$(LP_RUN_volume_assembler) \
 	  REPORT_GOAL=lp-reports REPORT_PATCHES=revision/lp OCCUPANCY_RTL=$(LP_SRC)/rtl OCCUPANCY_TESTS=$(LP_SRC)/tb
 
+# the cell-count report on the partition's spare groups moved onto one line
+.PHONY: lp-reports-case
+lp-reports-case: lp-sources
+	$(lp_make) report-cell-counts-case REPORT_BUILD=$(LP_BUILD)/reports \
+	  REPORT_RUN_lane_slice=$(LP_RUN_lane_slice) REPORT_RUN_volume_assembler=$(LP_RUN_volume_assembler)
+
 # ----------------------------------------------------------------------------
 # Sign-off of the revision
 # ----------------------------------------------------------------------------

@@ -21,7 +21,7 @@ REPORT_PATCHES ?=
 
 REPORT_SCRIPTS = scripts/report_table.tcl
 
-.PHONY: reports eco1-reports $(REPORT_TARGETS) report-gray-bus-case report-occupancy-case
+.PHONY: reports eco1-reports $(REPORT_TARGETS) report-gray-bus-case report-occupancy-case report-cell-counts-case
 
 # Every report is made whatever the others gave, and a miss fails the target
 reports:
@@ -155,3 +155,22 @@ report-cell-counts: scripts/cell_counts.tcl scripts/cell_counts_report.tcl $(REP
 	COUNT_DIR=$(COUNT_DIR) COUNT_SYNTH_REPORTS=$(BUILD) REPORT_RUNS="$(REPORT_RUNS)" \
 	  REPORT_COMMAND="make report-cell-counts" REPORT_OUT=$(REPORTS)/cell_counts.rst \
 	  tclsh scripts/cell_counts_report.tcl
+
+# The partition's spare groups moved onto the core's diagonal must fail,
+# beside the other sessions of the last report
+COUNT_CASE = $(REPORT_BUILD)/cases/cells
+
+report-cell-counts-case: scripts/cell_counts.tcl scripts/cell_counts_report.tcl tests/cases/spares_on_one_line.tcl
+	test -f $(COUNT_DIR)/lane_slice_final.tsv || { echo "run make report-cell-counts first"; exit 1; }
+	rm -rf $(COUNT_CASE) && mkdir -p $(COUNT_CASE)
+	cp $(COUNT_DIR)/*.tsv $(COUNT_CASE)/
+	COUNT_LEVEL=lane_slice COUNT_LEFS="$(call lefs,lane_slice)" COUNT_DEF=$(BUILD)/lane_slice/6_final.def \
+	  COUNT_FAULTS=tests/cases/spares_on_one_line.tcl COUNT_OUT=$(COUNT_CASE)/lane_slice_final.tsv \
+	  $(OPENROAD) scripts/cell_counts.tcl > $(COUNT_CASE)/lane_slice_final.log 2>&1 \
+	  || { tail -20 $(COUNT_CASE)/lane_slice_final.log; exit 1; }
+	! cmp -s $(COUNT_DIR)/lane_slice_final.tsv $(COUNT_CASE)/lane_slice_final.tsv
+	! COUNT_DIR=$(COUNT_CASE) COUNT_SYNTH_REPORTS=$(BUILD) REPORT_RUNS="$(REPORT_RUNS)" \
+	  REPORT_COMMAND="make report-cell-counts-case" REPORT_OUT=$(COUNT_CASE)/cell_counts.rst \
+	  tclsh scripts/cell_counts_report.tcl > $(COUNT_CASE)/report.log
+	cat $(COUNT_CASE)/report.log
+	grep -q "^FAIL lane_slice: .* um from the nearest spare group, over 150.0 um" $(COUNT_CASE)/report.log

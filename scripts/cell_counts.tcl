@@ -9,6 +9,9 @@ set level $::env(COUNT_LEVEL)
 if {[info exists ::env(COUNT_DEF)]} {
     read_def $::env(COUNT_DEF)
     set source $::env(COUNT_DEF)
+    if {[info exists ::env(COUNT_FAULTS)]} {
+        source $::env(COUNT_FAULTS)
+    }
 } else {
     read_verilog $::env(COUNT_NETLIST)
     link_design $level
@@ -228,10 +231,61 @@ foreach {inst unit} $owner {
     dict set counts $unit [list $cells $registers $macros]
 }
 
+# ----------------------------------------------------------------------------
+# Reach of the spare groups
+# ----------------------------------------------------------------------------
+
+# Distance from the centre of every logic cell to the centre of its nearest
+# spare group, the mean of the group's cell centres. The clock tree, the
+# port buffers and the ties are left out, since they stand where their
+# sinks, pins and loads put them and an ECO patches the units' logic.
+set group_cells {}
+foreach {inst unit} $owner {
+    if {[regexp {^spare_([0-9]+)_} [string map {\\ {}} [$inst getName]] -> group]} {
+        set box [$inst getBBox]
+        dict lappend group_cells $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                             [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+}
+set centres {}
+foreach {group points} $group_cells {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0] / [llength $points]}]
+        set y [expr {$y + [lindex $point 1] / [llength $points]}]
+    }
+    lappend centres $x $y
+}
+
+set reach 0.0
+set farthest -
+if {[info exists ::env(COUNT_DEF)] && [llength $centres]} {
+    foreach {inst unit} $owner {
+        if {$unit in {partition physical "spare cells" "clock tree" "port buffers"}
+            || [regexp {^(RM_|sg13g2_tie)} [dict get $master_of $inst]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest Inf
+        foreach {group_x group_y} $centres {
+            set nearest [expr {min($nearest, hypot($x - $group_x, $y - $group_y))}]
+        }
+        if {$nearest > $reach} {
+            set reach $nearest
+            set farthest [string map {\\ {}} [$inst getName]]
+        }
+    }
+    set reach [expr {$reach / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
 set out [open $::env(COUNT_OUT) w]
 puts $out "source\t$source"
 puts $out "instances\t[llength [$block getInsts]]"
 puts $out "partitions\t[join [lsort $partitions] { }]"
+puts $out "spares\t[dict size $group_cells]\t[format %.1f $reach]\t$farthest"
 foreach unit [lsort [dict keys $counts]] {
     puts $out "unit\t$unit\t[join [dict get $counts $unit] \t]"
 }

@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] report_table.tcl
 
 set levels {lane_slice volume_assembler}
 set flow_rows {"clock tree" "port buffers" "scan lockup latches" "spare cells"}
+set spare_reach 150.0
 set failures {}
 
 # ----------------------------------------------------------------------------
@@ -24,6 +25,12 @@ proc read_counts {file} {
             source - instances - partitions {
                 dict set header [lindex $fields 0] [lindex $fields 1]
             }
+            spares {
+                if {[llength $fields] != 4} {
+                    error "$file: line not understood: $line"
+                }
+                dict set header spares [lrange $fields 1 3]
+            }
             unit {
                 if {[llength $fields] != 5} {
                     error "$file: line not understood: $line"
@@ -35,7 +42,7 @@ proc read_counts {file} {
             }
         }
     }
-    foreach key {source instances partitions} {
+    foreach key {source instances partitions spares} {
         if {![dict exists $header $key]} {
             error "$file: no $key line"
         }
@@ -163,6 +170,28 @@ foreach level $levels {
     append section [paragraph "The final layout also holds [grouped $physical] fill and antenna
         cells, which are not counted. The registers are those of the synthesized netlist."]
     append sections $section
+
+    # reach of the spare groups
+    lassign [dict get $final_header spares] groups reach farthest
+    if {$groups > 0} {
+        lappend spare_rows [list "``$level``" $groups "``$farthest``" $reach]
+        if {$reach > $spare_reach} {
+            lappend failures "$level: $farthest is $reach um from the nearest spare group, over $spare_reach um"
+        }
+    }
+}
+
+if {[info exists spare_rows]} {
+    incr section_number
+    set title "$section_number Spare cells"
+    append sections "[string repeat = [string length $title]]\n$title\n[string repeat = [string length $title]]\n\n"
+    append sections [paragraph "The logic cell farthest from a spare group in each final layout is
+        given below. Its distance to the centre of the nearest group, the mean of the group's cell
+        centres, must not exceed [format %.0f $spare_reach] um. Logic here is every counted cell
+        but the spare cells, the tie cells, the clock tree and the port buffers, which stand where
+        their loads, sinks and pins put them."]
+    append sections [rst_table {Level Groups "Farthest logic cell" "Distance (um)"} $spare_rows]
+    append sections "\n\n"
 }
 
 # ----------------------------------------------------------------------------
