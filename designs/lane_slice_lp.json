@@ -74,7 +74,9 @@
       "+test=topology",
       "+test=backpressure",
       "+test=lanes",
-      "+test=lossy"
+      "+test=lossy",
+      "+test=reuse",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

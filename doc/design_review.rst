@@ -365,7 +365,9 @@ designs until reset. The bench was seen to fail on a copy of the revision whose
 lane-register control gate opens one cycle late (``make lp-gating-case``).
 
 The findings are listed in the table below. Rows 31 to 35 come from a
-reading of the revision's plan against the requirements, before its design.
+reading of the revision's plan against the requirements, before its
+design, and rows 36 to 38 from the work on release 2.0's release bars:
+its surviving mutants, the clock-slew check and the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +473,46 @@ reading of the revision's plan against the requirements, before its design.
      - For a revision the check holds the outline to release 1.0's and
        reports the utilization (52.8% before repair).
      - ``make lane_slice_lp-check``.
+   * - 36
+     - The specification defined ``func`` and ``shift`` only. In capture
+       (test_mode 1, scan_en 0) a lane whose clock mux passes core_clk
+       inverted samples lane_data at the falling edge and runs a core cycle
+       ahead of the other lanes, and no run of the testbench saw it (a
+       surviving mutant of the top's sign-off).
+     - low
+     - The specification, section 8, defines capture: every flop from the
+       rising edge of core_clk and every input sampled there, so that lanes
+       given the same words in the same cycles read the same lane registers.
+       No function changes.
+     - ``test=capture``: three dark lines on every lane in the same cycles.
+       LANE_STATUS, WATERMARK, LANE_FLAGS, LINE_COUNT and FRAMING_ERROR_COUNT
+       must be equal. WATERMARK reads 0x0C00 on each lane, and 0x0D00 on lane
+       0 with the inverted test clock.
+   * - 37
+     - The project's clock-slew check reads every pin of every clock tree,
+       but no SDC set a clock-path slew limit, so the check held the slews
+       to nothing and could not fail. Release 2.0's worst was 0.279 ns on
+       core_clk at slow, at pins of the top's tree and behind weak gates.
+     - medium
+     - The revision's constraints at both levels and in both modes set
+       0.24 ns on each clock, derived from the library in the
+       specification, section 17.4. The trees are built to meet it (gated
+       subtree roots beside their gates, a bounded span in the top's tree
+       and a repair pass after the tree), and the check fails a clock
+       without a limit wherever the constraints must set one.
+     - ``make lp-check-clock-slew`` at slow and fast in both modes, with
+       ``check-clock-slew-case`` (a limit of 0.05 ns, and the released
+       constraints without one); the read-back's ``clock_slew`` items and
+       ``make lp-readback-case``.
+   * - 38
+     - The partition's 20 spare groups stood on one diagonal of its core,
+       so some logic lay 252 um from the nearest spare (the top's 286 um),
+       and a metal-only ECO there would need long wires.
+     - low
+     - The groups are spread over each level's logic area (specification,
+       section 17.5). The cell-count report gives the largest distance at
+       each level and fails above 150 um.
+     - ``make lp-reports`` and ``make lp-reports-case``.
 
 The cases below were worked through on the revision and did not fail, each
 with seeds 1 to 3 and the reset and register cases with seeds up to 40. Every

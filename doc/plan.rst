@@ -688,6 +688,16 @@ The design has two modes. In ``func`` every clock runs from its pin. In
 core_clk pin at 25 MHz through a ``clock_mux`` at each lane_clk and at cfg_clk.
 Clock gates pass the clock, and the reset synchronizers pass the raw reset.
 
+Between shifts the tester captures with test_mode at 1 and scan_en at 0. Every
+flip-flop is still clocked from the rising edge of the core_clk pin through the
+clock muxes, the clock gates follow their functional enables, and the reset
+synchronizers pass the raw resets. Every input, lane_data included, is sampled
+at that edge within the input delays of the shift constraints, and each lane
+takes one word in every core_clk cycle. Lanes that receive the same words in the
+same cycles therefore pass through the same states, and their LANE_STATUS,
+WATERMARK, LANE_FLAGS, LINE_COUNT and FRAMING_ERROR_COUNT read equal. Capture
+changes nothing in ``func``.
+
 Scan chains stay inside each partition instance. There are four chains per
 partition and four at the top, on scan_in[19:0] and scan_out[19:0], and partition
 k uses bits 4k+3 to 4k. A chain changes clock tree only through a lockup latch
@@ -1202,8 +1212,12 @@ The self-checking testbench drives the block's ports from the lane, register
 and stream models and compares every record with the reference model. Release 1.0 has seven
 runs (workload, resets, align, labels, topology, backpressure, lanes), and
 release 1.1 adds lossy, whose scenes cut objects by partial rows at a seam
-and by a truncated row. The runs and the labeler testbench are listed in the
-README. One scene of test=resets moves
+and by a truncated row. Release 2.0 adds reuse and capture. In reuse, labels
+240 to 255 are freed by closes between two plane ends and taken again before
+the second, and the accumulator ages its reference bits on a miss while its
+first four slots are busy. Capture runs every lane from core_clk in test mode
+with the same words (section 8). The runs and the labeler testbench are listed
+in the README. One scene of test=resets moves
 cfg_addr and cfg_wdata a cfg_clk cycle after the edge that samples cfg_req,
 which the interface does not allow the host. It checks the statement of the
 interface, section 4.1, that the address and data are taken at that edge and
