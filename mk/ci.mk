@@ -18,8 +18,10 @@ CI_RELEASE := ci-release-files ci-place ci-early-lane_slice ci-early-volume_asse
               ci-early-volume_assembler_eco1 ci-floorplan
 
 # The revision's partition through global placement, the proof of its placed
-# netlist and the early sign-off of both revision levels
-CI_LP      := ci-place-lp ci-equivalence-lp ci-early-lane_slice_lp ci-early-volume_assembler_lp ci-floorplan-lp
+# netlist, the early sign-off of both revision levels, and the check that
+# the revision's testbench patch only adds lines, with its failing case
+CI_LP      := ci-place-lp ci-equivalence-lp ci-early-lane_slice_lp ci-early-volume_assembler_lp ci-floorplan-lp \
+              ci-patch-lp
 
 CI_CHECKS  := $(CI_BENCH) $(CI_RELEASE) $(CI_LP)
 
@@ -79,6 +81,9 @@ ci-early-volume_assembler_lp:
 # the revision's outline against release 1.0's, and its utilization
 ci-floorplan-lp:
 	$(MAKE) lane_slice_lp-check THREADS=$(CI_THREADS)
+
+ci-patch-lp:
+	$(MAKE) lp-patch-check lp-patch-check-case
 
 # ----------------------------------------------------------------------------
 # Tally

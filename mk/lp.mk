@@ -96,14 +96,14 @@ lp-reports-case: lp-sources
 signoff-lane_slice_lp: lp-sources
 	$(lp_make) lane_slice-views
 	@mkdir -p $(LP_BUILD)/signoff
-	signoff run signoff/lane_slice_lp.toml --out $(LP_BUILD)/signoff/lane_slice $(SIGNOFF_FLAGS) \
+	signoff run signoff/lane_slice_lp.toml --out $(LP_BUILD)/signoff/lane_slice $(LP_SIGNOFF_FLAGS) \
 	  2>&1 | tee $(LP_BUILD)/signoff/lane_slice.log
 	@grep -q "^SIGNOFF PASS" $(LP_BUILD)/signoff/lane_slice.log
 
 signoff-volume_assembler_lp: lp-sources
 	$(lp_make) volume_assembler-views
 	@mkdir -p $(LP_BUILD)/signoff
-	signoff run signoff/volume_assembler_lp.toml --out $(LP_BUILD)/signoff/volume_assembler $(SIGNOFF_FLAGS) \
+	signoff run signoff/volume_assembler_lp.toml --out $(LP_BUILD)/signoff/volume_assembler $(LP_SIGNOFF_FLAGS) \
 	  2>&1 | tee $(LP_BUILD)/signoff/volume_assembler.log
 	@grep -q "^SIGNOFF PASS" $(LP_BUILD)/signoff/volume_assembler.log
 
@@ -416,6 +416,31 @@ lp-rtl-equivalence-conditions-case: $(LP_EQUIVALENCE_FILES) tests/cases/lp_equiv
 	grep -q "^ERROR merging joined the two sides of points compared under a condition: host_req$$" \
 	  $(LP_EQUIVALENCE)/conditions/merged/volume_assembler.register_port_merged/held/induction/step.out
 	@echo "RTL EQUIVALENCE CONDITIONS CASE: every fault was found"
+
+# ----------------------------------------------------------------------------
+# The revision's testbench patches add lines only
+# ----------------------------------------------------------------------------
+
+# A testbench patch adds runs and checks to release 1.1's testbench and
+# model, and removes none of their lines. The case is a patch that drops one
+# of the testbench's record checks.
+LP_TEST_PATCHES ?= $(filter-out %_rtl.patch,$(wildcard revision/lp/*testbench*.patch))
+LP_PATCH_CASE   ?= $(LP_BUILD)/patch_case
+
+.PHONY: lp-patch-check lp-patch-check-case
+lp-patch-check: scripts/patch_adds_only.py
+	test -n "$(LP_TEST_PATCHES)" || { echo "no testbench patch in revision/lp"; exit 1; }
+	python3 scripts/patch_adds_only.py $(LP_TEST_PATCHES)
+
+lp-patch-check-case: scripts/patch_adds_only.py tests/cases/patch_drops_check.sed $(ECO1_SRC)/patched.sum
+	rm -rf $(LP_PATCH_CASE) && mkdir -p $(LP_PATCH_CASE)/a/tb $(LP_PATCH_CASE)/b/tb
+	cp $(ECO1_SRC)/tb/volume_assembler_tb.sv $(LP_PATCH_CASE)/a/tb/
+	sed -f tests/cases/patch_drops_check.sed $(ECO1_SRC)/tb/volume_assembler_tb.sv > $(LP_PATCH_CASE)/b/tb/volume_assembler_tb.sv
+	cd $(LP_PATCH_CASE) && ! diff -u a/tb/volume_assembler_tb.sv b/tb/volume_assembler_tb.sv > drops_check.patch
+	! python3 scripts/patch_adds_only.py $(LP_PATCH_CASE)/drops_check.patch > $(LP_PATCH_CASE)/check.log
+	cat $(LP_PATCH_CASE)/check.log
+	grep -q "^FAIL .*drops_check.patch:[0-9]*: removes 'fail(\$$sformatf(\"%s: %0d expected records never sent\"" \
+	  $(LP_PATCH_CASE)/check.log
 
 # ----------------------------------------------------------------------------
 # Survivors of the top's mutant check under other seeds

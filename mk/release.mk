@@ -32,15 +32,17 @@ eco1-readback: $(ECO1_LAYOUT)-readback
 # through the same steps. Release 2.0 goes through them beside the frozen
 # releases, in a sequence of its own. Every step runs whatever the others
 # gave, and a miss fails the target. SIGNOFF_FLAGS passes options to the
-# sign-off runs, for example --record.
-SIGNOFF_FLAGS ?=
+# sign-off runs, for example --record, and LP_SIGNOFF_FLAGS to release
+# 2.0's, for example --record --release.
+SIGNOFF_FLAGS    ?=
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
                  signoff-lane_slice signoff-volume_assembler checks handoff-readback reports \
                  eco1-handoff volume_assembler_eco1-final-equivalence signoff-volume_assembler_eco1 \
                  eco1-checks eco1-readback eco1-reports shift-views-released
 LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_lp-final-equivalence \
-                    lp-labeler-bench lp-gating signoff-lane_slice_lp signoff-volume_assembler_lp lp-checks lp-readback \
-                    lp-reports
+                    lp-labeler-bench lp-gating lp-patch-check lp-runs-release signoff-lane_slice_lp \
+                    signoff-volume_assembler_lp lp-checks lp-readback lp-reports lp-images
 
 signoff_sequence = for step in $(1); do \
                      start=$$(date +%s); \
