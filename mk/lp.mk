@@ -72,8 +72,8 @@ lp-labeler-bench: lp-sources
 
 # The Gray-bus, occupancy and cell-count reports of the revision, made as
 # the releases' are, in reports/lp/
-LP_RUN_lane_slice       ?= ls2-05
-LP_RUN_volume_assembler ?= va2-13
+LP_RUN_lane_slice       ?= ls2-07
+LP_RUN_volume_assembler ?= va2-17
 
 .PHONY: lp-reports
 lp-reports: lp-sources
