@@ -33,7 +33,9 @@ eco1-readback: $(ECO1_LAYOUT)-readback
 # releases, in a sequence of its own. Every step runs whatever the others
 # gave, and a miss fails the target. SIGNOFF_FLAGS passes options to the
 # sign-off runs, for example --record, and LP_SIGNOFF_FLAGS to release
-# 2.0's, for example --record --release.
+# 2.0's. The command refuses --record with --release, since a release run
+# compares its figures with the record: record first, then run the release
+# bars on their own.
 SIGNOFF_FLAGS    ?=
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
