@@ -550,5 +550,15 @@ flop as before, and the chains are the 20 chains of section 11. Each
 level also carries spare cells for metal-only ECOs: groups named
 ``spare_N_KIND`` (a reset scan flop, a multiplexer, NAND, NOR, inverter,
 buffer, AOI and OAI) with their inputs on tie-low cells ``spare_N_tieK``,
-20 groups in each partition and 60 in the top. The spare flops are held in
-reset and are on no scan chain and no clock tree.
+20 groups in each partition and 60 in the top, spread over each level's
+logic so that no logic cell is more than 150 um from the centre of a group.
+The spare flops are held in reset and are on no scan chain and no clock
+tree.
+
+Release 2.0's constraints, the partition's and the top's
+(``constraints/volume_assembler_lp_*.sdc``), limit the slew on every clock
+path to 0.24 ns in both modes (``set_max_transition -clock_path``), and
+the hand-off SDC of each mode and corner carries that limit on each clock.
+A chip that drives core_clk, the lane clocks or cfg_clk into the block
+should keep its own clock edges at the pins within the same limit; the
+block's trees meet it at the slow corner with 0.212 ns at worst.

@@ -60,19 +60,19 @@ lane_slice_lp,bench_runs_per_cycle,0.977
 lane_slice_lp,bench_skew_63_words_measured,62.9
 lane_slice_lp,bench_skew_64_words_measured,63.9
 lane_slice_lp,bench_skew_65_words_measured,64.9
-lane_slice_lp,cell_area_um2,299630
+lane_slice_lp,cell_area_um2,298605
 lane_slice_lp,core_area_um2,760669
 lane_slice_lp,die_area_um2,783821
 lane_slice_lp,excepted_endpoints,88
 lane_slice_lp,exceptions,13
-lane_slice_lp,hold_slack_ns,0.130993
+lane_slice_lp,hold_slack_ns,0.127447
 lane_slice_lp,max_delays_ns,10
 lane_slice_lp,period_ns,7.518
-lane_slice_lp,power_mw,17.3011
-lane_slice_lp,setup_slack_ns,0.943959
+lane_slice_lp,power_mw,17.0337
+lane_slice_lp,setup_slack_ns,1.00354
 lane_slice_lp,synth_cells,10658
 lane_slice_lp,timed_endpoints,18227
-lane_slice_lp,wire_length_um,805957
+lane_slice_lp,wire_length_um,807480
 lane_slice_window,bench_cycles,20443
 lane_slice_window,bench_eb_max_occupancy_lane0,3
 lane_slice_window,bench_eb_max_occupancy_lane1,1
@@ -208,17 +208,17 @@ volume_assembler_lp,bench_runs_per_cycle,0.977
 volume_assembler_lp,bench_skew_63_words_measured,62.9
 volume_assembler_lp,bench_skew_64_words_measured,63.9
 volume_assembler_lp,bench_skew_65_words_measured,64.9
-volume_assembler_lp,cell_area_um2,928303
+volume_assembler_lp,cell_area_um2,905983
 volume_assembler_lp,core_area_um2,5.54396e+06
 volume_assembler_lp,die_area_um2,5.60085e+06
-volume_assembler_lp,excepted_endpoints,192
+volume_assembler_lp,excepted_endpoints,190
 volume_assembler_lp,exceptions,16
-volume_assembler_lp,hold_slack_ns,0.119338
+volume_assembler_lp,hold_slack_ns,0.122261
 volume_assembler_lp,max_delays_ns,8
-volume_assembler_lp,own_power_mw,20.3906
+volume_assembler_lp,own_power_mw,18.678
 volume_assembler_lp,period_ns,7.518
-volume_assembler_lp,power_mw,90.6156
-volume_assembler_lp,setup_slack_ns,0.260158
-volume_assembler_lp,synth_cells,36892
-volume_assembler_lp,timed_endpoints,41106
-volume_assembler_lp,wire_length_um,3.65808e+06
+volume_assembler_lp,power_mw,87.8334
+volume_assembler_lp,setup_slack_ns,0.372737
+volume_assembler_lp,synth_cells,36899
+volume_assembler_lp,timed_endpoints,41108
+volume_assembler_lp,wire_length_um,3.67223e+06

@@ -132,10 +132,10 @@ the partition's shift views (``make shift-views-released``).
 3. Release 2.0
 ==============
 
-Runs ls2-01 to ls2-06 are the revision's partition (release 1.1's RTL with
+Runs ls2-01 to ls2-07 are the revision's partition (release 1.1's RTL with
 the patches of ``revision/lp/``), 10,661 synthesized cells, spare cells
 included in the placed count, in release 1.0's outline. Runs va2-01 to
-va2-16 are the revision's top; va2-01 to va2-07 stop after placement
+va2-17 are the revision's top; va2-01 to va2-07 stop after placement
 (``lp_01_placement.rst``). Slack is the worst over both modes and corners
 from sign-off where it ran, else the flow's own func slow figure; placed is
 before timing repair.
@@ -151,6 +151,7 @@ before timing repair.
    ls2-04  ``release_2_0.rst``          release, layout only   +0.276    n/a     n/a      0         0    299,630
    ls2-05  ``release_2_0.rst``          release, PASS          +0.276    +0.944  +0.131   0         0    299,630
    ls2-06  ``release_2_0.rst``          release, PASS          +0.276    +0.944  +0.131   0         0    299,630
+   ls2-07  ``release_2_0.rst``          release, PASS          +0.561    +1.004  +0.127   0         0    298,605
    va2-01  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
    va2-02  ``lp_01_placement.rst``      placement              -0.614    n/a     n/a      n/a       n/a  n/a
    va2-03  ``lp_01_placement.rst``      placement              +0.244    n/a     n/a      n/a       n/a  n/a
@@ -167,6 +168,7 @@ before timing repair.
    va2-14  ``lp_04_shift_views.rst``    shift views, trial     +0.320    +0.260  +0.090   n/a       n/a  n/a
    va2-15  ``lp_04_shift_views.rst``    shift views only       +0.320    +0.260  +0.119   n/a       n/a  n/a
    va2-16  ``release_2_0.rst``          release, mutants open  +0.320    +0.260  +0.119   0         0    928,303
+   va2-17  ``release_2_0.rst``          release, PASS          +0.465    +0.373  +0.122   0         0    905,983
    ======  ===========================  =====================  ========  ======  =======  ========  ===  ========
 
 Run ls2-01 named its spare cells' tie nets as their cells, which netlist
@@ -187,7 +189,11 @@ the kit's cell Liberty, va2-15 as committed. Runs ls2-06 and va2-16 are the
 same layouts built again by ``make signoff`` from a clean checkout of
 ``edb5de4`` and signed off there, with ``--record``, the top with shift on
 the shift views: ls2-06 passes, and va2-16 is open on its mutant score
-alone.
+alone. Runs ls2-07 and va2-17 are the levels built again with the clock-path
+slew limit, the trees built to meet it and the spare groups spread over
+each level (``lp_06_release_bars.rst``), in the development build and
+byte for byte from a clean checkout of ``37c1604``, and signed off there
+with ``--record`` and then at the release bars: both pass.
 
 4. Files
 ========
