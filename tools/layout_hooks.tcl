@@ -16,3 +16,15 @@ proc repair_routed_design {setup_margin hold_margin rules route_options {cap_sca
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# Layers of the nets that an ECO routes again
+proc keep_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Detailed routing of an ECO: antenna violations are cured by metal bridges
+# alone, so that the patch adds no diode
+proc route_eco {bottom_layer top_layer report} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
+        -output_drc $report -verbose 1
+}

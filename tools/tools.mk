@@ -76,3 +76,12 @@ EQUIVALENCE_CLOCKS_volume_assembler = core_clk cfg_clk lane_clk0 lane_clk1 lane_
 # $(1) top module, $(2) sources
 FOUR_STATE_RUN = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --seed 1 --threads 1 --build-threads 4 \
                  --top $(1) $(2)
+
+# ----------------------------------------------------------------------------
+# ECO patches mapped onto a few cells: the script fills in the Liberty of
+# those cells, the output, the patch's source and its constraints
+# ----------------------------------------------------------------------------
+
+PATCH_MAP_OPTIONS = --top patch --lib {lib} --threads 1 --effort 4 --no-port-buffers --same-polarity -o {out} {source}
+PATCH_MAP_AREA    = $(SYNTHESIS) --goal area $(PATCH_MAP_OPTIONS)
+PATCH_MAP_TIMED   = $(SYNTHESIS) --goal balanced --sdc {sdc} $(PATCH_MAP_OPTIONS)
