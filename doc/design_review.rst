@@ -295,12 +295,14 @@ and the test or run that covers it, is listed in the table below.
        which ends on the other lanes with the flag clear. An object of that lane
        closes there without the flag although its plane 14 runs were discarded.
      - low
-     - Open, listed in the integration notes, section 12. The fix marks the plane
-       lossy when a lane that started it drops out before its row end. It was
-       left out of ECO 1, which corrects the two listed defects, because the
-       reference model takes an enable change between planes and cannot check
-       the cycle of a disable within one.
-     - None.
+     - Closed by release 2.1 (specification, section 18). A lane disabled
+       before the run arbiter takes its end-of-row record for a plane leaves
+       that plane and every queued plane started with it, each of them is
+       lossy, and the lane stays out of them when enabled again. ECO 1 had
+       left it out because the reference model took an enable change between
+       planes only.
+     - ``test=dropout`` and ``test=lanes`` with the model of release 2.1;
+       rows 39 to 46.
 
    * - 27
      - The integration notes (sections 12 and 13.1), the specification's section
@@ -576,3 +578,184 @@ edges that reached them.
    * - Release 1.1's own tests on the revision
      - The block testbench's eight runs (seed 1) and the four-state check after
        reset pass.
+
+========================================
+4 Review of the change of release 2.1
+========================================
+
+Release 2.1 makes a plane lossy when a lane that took part in it is disabled
+before the run arbiter has taken the lane's end-of-row record for it. The
+rule and its window of cycles (specification, sections 18.1 and 18.2) were
+reviewed as an architecture change before the RTL was written, against the
+requirements and release 2.0's RTL of the lane aligner, the run arbiter, the
+partition's extractor and enable path, the seam stitcher and the feature
+accumulator. Concrete cases were worked by reading the RTL cycle by cycle,
+and the arbiter's cases were run in a cycle bench of release 2.0's
+``lane_aligner`` and ``run_arbiter`` with four lane models timed as
+``lane_slice`` (its enable output one cycle after its enable register,
+run_valid low from then, a ready latency of two cycles and a start ignored
+while disabled). The partition, the labeler and the accumulator were not
+simulated in that bench.
+
+Rows 39 to 44 are the review's findings. Rows 45 and 46 come from building
+the change as an ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 39
+     - The arbiter's enable input is the aligner's ``plane_lanes``, which in
+       the cycle of a start holds the aligner's captured set, one cycle older
+       than in every other cycle. For a start decided in the cycle D in which
+       the partition's lane_enabled falls, the arbiter sees the fall in
+       D + 2, so a row end shown in D − 1 is still taken (cycle bench, row
+       end in 46, D 47, taken in 48). The window first stated "R >= D − 1,
+       lossy" without that exception.
+     - low
+     - The specification, section 18.2, gives the exception. The outcome
+       agrees with the rule, which is judged at the arbiter, since the RTL
+       reads the leave from ``plane_lanes``.
+     - ``test=dropout``, the disable just after the arbiter takes the row
+       end, which expects a clean plane.
+   * - 40
+     - A start decided from D − 3 to D lists the lane, whose unpacker sees
+       the start after its enable fell and ignores it, so that row never
+       comes. A leave detected on an enable that is not delayed in the start
+       cycle would meet the push of that plane in one cycle, and the plane
+       would keep the lane and end unmarked, or wait for ever once
+       ``in_plane`` stopped masking with the enable.
+     - medium
+     - The specification, section 18.1, counts a plane pushed in the cycle
+       of the leave as left. The RTL clears the lane from every queued set,
+       the new one included, from the cycle after the enable falls at the
+       arbiter, marks each such plane, and keeps ``in_plane`` masked with the
+       enable.
+     - ``test=dropout``, the disable a few cycles after a plane starts.
+   * - 41
+     - When the leaving lane is the last one that the plane waits for, the
+       plane end is pushed in the cycle in which the arbiter sees the fall.
+       ``plane_lossy`` is a register and is cleared with priority at every
+       plane end, so a leave kept only there misses that plane end, and a
+       leave of the next queued plane seen in a plane-end cycle would be
+       lost.
+     - medium
+     - A left flag for each plane-queue entry, set in the leave cycle for
+       every entry whose lane set holds the lane, and its next value ORed
+       into the plane-end item's flag.
+     - ``test=dropout``, the lane that leaves last in its plane, and a leave
+       while two planes are queued.
+   * - 42
+     - The window took W as at most 12 cycles "with the labeler idle and
+       m_axis_tready high". That holds only while the labeler takes an item
+       in every cycle. Closes, walks over several entries, seam unions and
+       the two-cycle plane end hold items back, and a record also waits
+       while an earlier plane is open (24 and 33 to 52 cycles in the bench).
+       The host path to D cited the register map, and the row end was given
+       as about 80 cycles, which a partial row or a held one does not meet.
+     - low
+     - The specification, section 18.2, counts in W every cycle from the
+       record's entry in the lane queue to its take, gives 12 as the bound
+       only for items taken as offered, and gives the row end as a range.
+     - Documentation. The model accepts either outcome for a disable inside
+       the window measured at the arbiter.
+   * - 43
+     - Present in release 2.0 and not touched by the change. A lane reset
+       that reaches the lane's front end in the four cycles around a start
+       decision clears the deskew FIFO, so the unpacker drops align_start.
+       The lane stays in the plane's set and never sends that row end, and
+       the plane stays open until the lane's first row end after the
+       realign, from when on the lane's runs count one plane early, without
+       a flag once the partial planes have passed. The dropped start was
+       found by reading the RTL; the shift that follows was simulated.
+     - high
+     - Open. The fix is a change of the aligner and the rule of its own (a
+       started lane whose align_idle does not fall within the hold-off
+       leaves the plane), beyond the change of release 2.1, and is listed in
+       the integration notes, section 12.
+     - None yet. It needs a run that steps a lane reset cycle by cycle
+       across a start decision.
+   * - 44
+     - The specification described release 2.0's rejoin as one row end taken
+       for the open plane. The lane in fact stays a plane early from then on,
+       its runs of plane n issued with the other lanes' plane n − 1, until
+       the next disable or core reset.
+     - low
+     - The specification, section 18.1, states the shift, and the test checks
+       the records of the lane's objects after a re-enable, not only the
+       flag.
+     - ``test=dropout``, the re-enable by the next register access while a
+       second plane is queued.
+   * - 45
+     - The change was planned as a metal-only ECO on the top's spare cells.
+       Mapped onto the spare kinds the patch needs 87 cells over at least 19
+       groups, and the groups within 350 um of the run arbiter hold 54. Five
+       placements on the spares missed setup at slow by 2.8 to 4.2 ns,
+       through x1 spares driving 300 to 1,000 um of wire and through x1
+       cells of the arbiter loaded with the patch's wires.
+     - medium
+     - Release 2.1 is a functional ECO, with new cells beside the logic they
+       join and buffers at the arbiter's tight drivers, and needs new
+       base-layer masks (specification, section 18.3). The spare plan of
+       section 17.5 did not foresee a change of this size at the arbiter.
+     - ``runs/volume_assembler_eco2.rst``; sign-off's goals on the cells
+       added and on slack in every mode and corner.
+   * - 46
+     - Release 2.0's arbiter cleared the current plane's lane set only by the
+       enable, so a lane that took its row end and was then disabled still
+       looked like one leaving the plane.
+     - low
+     - A lane's bit in the current plane's set is cleared when its row end
+       is taken, so a later disable finds it gone and marks nothing.
+     - ``test=dropout``, the disable just after the row end is taken.
+
+The cases below were worked through and did not fail under the rule,
+apart from the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Disable a few cycles after a plane starts, and in mid-row
+     - The extractor clears its queue and row at once, and the arbiter
+       clears the lane's queue a cycle after it sees the fall. The row end is
+       never taken, so the plane is lossy. The lane's objects close at the
+       plane's end with the flag, and an object across the seam has a run in
+       the lossy plane and carries the flag.
+   * - Disable between planes
+     - The aligner blocks a start while the enable change and the flush are
+       pending, so the next plane omits the lane. Its rows are partial in
+       every lane, so no object closes without the flag.
+   * - Lane 0 and lane 3
+     - The seam stitcher compares a seam only once both sides are marked, so
+       a seam whose other side never comes does not hold the plane end.
+   * - Labeler busy or m_axis_tready low while the row end waits
+     - The row end stays in the lane queue until the lane is cleared, so the
+       plane is lossy, as the window allows. Release 2.0 ended such planes
+       with the flag clear.
+   * - Disable while two to four planes are queued
+     - No queued plane has had a row end taken, so each is left and lossy.
+       Starts stop once the enable change is seen.
+   * - Two lanes leaving
+     - Each LANE_CTRL access addresses one lane, so two enables never fall
+       in one cycle at the partitions, but the start-cycle delay of row 39
+       can bring two falls into one arbiter cycle, which the lane-set masks
+       take.
+   * - Core reset, CTRL.realign and flush
+     - A core reset clears the plane queue and every flag. A realign ends no
+       plane, and the rows of planes started before it are still sent.
+   * - Plane numbers after the re-enable
+     - Numbering restarts at the flush, so an old and a new plane can have
+       the same number while both are queued. Closes take the flag of the
+       plane end before them, not of a plane number.
+   * - Records flagged beyond the rule
+     - The whole plane is marked, so objects of the other lanes that close
+       at its end carry the flag, as for every lossy plane.
+

@@ -402,18 +402,28 @@ Shear write across a seam           A SHEAR write makes the lane's rows partial 
                                     whose count, sum and x_max are too small,
                                     with the lossy flag set. Release 1.0 left the
                                     flag clear there.
-Lane disabled within a plane        A lane disabled after a plane has started      nothing, the record's lossy
-                                    drops out of that plane, which ends on the     flag stays clear
-                                    other lanes without the lossy flag. An object
-                                    of that lane closes there with its runs of
-                                    the plane lost.
+Lane disabled within a plane        A lane disabled before the run arbiter takes   record bit 127 (lossy)
+                                    its end-of-row record leaves that plane and
+                                    every queued plane started with it, which end
+                                    on the other lanes and are lossy. A disable
+                                    close to a row end may go either way
+                                    (specification, section 18.2). Release 2.0
+                                    and earlier left the flag clear there.
+Lane reset at a start decision      A lane reset that reaches the lane within      nothing, the record's lossy
+                                    about two cycles of a start decision makes     flag stays clear once the
+                                    the lane drop that start. The plane waits for  partial planes have passed
+                                    the lane's next row end, and from then on its
+                                    runs count one plane early until the next
+                                    disable or core reset. Open in release 2.1
+                                    (design review, row 43).
 =================================== ============================================== ==============================
 
 The lane format and the label bound are given in the Volume Assembler
 Specification, sections 2 and 4.4, and the errors and their counters in its
-section 7. A host that disables a lane during imaging should treat the
-records of objects present in that lane's last plane as possibly
-incomplete.
+section 7. From release 2.1 a disable within a plane marks the planes that
+the lane leaves, so the records of objects in them carry the lossy flag. A
+host that resets a lane during imaging should disable and enable the lane
+afterwards, which realigns it (design review, row 43).
 
 ==================
 13 Hand-off views
@@ -552,8 +562,9 @@ level also carries spare cells for metal-only ECOs: groups named
 buffer, AOI and OAI) with their inputs on tie-low cells ``spare_N_tieK``,
 20 groups in each partition and 60 in the top, spread over each level's
 logic so that no logic cell is more than 150 um from the centre of a group.
-The spare flops are held in reset and are on no scan chain and no clock
-tree.
+A free spare flop is held in reset and is on no scan chain and no clock
+tree. Release 2.1, a functional ECO, puts no spare to use (specification,
+section 18.3).
 
 Release 2.0's constraints, the partition's and the top's
 (``constraints/volume_assembler_lp_*.sdc``), limit the slew on every clock

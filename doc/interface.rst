@@ -264,7 +264,9 @@ Offset Register             Bits      Content and side effects
                                       enabled lane hunts for a line, and its rows are
                                       partial for the next seven lines. A disabled lane
                                       finishes the line it is writing, clears its run
-                                      queue at once and sends nothing.
+                                      queue at once and sends nothing. From release 2.1
+                                      every plane whose end-of-row record of the lane
+                                      the run arbiter has not yet taken is lossy.
 0x01   THRESHOLD            11:0      a pixel is on when it is greater than this value.
                                       A write applies from the next pixel compared.
 0x02   SHEAR0 to SHEAR7     4j+2:4j   shear of group 8n + j in SHEARn, j = 0 to 7, in
@@ -416,6 +418,10 @@ a line runs                              line in progress finishes. Realignment 
                                          the next equal tags.
 A lane enabled in the cycle after a      The lane is not started with that line. The change
 start decision                           of the enabled set then flushes and realigns.
+A lane disabled close to its             The plane may or may not be lossy, within the
+end-of-row record (release 2.1)          window of the specification, section 18.2. A lane
+                                         enabled again before the planes it left end stays
+                                         out of them.
 A row still being sent when the next     The row is abandoned. Its queued runs are dropped,
 line starts                              its end-of-row record is sent with truncated set,
                                          and TRUNCATE_COUNT counts it.

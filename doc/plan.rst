@@ -368,7 +368,9 @@ lanes started into a queue of four planes, and the head of that queue is the
 current plane. An end-of-row record marks its lane done, and its truncated or
 partial flag marks the plane lossy. Runs are granted round robin among the
 lanes that take part and are not yet done, one item per cycle. Once every such
-lane is done, a plane-end item follows.
+lane is done, a plane-end item follows. A lane disabled before its end-of-row
+record is taken leaves the plane and every queued plane started with it, and
+each plane that it leaves is lossy (section 18.1).
 
 The run lists in u_row_a and u_row_b swap at each plane end. Lane k owns
 addresses 64k to 64k+63, and an entry holds the start column in bits 7:0, the
@@ -543,7 +545,8 @@ difference is added), and the flags are ORed. Ages are taken modulo 256 from the
 plane of the operation.
 
 A plane is lossy when one of its end-of-row records is marked truncated or
-partial, or one of its runs found no free label. A partial row sends no runs,
+partial, one of its runs found no free label, or a lane that took part in it
+was disabled before its end-of-row record was taken (section 18.1). A partial row sends no runs,
 so an object that reaches into it loses that part of the plane. Truncation is
 known only at the plane's end, so the accumulator keeps the lossy flags of the
 last four planes and applies them to an object at its next update, merge or
@@ -562,7 +565,8 @@ object that lies wholly in other lanes of a plane with a partial row carries
 the flag as well. After a reset, an enable or a realign the first planes are
 partial, so every object that starts in the first full plane carries the flag.
 Release 1.0 counted no partial row as lossy and marked neither an object closed
-by a lossy plane nor one started after it.
+by a lossy plane nor one started after it. Releases before 2.1 did not mark a
+plane that a lane left.
 
 For an object that spans more than 256 planes, overflow is set and plane_first,
 plane_last and moment_p are not meaningful, because ages are taken modulo 256.
@@ -1448,13 +1452,16 @@ diagonal of its core, 252 um from the farthest logic, and left the top's
 286 um from a strip beside a partition. Each group holds a reset scan flop
 (sg13g2_sdfrbpq_1), a two-input multiplexer, NAND, NOR, inverter, buffer,
 AOI and OAI, named ``spare_GROUP_KIND``, with every input on one of three
-tie-low cells (``spare_GROUP_tieN``, at most eight pins each). The flop is
-held in reset and joins no scan chain or clock tree. The spares are placed
-after global placement and count in a row of their own in the cell-count
-report. Since their clock pins are tied, the timer reports them as
+tie-low cells (``spare_GROUP_tieN``, at most eight pins each). A free
+flop is held in reset and joins no scan chain or clock tree. The spares are
+placed after global placement and count in a row of their own in the
+cell-count report, which also gives the spares in use and left by kind.
+Since the clock pins of free spare flops are tied, the timer reports them as
 unclocked: the read-back of the hand-off SDC passes that warning only when
-its pins are exactly the clock pins of every spare flop of the level, and
-the scan-shift check leaves them out of its chain count.
+its pins are exactly the clock pins of the free spare flops of the level,
+and the scan-shift check leaves free spare flops out of its chain count.
+Section 18.3 says how a spare is put to use, and how the checks tell it
+from a free one.
 
 17.6 Outline, utilization and power
 -----------------------------------
@@ -1537,3 +1544,134 @@ cfg_req until cfg_ack falls, which waits for the core's acknowledge to fall.
 A proof would need both clocks and each reset alone in one model. The
 locked testbench's register accesses and its resets test (each reset alone
 in mid-traffic) stand in, and the run's summary keeps the top open.
+
+18 Release 2.1, a lane leaving a plane
+======================================
+
+Release 2.1 changes one rule of the top: a plane that loses a lane before
+the lane's end-of-row record is taken is lossy. The partition, every port,
+clock, limit and the outline stay as in release 2.0, and the top keeps
+release 2.0's partition views. The change is built as ECO 2 of release
+2.0's routed top and signed off as ``volume_assembler_eco2``. It was
+planned as a metal-only ECO on the top's spare cells, and is a functional
+one, with new cells, for the reasons given in section 18.3. Its RTL, model and test changes are the patches
+in ``eco/volume_assembler_eco2/``, applied in name order after
+``revision/lp/``.
+
+18.1 Rule
+---------
+
+The rule is judged in the run arbiter, which keeps the planes. A lane takes
+part in a plane when it is in the set of lanes started with it. Such a lane
+leaves the plane when it is disabled before the arbiter has taken its
+end-of-row record for that plane, whether the record was still in the
+partition or queued in the arbiter. A plane that a lane leaves is lossy, and
+the flag reaches objects as for every lossy plane (section 5). A disable
+after the arbiter took the lane's end-of-row record, or between planes,
+marks nothing.
+
+The arbiter applies the rule to the current plane and to every queued plane
+at once, since a queued plane has had no record taken yet, and to a plane
+pushed in the cycle of the leave. A start decided up to three cycles before
+the partition's enable falls still lists the lane, which then ignores it
+and never sends that row, so such a plane is left too. A lane that leaves a
+plane stays out of it, and out of every other plane it was started in,
+also when it is enabled again while those planes are open or queued.
+Its records after the realign therefore count only for planes started
+later, and the planes that it left still end on the remaining lanes. When
+the lane that leaves is the last one that the plane waits for, the plane
+ends in the same cycle, and its plane-end item already carries the flag.
+
+Release 2.0 and earlier took a plane's lanes as those started with it and
+still enabled. A lane disabled within a plane dropped out of it without
+marking it, and a lane enabled again before the plane ended rejoined it, so
+that its next end-of-row record after the realign was taken for that plane.
+From then on the lane's records counted one plane early, its runs of plane
+n being issued with the other lanes' plane n − 1, until the next disable or
+core reset.
+
+18.2 Window
+-----------
+
+A disable reaches the partition and the arbiter on different cycles, so a
+disable close to a lane's end-of-row record can go either way. Cycles are
+counted at core_clk. Let D be the cycle in which the partition's
+lane_enabled output falls, and R the cycle in which the partition shows the
+lane's end-of-row record for the plane at its run port (run_valid and
+run_last high). The partition's enable register falls one cycle before D
+and stops run_valid from D on. The arbiter sees the fall in D + 1 through
+the aligner's register, or in D + 2 when a start is decided in D, since in
+that cycle the register holds the aligner's captured set. A record shown in
+R is taken by the arbiter no earlier than R + 2 and only while it sees the
+lane enabled. The outcomes are listed below, with W the cycles that the
+record waits in the arbiter's lane queue beyond those two.
+
+========================================== =====================================
+Condition                                  Outcome
+========================================== =====================================
+R >= D − 1, or the record is never shown    the plane is lossy, but for R = D − 1
+                                           with a start decided in D and W = 0
+R <= D − 2 − W                              the plane is not lossy
+D − 2 − W < R <= D − 2                      either, decided by the lane queue
+========================================== =====================================
+
+W counts every cycle from the record's entry in the lane queue to its take:
+runs of the lane ahead of it, cycles in which the labeler takes no item
+(closes, walks over several entries, seam unions, the two-cycle plane end)
+and the time that an earlier plane stays open. With a current plane whose
+items are taken as they are offered, three runs ahead of the record are
+each granted within four cycles, so W is at most 12. Otherwise W has no
+fixed bound, and the window widens with it.
+
+From the host's side, D follows the cfg_clk edge that samples the
+LANE_CTRL write by the register port's synchronizer, the top's request to
+the lane and the lane's own register (section 8, and the interface
+specification, section 5). A lane sends its end-of-row record for plane P
+from a + 5 after line P + 1 starts, for a partial row, to about a + 80 for
+a full row with run_ready high, and up to the row's deadline when its runs
+are held (section 3.3). A host can therefore place a disable well away from
+a row end only with knowledge of the line timing.
+
+18.3 ECO
+--------
+
+ECO 2 starts from release 2.0's final top database. The logic difference
+between the synthesized netlist of the patched RTL and release 2.0's
+netlist is found by simulating both with the same random values on every
+register, macro and port, which match by name. A changed register input
+that is one gate of its present net and another net of the layout takes
+that gate. Otherwise the smallest set of the new netlist's gates that
+rebuilds the changed registers' inputs from nets that the layout already
+has is copied. The change adds four registers (plane_left), changes the
+inputs of the sixteen lane bits of the plane queue and of the lossy bit of
+the two output entries, and needs 70 gates.
+
+Release 2.1 was planned as a metal-only ECO on the spare cells of section
+17.5, and is built as a functional one, with new cells in free sites as
+ECO 1 was, so it needs new base-layer masks. Mapped onto the spare kinds,
+the patch needs 87 cells, and the groups within 350 um of the run arbiter
+hold 54. Its cells then stand 150 to 1,000 um apart and drive those wires
+from the smallest cells, and existing nets of the arbiter drive the
+patch's wires too. Five placements of the patch on the spares missed
+setup by 2.8 to 4.2 ns (runs/volume_assembler_eco2.rst). In the functional
+form each new cell stands in the free site nearest to the nets it joins.
+A layout net whose driver has less than 1.0 ns of setup slack reaches the
+patch through a new buffer beside that driver, and a net that the patch
+would take over the fanout limit of 8 gives its patch loads and its
+nearest load to a new buffer. No cell of release 2.0 is moved, resized or
+removed, only fill cells give way, and the changed nets are routed again
+on Metal2 and Metal3 as far as the router keeps them there.
+
+A spare cell is put to use as follows. A spare gate loses its tie
+connections and takes the nets of the mapped gate. NAND, NOR and the
+inverter also fit an AOI or OAI cell, and an AND, an AND with one input
+inverted or an OR fit the multiplexer, with the unused inputs left on the
+tie net. A spare flop put to use takes the clock leaf of the register bank
+that its RTL register belongs to, gated or not, and the reset of that
+register. It joins the top's scan chain of a flop on that clock leaf by
+metal: that flop's output drives its scan input, it drives the scan input
+that the flop drove, and its scan enable is a leaf of the scan enable's
+tree. Spare cells keep their names, and spare cells left free keep their
+inputs on their tie cells (section 17.5). The project's checks tell a spare
+in use from a free one by its connections: a clock pin or an input off the
+tie cells.
