@@ -420,10 +420,11 @@ endef
 SHIFT_VIEWS_SIGNED ?=
 shift_views_signed = $(and $(SHIFT_VIEWS_SIGNED),$($($(1)_LEVEL)_BLOCKS),$(filter shift,$(2)))
 
-# A layout folder is read back against the sign-off run of the same name
-# $(1) layout folder, $(2) mode, $(3) corner, $(4) SDC, $(5) report
+# A layout folder is read back against the sign-off run of the same name,
+# from its hand-off netlist unless another is given
+# $(1) layout folder, $(2) mode, $(3) corner, $(4) SDC, $(5) report, $(6) netlist
 handoff_readback = READBACK_LEVEL=$($(1)_LEVEL) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_SDC=$(4) \
-  READBACK_LIBS="$(call handoff_libs,$($(1)_LEVEL),$(3),$(2))" READBACK_NETLIST=$($(1)_VIEW_DIR)/$($(1)_LEVEL).v \
+  READBACK_LIBS="$(call handoff_libs,$($(1)_LEVEL),$(3),$(2))" READBACK_NETLIST=$(or $(6),$($(1)_VIEW_DIR)/$($(1)_LEVEL).v) \
   READBACK_SPEF=$($(1)_VIEW_DIR)/$($(1)_LEVEL)_$(3).spef READBACK_BLOCKS="$($($(1)_LEVEL)_BLOCKS)" \
   READBACK_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json \
   READBACK_SOURCE=$(call handoff_source,$($(1)_LEVEL),$(2)) \

@@ -20,6 +20,100 @@ if {[info exists ::env(COUNT_DEF)]} {
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Spare cells, free or in use
+# ----------------------------------------------------------------------------
+
+# A spare cell (spare_GROUP_KIND) is free while every pin it has connected
+# is on a net of the level's spare tie cells (spare_GROUP_tieN), and in use
+# once a metal-only ECO has moved one. Every input of a spare cell must stay
+# driven, and a spare cell in use must drive a load.
+proc signal_iterms {inst} {
+    lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set iterm
+    }
+}
+
+proc net_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc net_loaded {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] in {INPUT INOUT}} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_tie[0-9]+$} [$inst getName]]} {
+        foreach iterm [signal_iterms $inst] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set tie_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+
+# kind, its masters, cells in use and free
+set spare_kinds {}
+set spares_in_use {}
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_[0-9]+_([a-z]+)[0-9]*$} $name -> kind]} {
+        continue
+    }
+    set used 0
+    set loaded 0
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        set direction [[$iterm getMTerm] getIoType]
+        if {$net ne "NULL" && ![dict exists $tie_nets [$net getName]]} {
+            set used 1
+        }
+        if {$direction eq "INPUT" && $net eq "NULL"} {
+            lappend spare_faults $name "input $pin unconnected"
+        } elseif {$direction eq "INPUT" && ![net_driven $net]} {
+            lappend spare_faults $name "input $pin on [$net getName], which nothing drives"
+        } elseif {$direction eq "OUTPUT" && $net ne "NULL" && [net_loaded $net]} {
+            set loaded 1
+        }
+    }
+    if {$used && !$loaded} {
+        lappend spare_faults $name "in use, drives no load"
+    }
+    if {$used} {
+        dict set spares_in_use $name 1
+    }
+    if {![dict exists $spare_kinds $kind]} {
+        dict set spare_kinds $kind {{} 0 0}
+    }
+    lassign [dict get $spare_kinds $kind] masters in_use free
+    lappend masters [[$inst getMaster] getName]
+    dict set spare_kinds $kind [list [lsort -unique $masters] [expr {$in_use + $used}] [expr {$free + !$used}]]
+}
+
+# ----------------------------------------------------------------------------
 # Owner of each named cell
 # ----------------------------------------------------------------------------
 
@@ -46,7 +140,7 @@ proc kind_of {name master} {
         return "scan lockup latches"
     }
     if {[regexp {^spare_[0-9]+_} $name]} {
-        return "spare cells"
+        return [expr {[dict exists $::spares_in_use $name] ? "spare cells in use" : "spare cells"}]
     }
     if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
         return $unit
@@ -160,7 +254,7 @@ proc cone {inst direction} {
             set next_owner [dict get $owner $next]
             if {$next_owner in $through} {
                 set mask [expr {$mask | [cone $next $direction]}]
-            } elseif {$next_owner in {partition physical "scan lockup latches" "spare cells"}} {
+            } elseif {$next_owner in {partition physical "scan lockup latches" "spare cells" "spare cells in use"}} {
                 continue
             } else {
                 set mask [expr {$mask | [dict get $bit $next_owner]}]
@@ -262,7 +356,7 @@ set reach 0.0
 set farthest -
 if {[info exists ::env(COUNT_DEF)] && [llength $centres]} {
     foreach {inst unit} $owner {
-        if {$unit in {partition physical "spare cells" "clock tree" "port buffers"}
+        if {$unit in {partition physical "spare cells" "spare cells in use" "clock tree" "port buffers"}
             || [regexp {^(RM_|sg13g2_tie)} [dict get $master_of $inst]]} {
             continue
         }
@@ -288,6 +382,13 @@ puts $out "partitions\t[join [lsort $partitions] { }]"
 puts $out "spares\t[dict size $group_cells]\t[format %.1f $reach]\t$farthest"
 foreach unit [lsort [dict keys $counts]] {
     puts $out "unit\t$unit\t[join [dict get $counts $unit] \t]"
+}
+foreach kind [lsort [dict keys $spare_kinds]] {
+    lassign [dict get $spare_kinds $kind] masters in_use free
+    puts $out "spare_kind\t$kind\t[join $masters { }]\t$in_use\t$free"
+}
+foreach {name fault} $spare_faults {
+    puts $out "spare_fault\t$name\t$fault"
 }
 close $out
 puts "cell counts of $level from $source: [llength [$block getInsts]] instances"

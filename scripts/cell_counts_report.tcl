@@ -5,8 +5,10 @@
 source [file join [file dirname [file normalize [info script]]] report_table.tcl]
 
 set levels {lane_slice volume_assembler}
-set flow_rows {"clock tree" "port buffers" "scan lockup latches" "spare cells"}
+set flow_rows {"clock tree" "port buffers" "scan lockup latches" "spare cells" "spare cells in use"}
 set spare_reach 150.0
+set spare_kinds {flop mux nand nor inv buf aoi oai}
+set ties_per_group 3
 set failures {}
 
 # ----------------------------------------------------------------------------
@@ -37,6 +39,18 @@ proc read_counts {file} {
                 }
                 dict set counts [lindex $fields 1] [lrange $fields 2 4]
             }
+            spare_kind {
+                if {[llength $fields] != 5} {
+                    error "$file: line not understood: $line"
+                }
+                dict set header kinds [lindex $fields 1] [lrange $fields 2 4]
+            }
+            spare_fault {
+                if {[llength $fields] != 3} {
+                    error "$file: line not understood: $line"
+                }
+                dict lappend header faults [lrange $fields 1 2]
+            }
             default {
                 error "$file: line not understood: $line"
             }
@@ -48,6 +62,20 @@ proc read_counts {file} {
         }
     }
     return [list $header $counts]
+}
+
+# The spare kinds in the order of a group, then the ties and any other
+proc kind_order {first second} {
+    set order [concat $::spare_kinds tie]
+    set a [lsearch -exact $order $first]
+    set b [lsearch -exact $order $second]
+    if {$a < 0 && $b < 0} {
+        return [string compare $first $second]
+    }
+    if {$a < 0 || $b < 0} {
+        return [expr {$a < 0 ? 1 : -1}]
+    }
+    return [expr {$a - $b}]
 }
 
 # Cells, registers and macros summed over the units
@@ -88,6 +116,7 @@ set text [report_head $::env(REPORT_OUT) "synthesized and placed cells by unit" 
 set provenance {}
 set sections {}
 set section_number 0
+set spare_tables {}
 foreach level $levels {
     lassign [read_counts $::env(COUNT_DIR)/${level}_synth.tsv] synth_header synth
     lassign [read_counts $::env(COUNT_DIR)/${level}_final.tsv] final_header final
@@ -179,6 +208,48 @@ foreach level $levels {
             lappend failures "$level: $farthest is $reach um from the nearest spare group, over $spare_reach um"
         }
     }
+
+    # Spare cells by kind: one of each kind and three ties a group, and the
+    # free and used ones those of the unit table's two spare rows
+    set kinds [expr {[dict exists $final_header kinds] ? [dict get $final_header kinds] : {}}]
+    if {$groups > 0 && [dict size $kinds] == 0} {
+        lappend failures "$level: $groups spare groups, no spare cells counted by kind"
+    }
+    set kind_rows {}
+    set used_sum 0
+    set free_sum 0
+    foreach kind [lsort -unique -command kind_order [concat $spare_kinds tie [dict keys $kinds]]] {
+        lassign {{} 0 0} masters used free
+        if {[dict exists $kinds $kind]} {
+            lassign [dict get $kinds $kind] masters used free
+        }
+        set expected [expr {$kind eq "tie" ? $ties_per_group * $groups : $groups}]
+        if {$kind ni $spare_kinds && $kind ne "tie"} {
+            lappend failures "$level: spare cells of an unknown kind, $kind"
+        } elseif {$used + $free != $expected} {
+            lappend failures "$level: [expr {$used + $free}] spare cells of kind $kind in $groups groups,\
+                              $expected expected"
+        }
+        lappend kind_rows [list $kind [join [lmap master $masters {string cat ``$master``}] {, }] \
+                               [expr {$used + $free}] [expr {$kind eq "tie" ? "" : $used}] $free]
+        incr used_sum $used
+        incr free_sum $free
+    }
+    foreach {row figure} [list "spare cells" $free_sum "spare cells in use" $used_sum] {
+        set counted [expr {[dict exists $final $row] ? [lindex [dict get $final $row] 0] : 0}]
+        if {$counted != $figure} {
+            lappend failures "$level: $counted cells in the row $row, $figure by kind"
+        }
+    }
+    if {[dict exists $final_header faults]} {
+        foreach fault [dict get $final_header faults] {
+            lappend failures "$level [lindex $fault 0]: [lindex $fault 1]"
+        }
+    }
+    if {$groups > 0} {
+        lappend kind_rows [list total "" [expr {$used_sum + $free_sum}] $used_sum $free_sum]
+        dict set spare_tables $level $kind_rows
+    }
 }
 
 if {[info exists spare_rows]} {
@@ -192,6 +263,16 @@ if {[info exists spare_rows]} {
         their loads, sinks and pins put them."]
     append sections [rst_table {Level Groups "Farthest logic cell" "Distance (um)"} $spare_rows]
     append sections "\n\n"
+    append sections [paragraph "A spare cell is free while every pin that it has connected is on a
+        net of its level's spare tie cells, and in use once a metal-only ECO has moved one of them.
+        Each group holds one cell of each kind below and $ties_per_group tie cells. Every input of a
+        spare cell must be driven, and a spare cell in use must drive a load."]
+    foreach level [dict keys $spare_tables] {
+        set name [expr {$level eq "volume_assembler" ? "top" : "partition"}]
+        append sections [paragraph "The spare cells of the $name, ``$level``, are given below."]
+        append sections [rst_table {Kind Cell Placed "In use" Free} [dict get $spare_tables $level]]
+        append sections "\n\n"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -210,7 +291,11 @@ append text [paragraph "Cells are counted as the specification counts its sizes,
     that feeds it, or to the shared row where that is not one unit either, and a cell that
     feeds only ports goes to the level's own logic. The flow's clock buffers, port buffers and
     scan lockup latches have rows of their own, and its other buffers and ties are counted with
-    the units they serve. The reset synchronizer rows hold the buffer trees of their resets."]
+    the units they serve. The reset synchronizer rows hold the buffer trees of their resets.
+    Spare cells that a metal-only ECO has put to use are counted in the row spare cells in use
+    rather than with the unit whose logic they join, because a spare flop's clock, reset and
+    scan pins reach other units. The spare cells row holds the free spare cells and the tie
+    cells of every group."]
 append text "\n$sections"
 if {[llength $failures]} {
     append text "The report fails on the items below.\n\n"

@@ -160,11 +160,37 @@ set setup_text [string trim [sta::redirect_string_end]]
 
 # The spare flops of a level with spare cells (spare_N_flop) have their
 # clock pins tied low until a metal-only ECO uses them, so the timer finds
-# them unclocked. Those pins, and only those, are taken out of the warning
-# on unclocked pins, and only when every spare flop of the netlist is among
-# them; every other line still fails.
-set spare_flops [lsort [lmap cell [get_cells -quiet -hierarchical spare_*_flop] {get_full_name $cell}]]
-set spare_clocks [lsort [lmap name $spare_flops {string cat $name /CLK}]]
+# them unclocked. A spare flop is free while every pin it has connected is
+# on a net of the spare tie cells (spare_N_tieM), and in use once one has
+# left them. The clock pins of the free ones, and only those, are taken out
+# of the warning on unclocked pins, and only when every free spare flop of
+# the netlist is among them. A spare flop in use must be clocked, and every
+# other line still fails.
+proc on_spare_tie {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[regexp {(^|/)spare_[0-9]+_tie[0-9]+/[^/]+$} [get_full_name $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set free_flops {}
+set used_flops {}
+foreach cell [get_cells -quiet -hierarchical spare_*_flop] {
+    set free 1
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ni {{} NULL} && ![on_spare_tie $net]} {
+            set free 0
+        }
+    }
+    if {$free} {
+        lappend free_flops [get_full_name $cell]
+    } else {
+        lappend used_flops [get_full_name $cell]
+    }
+}
+set spare_clocks [lsort [lmap name $free_flops {string cat $name /CLK}]]
 set warnings {}
 foreach line [split $setup_text \n] {
     if {[regexp {^Warning: } $line]} {
@@ -178,17 +204,29 @@ foreach line [split $setup_text \n] {
     }
 }
 set setup_failed 0
+set unclocked {}
 foreach warning $warnings {
     lassign $warning heading pins
-    if {[regexp {unclocked register/latch pins} $heading] && [llength $spare_flops] > 0
+    if {[regexp {unclocked register/latch pins} $heading]} {
+        lappend unclocked {*}$pins
+    }
+    if {[regexp {unclocked register/latch pins} $heading] && [llength $free_flops] > 0
         && [lsort $pins] eq $spare_clocks
-        && [regexp {There (?:are|is) ([0-9]+) } $heading -> count] && $count == [llength $spare_flops]} {
-        result check_setup "$count unclocked pins, the clocks of the $count spare flops, tied" PASS
+        && [regexp {There (?:are|is) ([0-9]+) } $heading -> count] && $count == [llength $free_flops]} {
+        result check_setup "$count unclocked pins, tied clocks of the $count free spare flops" PASS
         continue
     }
     set setup_failed 1
     foreach line [lrange [concat [list $heading] $pins] 0 9] {
         result check_setup $line FAIL
+    }
+}
+foreach name [lsort $used_flops] {
+    if {"$name/CLK" in $unclocked} {
+        set setup_failed 1
+        result check_setup "$name in use, its clock pin unclocked" FAIL
+    } else {
+        result check_setup "$name in use and clocked" PASS
     }
 }
 if {!$setup_failed && [llength $warnings] == 0} {

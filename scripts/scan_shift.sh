@@ -22,19 +22,25 @@ done
 yosys -q -p "$liberty_args write_verilog -noattr $output/cells.v; write_verilog -noattr -blackboxes $output/macros.v" > "$output/cells.log" 2>&1
 
 # Scan flops expected in the chains: the level's own and those of every
-# partition instance it holds. Spare flops (spare_*) join no chain.
-count_flops() {
-    grep -E '^\s*sg13g2_sdf\w+\s' "$1" | grep -cvE '^\s*sg13g2_sdf\w+\s+\\?spare_' || true
-}
+# partition instance it holds. A spare flop (spare_*) counts once a
+# metal-only ECO has put it to use, and a free one joins no chain.
 top_netlist=${netlists[-1]}
-flops=$(count_flops "$top_netlist")
+top_counts=$(python3 "$scripts/scan_flops.py" "$top_netlist")
+read -r flops free spares <<< "$top_counts"
 if [ "${#netlists[@]}" -gt 1 ]; then
     partition_netlist=${netlists[0]}
     partition=$(grep -m1 -oE '^module \w+' "$partition_netlist" | awk '{print $2}')
     instances=$(grep -cE "^\s*$partition\s+\S+\s*\(" "$top_netlist" || true)
-    flops=$((flops + instances * $(count_flops "$partition_netlist")))
+    partition_counts=$(python3 "$scripts/scan_flops.py" "$partition_netlist")
+    read -r partition_flops partition_free partition_spares <<< "$partition_counts"
+    flops=$((flops + instances * partition_flops))
+    free=$((free + instances * partition_free))
+    if [ -n "$partition_spares" ]; then
+        spares="${spares:+$spares }$partition: $partition_spares"
+    fi
 fi
 echo "$level: $flops scan flops in ${netlists[*]}"
+echo "$level: spare flops in use ${spares:-none}, $free free ones left out"
 
 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
     --x-initial unique --x-assign unique \
