@@ -21,6 +21,7 @@ include tools/tools.mk
 -include mk/eco.mk
 -include mk/lp.mk
 -include mk/lp_runs.mk
+-include mk/eco2.mk
 
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PDK_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -13,6 +13,7 @@ netlist by the equivalence checker, so a chance match cannot pass unseen.
 """
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -148,6 +149,58 @@ class Netlist:
         return word
 
 
+def base_name(name):
+    return re.sub(r"\$_\w+_$", "", name)
+
+
+def rename_registers(new, layout):
+    """Give each new register the layout's name of the same register, where
+    only the flop type in the name differs."""
+    layout_names = {}
+    for name in layout.instances:
+        if layout.is_leaf_cell(name):
+            layout_names.setdefault(base_name(name), []).append(name)
+    renamed = {}
+    for name in list(new.instances):
+        if name in layout.instances or not new.is_leaf_cell(name):
+            continue
+        matches = layout_names.get(base_name(name), [])
+        if len(matches) == 1 and matches[0] not in new.instances:
+            renamed[name] = matches[0]
+    for old_name, new_name in renamed.items():
+        new.instances[new_name] = new.instances.pop(old_name)
+    for net, (name, pin) in list(new.driver.items()):
+        if name in renamed:
+            new.driver[net] = (renamed[name], pin)
+
+
+# One gate of a changed pin's present net and another net of the layout,
+# where the new function is exactly that: the pin keeps its cone and gains
+# one input, and nothing of the new netlist's cone is copied
+RESUBSTITUTIONS = (
+    ("sg13g2_and2_1", lambda o, w: o & w, lambda o, w: [("A", o), ("B", w)], "X"),
+    ("sg13g2_or2_1", lambda o, w: o | w, lambda o, w: [("A", o), ("B", w)], "X"),
+    ("sg13g2_nor2b_1", lambda o, w: o & ~w & ONES, lambda o, w: [("A", w), ("B_N", o)], "Y"),
+    ("sg13g2_nand2b_1", lambda o, w: (o | ~w) & ONES, lambda o, w: [("A_N", o), ("B", w)], "Y"),
+)
+
+
+def resubstitute(layout, new, by_value, name, pin, arguments):
+    present = layout.instances[name][1].get(pin)
+    if present is None or present.startswith("1'b"):
+        return None
+    old = layout.value(present)
+    wanted = new.value(new.instances[name][1][pin])
+    for master, function, pins, output in RESUBSTITUTIONS:
+        for word, nets in by_value.items():
+            if function(old, word) == wanted and word not in (0, ONES):
+                gate = arguments.prefix + "resub_" + re.sub(r"\W+", "_", f"{name}_{pin}").strip("_")
+                net = ("new", gate + "_net")
+                connections = pins(("old", [present]), ("old", nets[:arguments.candidates]))
+                return gate, master, sorted(connections) + [(output, net)]
+    return None
+
+
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
@@ -158,6 +211,14 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--candidates", type=int, default=24)
+    parser.add_argument("--base-names", action="store_true",
+                        help="pair registers by name without the $_ suffix of their flop type")
+    parser.add_argument("--ignore-pin", action="append", default=[],
+                        help="register pin left out of the comparison")
+    parser.add_argument("--layout-only", action="append", default=[],
+                        help="pattern of layout cells that the new netlist lacks by design")
+    parser.add_argument("--resubstitute", action="store_true",
+                        help="try each changed pin as one gate of its present net and one layout net")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -167,6 +228,8 @@ def main():
         read_liberty(path, cells)
     layout = Netlist(arguments.layout, cells)
     new = Netlist(arguments.new, cells)
+    if arguments.base_names:
+        rename_registers(new, layout)
 
     # layout nets by value; input ports count as nets of their own name
     by_value = {}
@@ -184,13 +247,14 @@ def main():
             continue
         layout_pins = layout.instances[name][1]
         for pin, net in sorted(pins.items()):
-            if new.is_output(name, pin):
+            if new.is_output(name, pin) or pin in arguments.ignore_pin:
                 continue
             if pin not in layout_pins or new.value(net) != layout.value(layout_pins[pin]):
                 changed.append((name, pin))
     removed = sorted(name for name in layout.instances
                      if layout.is_leaf_cell(name) and not layout.master(name).startswith(("sg13g2_dllrq", "sg13g2_antenna"))
-                     and name not in new.instances)
+                     and name not in new.instances
+                     and not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.layout_only))
 
     # gates copied from the new netlist down to nets the layout has
     gates = {}
@@ -240,7 +304,18 @@ def main():
         master, pins = new.instances[name]
         registers[name] = (master, [(p, nets[n] if new.is_output(name, p) else resolve(n, p in ("CLK", "RESET_B")))
                                     for p, n in sorted(pins.items())])
-    reconnect = [(name, pin, resolve(new.instances[name][1][pin])) for name, pin in changed]
+    reconnect = []
+    resubstituted = []
+    for name, pin in changed:
+        value = resubstitute(layout, new, by_value, name, pin, arguments) if arguments.resubstitute else None
+        if value is None:
+            value = resolve(new.instances[name][1][pin])
+        else:
+            gate, master, connections = value
+            gates[gate] = (master, connections)
+            value = connections[-1][1]
+            resubstituted.append(gate)
+        reconnect.append((name, pin, value))
 
     # ------------------------------------------------------------------------
     # Tcl lists for the layout, and the report
