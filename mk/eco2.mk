@@ -316,3 +316,46 @@ $(ECO2_REPORTS)/layers.txt: $(ECO2_DIR)/6_final.gds $(ECO2_START).gds scripts/gd
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $@.tmp > /dev/null
 	mv $@.tmp $@
 	@grep "^LAYERS" $@
+
+# ----------------------------------------------------------------------------
+# Testbench runs of the patched sources
+# ----------------------------------------------------------------------------
+
+# Every run of the block's testbench on the patched copy, dropout included,
+# built as lp-runs builds it and run with the sign-off's start options. The
+# run arbiter's white-box checks of dropout are built in here alone, since
+# the sign-off's bench reaches nothing inside the design.
+ECO2_RUNS_TESTS   ?= workload resets align labels topology backpressure lanes lossy reuse capture dropout
+ECO2_RUNS_DEFINES ?= -DARBITER_PROBES
+ECO2_RUNS_DIR      = $(ECO2_DIR)/runs
+
+.PHONY: eco2-runs eco2-runs-release
+
+eco2-runs: LP_RUNS_TESTS = $(ECO2_RUNS_TESTS)
+eco2-runs: LP_RUNS_FLAGS += $(ECO2_RUNS_DEFINES)
+eco2-runs: $(ECO2_SRC)/patched.sum $(LP_GATING_DIR)/cells.v
+	grep -q "task automatic test_dropout" $(ECO2_SRC)/tb/volume_assembler_tb.sv
+	$(call lp_runs_bench,$(ECO2_SRC),$(ECO2_RUNS_DIR)/bench)
+
+# Release 2.0's RTL with the ECO's model and testbench: dropout must fail
+# there, and every other run of the ECO's testbench must pass
+ECO2_RELEASE_SRC = $(ECO2_RUNS_DIR)/release/src
+$(ECO2_RELEASE_SRC)/patched.sum: $(LP_SRC)/patched.sum $(ECO2_PATCHES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(@D)/
+	for patch in $(filter-out %_rtl.patch,$(ECO2_PATCHES)); do \
+	  patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch > /dev/null || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	cd $(@D) && sha256sum rtl/*.sv tb/*.sv > patched.sum
+
+eco2-runs-release: $(ECO2_RELEASE_SRC)/patched.sum $(LP_GATING_DIR)/cells.v
+	rm -rf $(ECO2_RUNS_DIR)/release/bench && mkdir -p $(ECO2_RUNS_DIR)/release/bench
+	verilator $(LP_RUNS_FLAGS) $(ECO2_RUNS_DEFINES) -Mdir $(ECO2_RUNS_DIR)/release/bench/obj $(VERIF_MODELS) \
+	  $(LP_GATING_CELLS) $(call rtl_sources,$(ECO2_RELEASE_SRC)/rtl) $(ECO2_RELEASE_SRC)/tb/va_model.sv \
+	  $(ECO2_RELEASE_SRC)/tb/volume_assembler_tb.sv > $(ECO2_RUNS_DIR)/release/bench/build.log 2>&1 \
+	  || { tail -20 $(ECO2_RUNS_DIR)/release/bench/build.log; exit 1; }
+	$(ECO2_RUNS_DIR)/release/bench/obj/Vvolume_assembler_tb $(LP_RUNS_ARGS) +test=dropout \
+	  > $(ECO2_RUNS_DIR)/release/bench/dropout.log 2>&1 || true
+	grep -m 8 -E "^(BENCH|ERROR)" $(ECO2_RUNS_DIR)/release/bench/dropout.log
+	grep -q "^BENCH FAIL" $(ECO2_RUNS_DIR)/release/bench/dropout.log
+	! grep -q "^BENCH PASS" $(ECO2_RUNS_DIR)/release/bench/dropout.log

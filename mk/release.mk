@@ -44,7 +44,17 @@ SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence
                  eco1-checks eco1-readback eco1-reports shift-views-released
 LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_lp-final-equivalence \
                     lp-labeler-bench lp-gating lp-patch-check lp-runs-release signoff-lane_slice_lp \
-                    signoff-volume_assembler_lp lp-checks lp-readback lp-reports lp-images
+                    signoff-volume_assembler_lp lp-checks lp-readback lp-reports lp-images \
+                    eco2-handoff volume_assembler_eco2-final-equivalence eco2-patch-check eco2-runs \
+                    eco2-runs-release signoff-volume_assembler_eco2 eco2-checks eco2-readback eco2-reports \
+                    eco2-images eco2-layers lp-spare-cases
+
+# With RELEASE_BARS=1 the release bars of the configurations released since
+# the command refused --record with --release follow the recorded runs,
+# each in a run of its own
+RELEASE_BARS        ?=
+RELEASE_BAR_CONFIGS := lane_slice_lp volume_assembler_lp volume_assembler_eco2
+RELEASE_BAR_STEPS   := $(addprefix release-bars-,$(RELEASE_BAR_CONFIGS))
 
 signoff_sequence = for step in $(1); do \
                      start=$$(date +%s); \
@@ -53,16 +63,18 @@ signoff_sequence = for step in $(1); do \
                      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(BUILD)/signoff_steps/$$step.log)"; \
                    done
 
-signoff: handoff lp-sources
+signoff: handoff lp-sources eco2-sources
 	@rm -rf $(BUILD)/signoff_steps && mkdir -p $(BUILD)/signoff_steps; \
 	( $(call signoff_sequence,$(SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
 	( $(call signoff_sequence,$(LP_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/lp.tally & \
 	wait; \
-	cat $(BUILD)/signoff_steps/releases.tally $(BUILD)/signoff_steps/lp.tally; \
+	$(if $(RELEASE_BARS),( $(call signoff_sequence,$(RELEASE_BAR_STEPS)) ) > $(BUILD)/signoff_steps/release_bars.tally;) \
+	cat $(BUILD)/signoff_steps/*.tally; \
 	failed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^FAIL" || true); \
 	passed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^PASS" || true); \
-	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)) steps failed"; \
-	test $$failed -eq 0 -a $$passed -eq $(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS))
+	steps=$(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) $(if $(RELEASE_BARS),$(RELEASE_BAR_STEPS))); \
+	echo "make signoff: $$failed of $$steps steps failed"; \
+	test $$failed -eq 0 -a $$passed -eq $$steps
 
 # The released tops' scan shift mode timed by sign-off on the partition's
 # shift views: a timing run of each released layout with a configuration
@@ -86,3 +98,12 @@ signoff-lane_slice signoff-volume_assembler signoff-volume_assembler_eco1: signo
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$*.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$*.log
+
+# The release bars of one configuration, in a folder of their own, once its
+# recorded run is in place
+.PHONY: $(RELEASE_BAR_STEPS)
+$(RELEASE_BAR_STEPS): release-bars-%:
+	@mkdir -p $(BUILD)/release_bars
+	signoff run signoff/$*.toml --release --out $(BUILD)/release_bars/$* 2>&1 | tee $(BUILD)/release_bars/$*.log
+	@grep -q "^SIGNOFF PASS" $(BUILD)/release_bars/$*.log
+
