@@ -301,8 +301,7 @@ and the test or run that covers it, is listed in the table below.
        lossy, and the lane stays out of them when enabled again. ECO 1 had
        left it out because the reference model took an enable change between
        planes only.
-     - ``test=dropout`` and ``test=lanes`` with the model of release 2.1;
-       rows 39 to 46.
+     - ``test=dropout`` with the model of release 2.1; rows 39 to 48.
 
    * - 27
      - The integration notes (sections 12 and 13.1), the specification's section
@@ -598,7 +597,7 @@ while disabled). The partition, the labeler and the accumulator were not
 simulated in that bench.
 
 Rows 39 to 44 are the review's findings. Rows 45 and 46 come from building
-the change as an ECO.
+the change as an ECO, and rows 47 and 48 from writing its test.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +648,10 @@ the change as an ECO.
        every entry whose lane set holds the lane, and its next value ORed
        into the plane-end item's flag.
      - ``test=dropout``, the lane that leaves last in its plane, and a leave
-       while two planes are queued.
+       while two planes are queued. The plane-end item's flag in the cycle of
+       the leave is checked at the arbiter only by ``make eco2-runs``, whose
+       build of the testbench adds probes of the partitions' ports and the
+       arbiter; the sign-off bench sees the flag on the records.
    * - 42
      - The window took W as at most 12 cycles "with the labeler idle and
        m_axis_tready high". That holds only while the labeler takes an item
@@ -713,6 +715,26 @@ the change as an ECO.
      - A lane's bit in the current plane's set is cleared when its row end
        is taken, so a later disable finds it gone and marks nothing.
      - ``test=dropout``, the disable just after the row end is taken.
+   * - 47
+     - ``test=lanes`` disables lane 1 about 104 cycles after its row end, so
+       no plane is left there, and it passes on release 2.0's RTL as on
+       release 2.1's. It does not test the rule.
+     - low
+     - ``test=dropout`` places its disables by the rule's window instead.
+       ``test=lanes`` stays as released, since the testbench's patches add
+       lines only.
+     - ``test=dropout``.
+   * - 48
+     - A disable that lands two cycles or less after a start decision makes
+       the lane ignore that start while the line it is writing has no reader
+       until the flush, so its elastic buffer overflows and LANE_FLAGS
+       eb_overflow is set (seen with D at a + 2). Release 2.0 does the same,
+       and neither the specification nor the integration notes said so.
+     - low
+     - No change of the design. The flag is the overflow of section 7 and
+       marks a line that is lost anyway. ``test=dropout`` places its
+       disables at a + 3 or later.
+     - Documentation; ``test=dropout``.
 
 The cases below were worked through and did not fail under the rule,
 apart from the rows above.

@@ -573,3 +573,25 @@ the hand-off SDC of each mode and corner carries that limit on each clock.
 A chip that drives core_clk, the lane clocks or cfg_clk into the block
 should keep its own clock edges at the pins within the same limit; the
 block's trees meet it at the slow corner with 0.212 ns at worst.
+
+15 Release 2.1
+==============
+
+Release 2.1 is ECO 2 of release 2.0's top (specification, section 18). A
+lane disabled before the run arbiter has taken its end-of-row record for a
+plane leaves that plane and every queued plane started with it, and those
+planes are lossy, so the records of objects in them carry the lossy flag
+(section 12). Every port, clock, register and budget is release 2.0's, and
+the partition is release 2.0's, with its views in
+``build/lp/lane_slice/views/``.
+
+The top's views are built by ``make eco2-handoff`` into
+``build/lp/volume_assembler_eco2/views/`` under the names of section 13.1,
+read back by ``make eco2-readback``, with the reports of ``make
+eco2-reports`` in ``reports/volume_assembler_eco2/``. The top was made as a
+functional ECO with 85 new cells, so release 2.1 needs new masks for the
+base layers, Metal1 to Metal5 and Via1 to Via4 of the top
+(``reports/volume_assembler_eco2/layers.txt``); its TopVia and TopMetal
+layers are release 2.0's. The four new registers of the run arbiter joined the
+top's own chains, which therefore hold four flops more in all than section
+11 lists.

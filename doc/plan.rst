@@ -1623,14 +1623,16 @@ items are taken as they are offered, three runs ahead of the record are
 each granted within four cycles, so W is at most 12. Otherwise W has no
 fixed bound, and the window widens with it.
 
-From the host's side, D follows the cfg_clk edge that samples the
-LANE_CTRL write by the register port's synchronizer, the top's request to
-the lane and the lane's own register (section 8, and the interface
-specification, section 5). A lane sends its end-of-row record for plane P
-from a + 5 after line P + 1 starts, for a partial row, to about a + 80 for
-a full row with run_ready high, and up to the row's deadline when its runs
-are held (section 3.3). A host can therefore place a disable well away from
-a row end only with knowledge of the line timing.
+From the host's side, D follows the LANE_CTRL write through the register
+port's synchronizer, the top's request to the lane and the lane's own
+register (section 8, and the interface specification, section 5). In
+simulation D came 17 or 18 core cycles after the host raised cfg_req for
+the write, 13 to 15 after the cfg_clk edge that sampled it. A lane sends
+its end-of-row record for plane P at a + 5 after line P + 1 starts for a
+partial row, from a + 88 for a full row with run_ready high, and up to the
+row's deadline when its runs are held (section 3.3). A host can therefore
+place a disable well away from a row end only with knowledge of the line
+timing.
 
 18.3 ECO
 --------
