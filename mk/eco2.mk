@@ -172,7 +172,7 @@ eco2-checks: eco2-handoff
 # ECO does, so every check must pass on it.
 SPARE_CASE_LAYOUT ?= $(BUILD)/volume_assembler
 SPARE_CASES       ?= $(CHECKS)/cases/spares
-SPARE_READBACK     = $(volume_assembler_READBACK_DIR)/spare_case
+SPARE_READBACK     = $(BUILD)/volume_assembler/readback/spare_case
 SPARE_COUNT_CASE   = $(REPORT_BUILD)/cases/spare_cells
 
 $(SPARE_CASES)/%.v: $(SPARE_CASE_LAYOUT)/6_final.odb scripts/fault_netlist.tcl tests/cases/%.tcl \
@@ -206,8 +206,8 @@ check-scan-shift-spare-case: $(FLAT_INPUTS) $(SCAN_SOURCES) scripts/scan_flops.p
 
 # The same spare flop chained with its clock left tied must fail the
 # read-back of the top's hand-off SDC, and clocked it must pass
-handoff-readback-spare-case: $(volume_assembler_VIEW_DIR)/volume_assembler_func_slow.sdc \
-    $(volume_assembler_VIEW_DIR)/volume_assembler_slow.spef $(HANDOFF_SIGNOFF)/volume_assembler/report.json \
+handoff-readback-spare-case: $(BUILD)/volume_assembler/views/volume_assembler_func_slow.sdc \
+    $(BUILD)/volume_assembler/views/volume_assembler_slow.spef $(HANDOFF_SIGNOFF)/volume_assembler/report.json \
     scripts/handoff_readback.tcl $(SPARE_CASES)/spare_flop_chained.v $(SPARE_CASES)/spare_flop_unclocked.v
 	@mkdir -p $(SPARE_READBACK)
 	$(call handoff_readback,volume_assembler,func,slow,$<,$(SPARE_READBACK)/chained.rpt,$(SPARE_CASES)/spare_flop_chained.v)
@@ -270,7 +270,7 @@ ECO2_LEVELS   = $(LP_BUILD)/eco2_levels
 .PHONY: eco2-reports eco2-images
 eco2-reports: eco2-checks
 	$(eco2_make) eco1-reports ECO1_REPORTS=$(ECO2_REPORTS) ECO1_REPORT_BUILD=$(LP_BUILD)/reports_eco2 \
-	  ECO1_RUN=$(ECO2_RUN) REPORT_RUN_lane_slice=$(LP_RUN_lane_slice)
+	  ECO1_RUN=$(ECO2_RUN) ECO1_REPORT_GOAL=eco2-reports REPORT_RUN_lane_slice=$(LP_RUN_lane_slice)
 	rm -rf $(ECO2_LEVELS) && mkdir -p $(ECO2_LEVELS)
 	ln -s ../lane_slice $(ECO2_LEVELS)/lane_slice
 	ln -s ../$(ECO2) $(ECO2_LEVELS)/volume_assembler

@@ -37,11 +37,12 @@ reports:
 ECO1_RUN          ?= va-24
 ECO1_REPORTS      ?= reports/volume_assembler_eco1
 ECO1_REPORT_BUILD ?= $(BUILD)/reports_eco1
+ECO1_REPORT_GOAL  ?= eco1-reports
 
 eco1-reports:
 	$(MAKE) --no-print-directory reports REPORT_TARGETS="report-gray-bus report-occupancy" $(ECO1_SETTINGS) \
 	  REPORTS=$(ECO1_REPORTS) REPORT_BUILD=$(ECO1_REPORT_BUILD) REPORT_RUN_volume_assembler=$(ECO1_RUN) \
-	  REPORT_GOAL=eco1-reports REPORT_PATCHES=eco OCCUPANCY_RTL=$(ECO1_SOURCES)/rtl OCCUPANCY_TESTS=$(ECO1_SOURCES)/tb
+	  REPORT_GOAL=$(ECO1_REPORT_GOAL) REPORT_PATCHES=eco OCCUPANCY_RTL=$(ECO1_SOURCES)/rtl OCCUPANCY_TESTS=$(ECO1_SOURCES)/tb
 
 # ----------------------------------------------------------------------------
 # Gray buses, flat on the routed layouts
