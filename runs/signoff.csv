@@ -184,6 +184,44 @@ volume_assembler_eco1,setup_slack_ns,0.194593
 volume_assembler_eco1,synth_cells,40370
 volume_assembler_eco1,timed_endpoints,40560
 volume_assembler_eco1,wire_length_um,3.38864e+06
+volume_assembler_eco2,bench_cycles,20443
+volume_assembler_eco2,bench_eb_max_occupancy_lane0,3
+volume_assembler_eco2,bench_eb_max_occupancy_lane1,1
+volume_assembler_eco2,bench_eb_max_occupancy_lane2,1
+volume_assembler_eco2,bench_eb_max_occupancy_lane3,1
+volume_assembler_eco2,bench_eb_min_occupancy_lane0,0
+volume_assembler_eco2,bench_eb_min_occupancy_lane1,0
+volume_assembler_eco2,bench_eb_min_occupancy_lane2,0
+volume_assembler_eco2,bench_eb_min_occupancy_lane3,0
+volume_assembler_eco2,bench_eb_overflow_lane0,0
+volume_assembler_eco2,bench_eb_overflow_lane1,0
+volume_assembler_eco2,bench_eb_overflow_lane2,0
+volume_assembler_eco2,bench_eb_overflow_lane3,0
+volume_assembler_eco2,bench_eb_underflow_lane0,0
+volume_assembler_eco2,bench_eb_underflow_lane1,0
+volume_assembler_eco2,bench_eb_underflow_lane2,0
+volume_assembler_eco2,bench_eb_underflow_lane3,0
+volume_assembler_eco2,bench_lane_skew_words,61.9
+volume_assembler_eco2,bench_pixels_per_cycle,3.907
+volume_assembler_eco2,bench_rows_truncated_at_132_labels,3
+volume_assembler_eco2,bench_runs_per_cycle,0.977
+volume_assembler_eco2,bench_skew_63_words_measured,62.9
+volume_assembler_eco2,bench_skew_64_words_measured,63.9
+volume_assembler_eco2,bench_skew_65_words_measured,64.9
+volume_assembler_eco2,cell_area_um2,906968
+volume_assembler_eco2,core_area_um2,5.54396e+06
+volume_assembler_eco2,die_area_um2,5.60085e+06
+volume_assembler_eco2,excepted_endpoints,190
+volume_assembler_eco2,exceptions,16
+volume_assembler_eco2,hold_slack_ns,0.122371
+volume_assembler_eco2,max_delays_ns,8
+volume_assembler_eco2,own_power_mw,18.7012
+volume_assembler_eco2,period_ns,7.518
+volume_assembler_eco2,power_mw,87.8565
+volume_assembler_eco2,setup_slack_ns,0.370488
+volume_assembler_eco2,synth_cells,37273
+volume_assembler_eco2,timed_endpoints,41132
+volume_assembler_eco2,wire_length_um,3.68276e+06
 volume_assembler_lp,bench_cycles,20443
 volume_assembler_lp,bench_eb_max_occupancy_lane0,3
 volume_assembler_lp,bench_eb_max_occupancy_lane1,1

@@ -195,7 +195,30 @@ each level (``lp_06_release_bars.rst``), in the development build and
 byte for byte from a clean checkout of ``37c1604``, and signed off there
 with ``--record`` and then at the release bars: both pass.
 
-4. Files
+4. Release 2.1
+==============
+
+Runs va2-18 to va2-23 are ECO 2 of release 2.0's top, on va2-17's final
+database (``volume_assembler_eco2.rst``). Runs va2-18 to va2-22 are the
+metal-only attempts on the spare cells, each stopped at the ECO stage
+after its routes and timing; va2-23 is the functional ECO, release 2.1.
+Slack is the flow's own func slow figure of the ECO stage, and sign-off's
+worst over both modes and corners where it ran.
+
+.. table::
+
+   ======  ===============================  =====================  ======  =======  ========  ===  ========
+   Run     Record                           Stage reached          WNS ns  Hold ns  Overflow  DRC  Area um2
+   ======  ===============================  =====================  ======  =======  ========  ===  ========
+   va2-18  ``volume_assembler_eco2.rst``    metal-only ECO, timing -3.268  +0.263   0         0    n/a
+   va2-19  ``volume_assembler_eco2.rst``    metal-only ECO, timing -4.231  +0.263   0         0    n/a
+   va2-20  ``volume_assembler_eco2.rst``    metal-only ECO, timing -3.901  +0.262   0         0    n/a
+   va2-21  ``volume_assembler_eco2.rst``    metal-only ECO, timing -2.903  +0.259   0         0    n/a
+   va2-22  ``volume_assembler_eco2.rst``    metal-only ECO, timing -2.843  +0.260   0         0    n/a
+   va2-23  ``volume_assembler_eco2.rst``    sign-off, PASS         +0.370  +0.122   0         0    906,968
+   ======  ===============================  =====================  ======  =======  ========  ===  ========
+
+5. Files
 ========
 
 ``lane_slice_routed.png`` and ``volume_assembler_routed.png`` are written
