@@ -207,7 +207,7 @@ check-scan-shift-spare-case: $(FLAT_INPUTS) $(SCAN_SOURCES) scripts/scan_flops.p
 # The same spare flop chained with its clock left tied must fail the
 # read-back of the top's hand-off SDC, and clocked it must pass
 handoff-readback-spare-case: $(BUILD)/volume_assembler/views/volume_assembler_func_slow.sdc \
-    $(BUILD)/volume_assembler/views/volume_assembler_slow.spef $(HANDOFF_SIGNOFF)/volume_assembler/report.json \
+    $(BUILD)/volume_assembler/views/volume_assembler_slow.spef $(BUILD)/signoff/volume_assembler/report.json \
     scripts/handoff_readback.tcl $(SPARE_CASES)/spare_flop_chained.v $(SPARE_CASES)/spare_flop_unclocked.v
 	@mkdir -p $(SPARE_READBACK)
 	$(call handoff_readback,volume_assembler,func,slow,$<,$(SPARE_READBACK)/chained.rpt,$(SPARE_CASES)/spare_flop_chained.v)
