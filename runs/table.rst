@@ -215,7 +215,7 @@ worst over both modes and corners where it ran.
    va2-20  ``volume_assembler_eco2.rst``    metal-only ECO, timing -3.901  +0.262   0         0    n/a
    va2-21  ``volume_assembler_eco2.rst``    metal-only ECO, timing -2.903  +0.259   0         0    n/a
    va2-22  ``volume_assembler_eco2.rst``    metal-only ECO, timing -2.843  +0.260   0         0    n/a
-   va2-23  ``volume_assembler_eco2.rst``    sign-off, PASS         +0.370  +0.122   0         0    906,968
+   va2-23  ``volume_assembler_eco2.rst``    release, PASS          +0.370  +0.122   0         0    906,968
    ======  ===============================  =====================  ======  =======  ========  ===  ========
 
 5. Files

@@ -125,7 +125,8 @@ registers and the core reset's leaves, and each joins the chain of a flop
 on its leaf. The changed nets are routed again on Metal2 and Metal3.
 
 Sign-off of ``volume_assembler_eco2`` with ``--record`` gave SIGNOFF PASS
-with 31 checks passed. The table below gives its figures beside va2-17's
+with 31 checks passed, and ``signoff run --release`` then passed with 32,
+the record among them. The table below gives its figures beside va2-17's
 release run.
 
 =============================================  ====================  ====================
