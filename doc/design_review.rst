@@ -676,12 +676,10 @@ the change as an ECO, and rows 47 and 48 from writing its test.
        a flag once the partial planes have passed. The dropped start was
        found by reading the RTL; the shift that follows was simulated.
      - high
-     - Open. The fix is a change of the aligner and the rule of its own (a
-       started lane whose align_idle does not fall within the hold-off
-       leaves the plane), beyond the change of release 2.1, and is listed in
-       the integration notes, section 12.
-     - None yet. It needs a run that steps a lane reset cycle by cycle
-       across a start decision.
+     - Closed by release 2.2. The extractor begins a row at every start
+       that the lane receives while enabled, and a lane that loses its lock
+       flushes every lane (section 5, rows 49 to 51).
+     - ``test=lane_faults``
    * - 44
      - The specification described release 2.0's rejoin as one row end taken
        for the open plane. The lane in fact stays a plane early from then on,
@@ -780,4 +778,263 @@ apart from the rows above.
    * - Records flagged beyond the rule
      - The whole plane is marked, so objects of the other lanes that close
        at its end carry the flag, as for every lossy plane.
+
+========================================
+5 Review of the changes of release 2.2
+========================================
+
+Release 2.2 mends two faults in the handling of lost lines. A lane reset in
+the cycles around a start decision shifts the lane's runs by one plane, and
+lines that every enabled lane loses together lead to no flush, so the plane
+numbers skip and the objects across the loss keep the lossy flag clear. The
+mend of both was reviewed as an architecture change before its RTL was
+written, against the specification's sections on alignment, plane
+numbering, the lossy flag and resets, and against release 2.1's RTL of the
+partition's front end, extractor and alignment ports, the lane aligner and
+the run arbiter. The cases below were worked by reading the RTL cycle by
+cycle. Cycles are counted at core_clk, with S the cycle in which the aligner
+decides a start and X the first cycle in which the lane's read side is held
+in reset.
+
+Rows 49 to 59 are the review of the lost-line mend. Rows 60 to 63 review the
+third mend, which asserts a lane reset on the core side of the partition's
+front end at core_clk edges only, against the partition's RTL of the
+elastic buffer, the front end and the logic that core_rst_n alone resets,
+and against the kit's Liberty for the SRAM's setup and hold windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 49
+     - The aligner decides on lane status two cycles old, and the lane's
+       unpacker takes the start in S + 2. A lane reset with X from S − 1 to
+       S + 2 clears the lane's tag, so the unpacker drops align_start, and
+       the extractor, which took its row start from the unpacker, begins no
+       row. The lane stays in the plane's set at the run arbiter and never
+       sends that row end. The plane waits for the lane's first row end
+       after the realign, and from then on every row end of the lane is
+       taken one plane late, so its runs of plane n are issued with the
+       other lanes' plane n − 1, with lossy clear once the partial planes
+       have passed, until the next disable or core reset (row 43).
+     - high
+     - The extractor begins a row at every align_start that the lane
+       receives while enabled, whether or not the unpacker takes it. Every
+       lane started with a plane then sends its row end for it, unless it
+       is disabled first, which release 2.1's leave rule covers. LINE_COUNT
+       still counts the starts that the unpacker takes.
+     - ``test=lane_faults``
+   * - 50
+     - The aligner flushes on CTRL.realign, an enable change, an underflow,
+       a skew error or a tag mismatch. A lane that returns to HUNT after a
+       lane reset, a framing error or an elastic buffer overflow is noticed
+       only through the other lanes' skew errors. When every enabled lane
+       loses the same lines (one lane enabled, lanes reset together, a
+       framing error in the same gap of every lane) the lanes relock on the
+       same marker and rule 4 starts them. No flush comes, no row is
+       partial, STATUS.aligned stays high, the objects across the lost lines
+       keep lossy clear and the plane numbers count one less for every line
+       lost, until the next flush.
+     - high
+     - The partition raises align_underflow while it is enabled and its
+       elastic buffer reports no lock, as well as for an underflow in the
+       current line. The lock falls with a lane reset, a framing error and
+       an overflow, so every line that an enabled lane loses raises the port,
+       and rule 1 flushes every lane without a count. The flush restarts the
+       line numbering and every lane's partial count, so the rows of the
+       seven lines after it are partial, the objects across the lost lines
+       carry the lossy flag, and plane numbers restart at the first start
+       after the flush.
+     - ``test=lane_faults``
+   * - 51
+     - Row 43 proposed that a started lane whose align_idle does not fall
+       within the hold-off leaves the plane. A reset with X from S + 3 to
+       the cycle of that check also shows align_idle high there, although
+       the unpacker took the start and the extractor began the row. That
+       row end still comes, and it would be taken for the next plane, which
+       is the shift of row 49 again. The idle output cannot tell a dropped
+       start from a line cut just after it.
+     - high
+     - Not adopted. With the fix of row 49 no plane waits for a lane that
+       was started, so no lane needs to leave one.
+     - Review only.
+   * - 52
+     - A flush when the agreed tag of a start is not the last started tag
+       plus one was weighed as a second check. The lane format gives the
+       tag no rule of succession (specification, section 2), so a sensor
+       whose tags do not count by one would be flushed at every line, and
+       the 8-bit tag wraps, so a loss of a multiple of 256 lines passes
+       unseen.
+     - low
+     - Not adopted. The lock report of row 50 covers every way in which the
+       block loses a line of an enabled lane, before the next start is
+       decided. Tags are still compared for equality only.
+     - Review only.
+   * - 53
+     - The lock report must reach the aligner before a start that depends
+       on the lost line. A lane reset clears the lock at once through the
+       read side's reset, and a framing error or an overflow reaches the
+       aligner about five cycles after the lane clock edge, through the
+       lock's synchronizer, the partition's output register and the
+       aligner's capture.
+     - low
+     - No change needed. A framing error comes in the gap before a marker,
+       and an overflow leaves the framer in HUNT, so the lane holds no tag
+       for a lost line and no start can include it. A line in progress that
+       misses words is finished with zeros, and the flush, which waits until
+       every lane is ready, restarts the partial count before the next start,
+       so that line is never extracted as a full row.
+     - ``test=lane_faults``
+   * - 54
+     - The row begun at a start that the unpacker dropped must not read the
+       ring as a full row. With X up to S + 2 the lane's reset is still held
+       when the extractor registers the row start in S + 3, because a lane
+       reset lasts at least 100 ns. The same holds for a reset in the last
+       eight columns of the line before the start, which cuts that line.
+     - medium
+     - No further change. The partition restarts the partial count while
+       its read side is in reset, so that row is partial, sends only its
+       end-of-row record with partial set, at a + 5, and the plane is lossy.
+     - ``test=lane_faults``
+   * - 55
+     - The lock report and the underflow share align_underflow, and the
+       aligner takes the port's rising edge. A loss of lock while the
+       underflow is high, or an underflow while the lane is unlocked, gives
+       no second edge.
+     - low
+     - No change needed. The first edge has set the flush pending. A flush
+       sent before a lock is lost in the last columns of the underflowing
+       line precedes every start after it, so the lines lost later fall
+       before the first start of the new numbering.
+     - Review only.
+   * - 56
+     - Release 2.1's leave rule and disables during a lock flush. A disable
+       lowers the lock report with the enable and so raises no edge. An
+       enable raises it in the same cycle as lane_enabled, since a disabled
+       lane is not locked, so the aligner sees one flush request. A lane
+       disabled within a line and enabled again before its framer leaves
+       the line stays locked, and one whose framer reaches HUNT raises the
+       report a few cycles after the enable's flush.
+     - low
+     - No change needed. The extractor takes a start only while the lane is
+       enabled, as before, so a lane disabled before its row end still
+       leaves the plane, within the window of the specification, section
+       18.2. A second flush comes before the lane holds a tag, so it ends no
+       plane and moves no start.
+     - ``test=dropout``; ``test=lane_faults``
+   * - 57
+     - One lane against all lanes. A reset of one lane must still flush
+       every lane. Lanes reset together report in the same cycles, are all
+       ready while their read sides are in reset, and may be released a few
+       lane cycles apart.
+     - low
+     - No change needed. align_flush goes to every lane. With every lane in
+       reset the flush is sent within the hold-off, a lane still in reset
+       drops the flush that its reset has already done, and its extractor
+       takes align_flush as a restart. A later edge of a lane released
+       later sets the flush pending again before any lane holds a tag.
+     - ``test=lane_faults``; ``test=resets``
+   * - 58
+     - One lane enabled. Every PHY relock, framing error and overflow of a
+       lone lane loses lines with no other lane to raise a skew error, so
+       release 2.1 never flushed there.
+     - high
+     - Covered by the fix of row 50. Each such event flushes, STATUS.aligned
+       falls, and the numbering restarts at the lane's first start after the
+       flush.
+     - ``test=lane_faults``
+   * - 59
+     - Counters and flags that the host reads. With release 2.1 a lane that
+       lost its lock alone gave one or two skew errors before the flush.
+     - low
+     - The lock flush is counted nowhere, as the other causes of rule 1.
+       SKEW_ERROR_COUNT no longer counts the lane's first line, since the
+       flush is pending before the other lanes' waiting words reach
+       DESKEW_DEPTH − 1. A skew error still follows when the other lanes
+       take the marker of the lane's probation line after the flush.
+       TAG_MISMATCH_COUNT and FRAMING_ERROR_COUNT are unchanged, and
+       LANE_FLAGS.eb_underflow is still set only by a word missing at the
+       unpacker, since the lock report goes to the aligner's port alone.
+     - ``test=lane_faults``; ``test=align``
+   * - 60
+     - A lane reset is asserted on the core side of the front end
+       asynchronously. ``elastic_buffer`` feeds core_rst_n & lane_rst_n to the
+       clear of ``u_front_reset``, so the read side of the elastic buffer, the
+       marker detect, the deskew FIFO, the unpacker and ``front_running`` clear
+       between core_clk edges. The logic they feed keeps running on
+       core_reset_n: the correction table port (grant, A_MEN, A_WEN, A_REN and
+       A_ADDR follow pixel_valid and pixel_column), LINE_COUNT and the
+       extractor through start_taken, the extractor's restart, the lane
+       registers' status and event inputs and the five align_* port registers.
+       A TABLE_DATA write waiting for the line gap can meet the macro's setup
+       or hold window (0.85 ns and 0.90 ns on A_WEN at slow). The word is then
+       lost, or written over the pixel column's entry or to a mixed address,
+       while table_done reports it written, and that column is mis-corrected
+       from then on without a flag. The crossing table of section 8 and the
+       sign-off reset rule described only the release, and a zero-delay run
+       shows no wrong data.
+     - high
+     - ``elastic_buffer`` takes lane_rst_n through a one-bit ``sync_bits`` on
+       core_clk (``u_lane_reset_sync``), cleared by core_rst_n alone, and feeds
+       its output ANDed with core_rst_n to ``u_front_reset``. The front end is
+       then cleared just after the second or third core_clk edge after
+       lane_rst_n falls, and released through ``reset_sync`` at the fourth or
+       fifth edge after it rises. core_rst_n still clears the front end
+       asynchronously, together with the logic it feeds. With test_mode high
+       the raw lane_rst_n passes, as in ``reset_sync``, so shift and capture
+       are unchanged. The lane_clk side and the ports are unchanged. The
+       minimum lane reset of 100 ns is 13 core cycles and covers the
+       synchronizer. After a core reset alone the front end is released two
+       core cycles after the rest of the partition and reads as in reset
+       meanwhile, with every lane disabled. Specification, sections 8, 9.1,
+       9.2 and 9.3.
+     - ``test=lane_faults``, its reset-edge check.
+   * - 61
+     - The lane side still clears at once, so for two or three core cycles
+       the read side runs behind a cleared write side. Its synchronizers can
+       take the write pointer's jump to zero, which is not a Gray step, and
+       the cleared overflow and framing toggles. When they resolve one cycle
+       ahead of ``u_lane_reset_sync`` the read side loads one entry and the
+       event registers set, and the front reset clears both before the next
+       edge, so the core_reset_n logic sees neither. Two cycles ahead would
+       need the lane side's clear to reach those first stages before
+       lane_rst_n reaches ``u_lane_reset_sync``, and a late resolution there.
+       It would set a false eb_overflow or framing flag, or show a wrong tag
+       at align_tag for one cycle.
+     - low
+     - No change. lane_rst_n reaches ``u_lane_reset_sync`` straight from the
+       pin, while the toggles and the pointer clear only after the lane's
+       ``reset_sync`` and the lane reset tree, so the order is the expected
+       one. No constraint enforces it.
+     - Review only. A zero-delay run cannot order two synchronizers.
+   * - 62
+     - The assertion now leaves ``u_lane_reset_sync`` on a core_clk edge and
+       reaches the core_reset_n logic through the clear of ``u_front_reset``,
+       the front reset tree, the clear-to-output arcs of the front-end flops
+       and the logic behind them, such as pixel_valid to A_WEN. It must settle
+       before the next edge. Sign-off checks recovery and removal, which time
+       the release only, and follows no path through a clear-to-output arc,
+       since preset and clear arcs are not enabled in its timing.
+     - medium
+     - Open. Sign-off's timing must include the assertion path, with preset
+       and clear arcs enabled, in func mode at both corners. The release is
+       timed as before.
+     - None yet.
+   * - 63
+     - The lane's align_* outputs now show a lane reset (align_tag_valid low,
+       align_idle high) in the third or fourth cycle after lane_rst_n falls
+       instead of the first. A start decided in between reaches the unpacker
+       before the clear, is taken, and is then lost with the line, which is
+       the case of row 43 at a later cycle.
+     - low
+     - No change of the partition. The aligner sees a lane reset only through
+       the align_* outputs, so its lane-fault rules must hold for a clear at
+       any cycle around a start decision.
+     - The lane alignment model, with a lane reset at any cycle around a
+       start. ``test=lane_faults``.
 
