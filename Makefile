@@ -22,6 +22,7 @@ include tools/tools.mk
 -include mk/lp.mk
 -include mk/lp_runs.mk
 -include mk/eco2.mk
+-include mk/r22.mk
 
 RTL_FILES ?= rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PDK_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref

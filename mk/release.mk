@@ -32,10 +32,11 @@ eco1-readback: $(ECO1_LAYOUT)-readback
 # through the same steps. Release 2.0 goes through them beside the frozen
 # releases, in a sequence of its own. Every step runs whatever the others
 # gave, and a miss fails the target. SIGNOFF_FLAGS passes options to the
-# sign-off runs, for example --record, and LP_SIGNOFF_FLAGS to release
-# 2.0's. The command refuses --record with --release, since a release run
-# compares its figures with the record: record first, then run the release
-# bars on their own.
+# sign-off runs, for example --record, LP_SIGNOFF_FLAGS to release 2.0's
+# and R22_SIGNOFF_FLAGS to release 2.2's, whose steps follow the frozen
+# releases' in their sequence. The command refuses --record with
+# --release, since a release run compares its figures with the record:
+# record first, then run the release bars on their own.
 SIGNOFF_FLAGS    ?=
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
@@ -48,12 +49,15 @@ LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_
                     eco2-handoff volume_assembler_eco2-final-equivalence eco2-patch-check eco2-runs \
                     eco2-runs-release signoff-volume_assembler_eco2 eco2-checks eco2-readback eco2-reports \
                     eco2-images eco2-layers lp-spare-cases
+R22_SIGNOFF_STEPS := r22-handoff lane_slice_r22-final-equivalence volume_assembler_r22-final-equivalence \
+                     r22-labeler-bench r22-patch-check r22-runs r22-runs-release signoff-lane_slice_r22 \
+                     signoff-volume_assembler_r22 r22-checks r22-readback r22-reports r22-images
 
 # With RELEASE_BARS=1 the release bars of the configurations released since
 # the command refused --record with --release follow the recorded runs,
 # each in a run of its own
 RELEASE_BARS        ?=
-RELEASE_BAR_CONFIGS := lane_slice_lp volume_assembler_lp volume_assembler_eco2
+RELEASE_BAR_CONFIGS := lane_slice_lp volume_assembler_lp volume_assembler_eco2 lane_slice_r22 volume_assembler_r22
 RELEASE_BAR_STEPS   := $(addprefix release-bars-,$(RELEASE_BAR_CONFIGS))
 
 signoff_sequence = for step in $(1); do \
@@ -63,16 +67,16 @@ signoff_sequence = for step in $(1); do \
                      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(BUILD)/signoff_steps/$$step.log)"; \
                    done
 
-signoff: handoff lp-sources eco2-sources
+signoff: handoff lp-sources eco2-sources r22-sources
 	@rm -rf $(BUILD)/signoff_steps && mkdir -p $(BUILD)/signoff_steps; \
-	( $(call signoff_sequence,$(SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
+	( $(call signoff_sequence,$(SIGNOFF_STEPS) $(R22_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
 	( $(call signoff_sequence,$(LP_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/lp.tally & \
 	wait; \
 	$(if $(RELEASE_BARS),( $(call signoff_sequence,$(RELEASE_BAR_STEPS)) ) > $(BUILD)/signoff_steps/release_bars.tally;) \
 	cat $(BUILD)/signoff_steps/*.tally; \
 	failed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^FAIL" || true); \
 	passed=$$(cat $(BUILD)/signoff_steps/*.tally | grep -c "^PASS" || true); \
-	steps=$(words $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) $(if $(RELEASE_BARS),$(RELEASE_BAR_STEPS))); \
+	steps=$(words $(SIGNOFF_STEPS) $(R22_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) $(if $(RELEASE_BARS),$(RELEASE_BAR_STEPS))); \
 	echo "make signoff: $$failed of $$steps steps failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
 
