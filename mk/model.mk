@@ -10,7 +10,8 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection off
 
 # each model must pass, and each variant with a rule removed must fail
 model: $(MODEL_DIR)/lane_align.pass $(MODEL_DIR)/labeler_pipeline.pass \
-       $(MODEL_DIR)/lane_align_no_skew_rule.fail $(MODEL_DIR)/labeler_pipeline_stale_fill.fail
+       $(MODEL_DIR)/lane_align_no_skew_rule.fail $(MODEL_DIR)/lane_align_no_fault_rules.fail \
+       $(MODEL_DIR)/labeler_pipeline_stale_fill.fail
 	@echo "model: all checks as expected"
 
 $(MODEL_DIR)/%.m: model/%.m
@@ -21,6 +22,12 @@ $(MODEL_DIR)/lane_align_no_skew_rule.m: model/lane_align.m
 	@mkdir -p $(MODEL_DIR)
 	sed 's/^  SKEW_RULE  : true;/  SKEW_RULE  : false;/' $< > $@
 	grep -q 'SKEW_RULE  : false;' $@
+
+$(MODEL_DIR)/lane_align_no_fault_rules.m: model/lane_align.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  LOCK_RULE  : true;/  LOCK_RULE  : false;/' -e 's/^  ROW_RULE   : true;/  ROW_RULE   : false;/' $< > $@
+	grep -q 'LOCK_RULE  : false;' $@
+	grep -q 'ROW_RULE   : false;' $@
 
 $(MODEL_DIR)/labeler_pipeline_stale_fill.m: model/labeler_pipeline.m
 	@mkdir -p $(MODEL_DIR)

@@ -5,6 +5,8 @@
 -- Two lanes, one lagging the other by SKEW words, at equal word rates.
 -- One rule is one lane word time. Each lane's crossing into core_clk may
 -- take one extra tick, chosen freely, which stands for the synchroniser.
+-- A lane reset clears both sides of the lane at once, between any two word
+-- times, so it can land before, during or after a start's way to the lanes.
 
 const
   LINE_WORDS : 3;
@@ -14,6 +16,10 @@ const
   NTAG       : 4;
   SKEW       : 2;
   SKEW_RULE  : true;
+  -- an enabled lane that loses its lock has every lane flushed
+  LOCK_RULE  : true;
+  -- a lane begins a row at every start it receives, with or without its line
+  ROW_RULE   : true;
   -- word times from the last marker's arrival to the start at the lanes
   START_LATENCY : 3;
 
@@ -40,6 +46,7 @@ type
   lane_st_t : record
                 enabled  : boolean;
                 frame    : frame_t;
+                locked   : boolean;
                 idles    : 0..MIN_IDLE;
                 words    : 0..LINE_WORDS;
                 eb       : eb_t;
@@ -63,6 +70,11 @@ var
   flush_req   : boolean;
   last_enabled: array [lane_t] of boolean;
   starting    : array [lane_t] of boolean;
+  report_seen : array [lane_t] of boolean;
+  -- rows that a decided start still owes, and the tag of the last start
+  row_owed    : array [lane_t] of boolean;
+  last_tag    : tag_t;
+  skipped     : boolean;
 
 -- word from the source, advancing it
 procedure emit(l : lane_t; class : class_t; corrupt : boolean; var kind : kind_t;
@@ -122,6 +134,7 @@ begin
   if !lane[l].enabled then
     lane[l].frame := F_HUNT;
     lane[l].idles := 0;
+    lane[l].locked := false;
     return;
   endif;
   switch lane[l].frame
@@ -147,6 +160,7 @@ begin
     if is_marker & lane[l].idles = MIN_IDLE then
       lane[l].frame := F_LINE;
       lane[l].words := 0;
+      lane[l].locked := true;
       eb_push(l, E_MARK, tag);
     elsif is_idle then
       if lane[l].idles < MIN_IDLE then lane[l].idles := lane[l].idles + 1; endif;
@@ -154,6 +168,7 @@ begin
       -- framing error, hunt again
       lane[l].frame := F_HUNT;
       lane[l].idles := 0;
+      lane[l].locked := false;
     endif;
   endswitch;
 end;
@@ -202,6 +217,21 @@ begin
   lane[l].waiting := 0;
   lane[l].fifo.count := 0;
   undefine lane[l].fifo.slot;
+end;
+
+procedure reset_lane(l : lane_t);
+begin
+  lane[l].frame := F_HUNT;
+  lane[l].idles := 0;
+  lane[l].words := 0;
+  lane[l].locked := false;
+  lane[l].eb.count := 0;
+  undefine lane[l].eb.slot;
+  flush_lane(l);
+  lane[l].running := false;
+  lane[l].remain := 0;
+  undefine lane[l].run_tag;
+  lane[l].delayed := false;
 end;
 
 procedure move_entry(l : lane_t);
@@ -262,9 +292,20 @@ var any_enabled : boolean;
 var same : boolean;
 var skew_error : boolean;
 var first_tag : tag_t;
+var report : boolean;
 begin
   flush_pulse := false;
   start_pulse := false;
+
+  -- an enabled lane without lock asks for a flush at the report's rising edge
+  for l : lane_t do
+    report := lane[l].enabled & !lane[l].locked;
+    if LOCK_RULE & report & !report_seen[l] then
+      flush_req := true;
+    endif;
+    report_seen[l] := report;
+  endfor;
+
   if start_stage > 0 then
     -- a decided start is in flight to the lanes
     start_stage := start_stage - 1;
@@ -309,12 +350,18 @@ begin
     if all_idle then
       flush_pulse := true;
       flush_req := false;
+      undefine last_tag;
     endif;
   elsif any_enabled & all_queued & all_idle then
     start_stage := START_LATENCY - 1;
     for l : lane_t do
       starting[l] := lane[l].enabled;
+      row_owed[l] := lane[l].enabled;
     endfor;
+    if !isundefined(last_tag) & first_tag != (last_tag + 1) % NTAG then
+      skipped := true;
+    endif;
+    last_tag := first_tag;
   endif;
 end;
 
@@ -324,15 +371,20 @@ begin
     if lane[l].enabled & flush_pulse then
       flush_lane(l);
     endif;
-    -- only the lanes that took part in the decision start
+    -- only the lanes that took part in the decision start, and a lane
+    -- reset since the decision leaves the unpacker no line to start
     if starting[l] & start_pulse then
-      assert lane[l].queued "start without a queued line";
-      lane[l].running := true;
-      lane[l].remain := LINE_WORDS;
-      lane[l].run_tag := lane[l].tag;
-      lane[l].queued := false;
-      undefine lane[l].tag;
-      lane[l].waiting := 0;
+      if ROW_RULE | lane[l].queued then
+        row_owed[l] := false;
+      endif;
+      if lane[l].queued then
+        lane[l].running := true;
+        lane[l].remain := LINE_WORDS;
+        lane[l].run_tag := lane[l].tag;
+        lane[l].queued := false;
+        undefine lane[l].tag;
+        lane[l].waiting := 0;
+      endif;
     endif;
   endfor;
 end;
@@ -348,6 +400,7 @@ begin
     src[l].special := false;
     lane[l].enabled := false;
     lane[l].frame := F_HUNT;
+    lane[l].locked := false;
     lane[l].idles := 0;
     lane[l].words := 0;
     lane[l].eb.count := 0;
@@ -360,7 +413,11 @@ begin
     lane[l].delayed := false;
     last_enabled[l] := false;
     starting[l] := false;
+    report_seen[l] := false;
+    row_owed[l] := false;
   endfor;
+  undefine last_tag;
+  skipped := false;
   start_pulse := false;
   start_stage := 0;
   flush_pulse := false;
@@ -375,6 +432,26 @@ ruleset l : lane_t do
     lane[l].enabled := true;
   endrule;
 endruleset;
+
+-- A lane reset takes the lane's one fault, in place of a corrupted marker.
+-- Lanes reset in the same instant lose the same lines.
+ruleset l : lane_t do
+  rule "lane reset"
+    src[l].faults > 0
+  ==>
+    src[l].faults := src[l].faults - 1;
+    reset_lane(l);
+  endrule;
+endruleset;
+
+rule "both lanes reset"
+  src[0].faults > 0 & src[1].faults > 0
+==>
+  src[0].faults := src[0].faults - 1;
+  src[1].faults := src[1].faults - 1;
+  reset_lane(0);
+  reset_lane(1);
+endrule;
 
 ruleset c0 : class_t; c1 : class_t; x0 : boolean; x1 : boolean; d0 : boolean; d1 : boolean do
   rule "word time"
@@ -400,6 +477,12 @@ endruleset;
 
 invariant "a started line is the same line in every lane"
   (lane[0].running & lane[1].running) -> (lane[0].run_tag = lane[1].run_tag);
+
+invariant "every lane in a start begins its row"
+  (start_stage = 0 & !start_pulse) -> (!row_owed[0] & !row_owed[1]);
+
+invariant "starts with no flush between them take consecutive lines"
+  !skipped;
 
 liveness "lines keep starting in both lanes"
   lane[0].enabled & lane[1].enabled & lane[0].running & lane[1].running;
