@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/lane_slice/settings.tcl",
     "sdc": [
-      "constraints/lane_slice_lp_func.sdc"
+      "constraints/lane_slice_r22_func.sdc"
     ]
   },
   "goal": null,

@@ -30,7 +30,7 @@ $(R22_SRC)/patched.sum: $(R22_BUILD)/stamps/sources.sum
 r22_rtl  = $(R22_SRC)/rtl/va_pkg.sv $(filter-out $(R22_SRC)/rtl/va_pkg.sv,$(sort $(wildcard $(R22_SRC)/rtl/*.sv)))
 r22_make = $(MAKE) --no-print-directory BUILD=$(R22_BUILD) RTL_FILES="$(r22_rtl)" \
            LAYOUT_VARIANT=lp LAYOUT_VARIANT_FILES="$(LP_FLOW)" CHECK_RTL=$(R22_SRC)/rtl \
-           lane_slice_SDC=constraints/lane_slice_lp_func.sdc lane_slice_SHIFT_SDC=constraints/lane_slice_lp_shift.sdc \
+           lane_slice_SDC=constraints/lane_slice_r22_func.sdc lane_slice_SHIFT_SDC=constraints/lane_slice_r22_shift.sdc \
            volume_assembler_SDC=constraints/volume_assembler_lp_func.sdc \
            volume_assembler_SHIFT_SDC=constraints/volume_assembler_lp_shift.sdc \
            CLOCK_SLEW_REQUIRED=1 SHIFT_VIEWS_SIGNED=1
@@ -80,8 +80,8 @@ r22-runs: $(R22_SRC)/patched.sum $(LP_GATING_DIR)/cells.v
 # Release 2.1's RTL with release 2.2's model and testbench: each scene of
 # each new run must fail there on its own
 rparen := )
-R22_SCENES_lane_faults ?= 1
-R22_SCENES_cfg_races   ?= 1
+R22_SCENES_lane_faults ?= 1 2 3 4 5 6
+R22_SCENES_cfg_races   ?= 1 2
 R22_SCENES_label_rate  ?= 1
 R22_SCENES_span        ?= 1
 R22_RELEASE_SRC = $(R22_RUNS_DIR)/release/src
@@ -161,3 +161,37 @@ $(R22_BUILD)/volume_assembler/volume_assembler_r22.png: $(R22_BUILD)/volume_asse
 	  IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(volume_assembler_SRAMS),$(SRAM_LEF)/$(m).lef) $(R22_BUILD)/lane_slice/views/lane_slice.lef" \
 	  IMAGE_AREA="0 0 1861.44 3008.88" IMAGE_CELLS="spare_*" IMAGE_WIDTH=400 \
 	  $(subst -exit,-gui,$(OPENROAD)) scripts/eco_image.tcl > $@.log 2>&1
+
+# ----------------------------------------------------------------------------
+# The lane reset's assertion on the core side, timed through clear arcs
+# ----------------------------------------------------------------------------
+
+# Sign-off times a reset's release only. The partition's front end is
+# cleared from the lane reset's synchroniser on a core_clk edge, so the path
+# through the clear pins to the logic that keeps running must meet setup at
+# slow and hold at fast like a register path.
+R22_RESET_CHECK = $(R22_BUILD)/checks/reset_assertion
+reset_assertion = RESET_CORNER=$(1) RESET_NETLIST=$(R22_BUILD)/lane_slice/6_final.v \
+                  RESET_SPEF=$(R22_BUILD)/lane_slice/views/lane_slice_$(1).spef RESET_SDC=$(2) \
+                  RESET_REPORT=$(3) sta -no_init -no_splash -exit scripts/reset_assertion.tcl
+
+.PHONY: r22-check-reset-assertion r22-check-reset-assertion-case
+r22-check-reset-assertion: scripts/reset_assertion.tcl
+	test -f $(R22_BUILD)/lane_slice/views/lane_slice_slow.spef || { echo "no hand-off views of the partition"; exit 1; }
+	@mkdir -p $(R22_RESET_CHECK)
+	status=0; for corner in slow fast; do \
+	  $(call reset_assertion,$$corner,constraints/lane_slice_r22_func.sdc,$(R22_RESET_CHECK)/$$corner.rpt) \
+	    > $(R22_RESET_CHECK)/$$corner.log 2>&1 || status=1; \
+	  cat $(R22_RESET_CHECK)/$$corner.rpt; \
+	  grep -q "^PASS $$corner$$" $(R22_RESET_CHECK)/$$corner.rpt || status=1; \
+	done; exit $$status
+
+# a core clock of 3.0 ns must fail at slow
+r22-check-reset-assertion-case: scripts/reset_assertion.tcl tests/cases/reset_assertion_period.sed
+	@mkdir -p $(R22_RESET_CHECK)/case
+	sed -f tests/cases/reset_assertion_period.sed constraints/lane_slice_r22_func.sdc > $(R22_RESET_CHECK)/case/func.sdc
+	! cmp -s constraints/lane_slice_r22_func.sdc $(R22_RESET_CHECK)/case/func.sdc
+	! $(call reset_assertion,slow,$(R22_RESET_CHECK)/case/func.sdc,$(R22_RESET_CHECK)/case/slow.rpt) \
+	  > $(R22_RESET_CHECK)/case/slow.log 2>&1
+	cat $(R22_RESET_CHECK)/case/slow.rpt
+	grep -q "^FAIL slow: the assertion misses max timing" $(R22_RESET_CHECK)/case/slow.rpt

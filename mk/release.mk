@@ -51,7 +51,8 @@ LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_
                     eco2-images eco2-layers lp-spare-cases
 R22_SIGNOFF_STEPS := r22-handoff lane_slice_r22-final-equivalence volume_assembler_r22-final-equivalence \
                      r22-labeler-bench r22-patch-check r22-runs r22-runs-release signoff-lane_slice_r22 \
-                     signoff-volume_assembler_r22 r22-checks r22-readback r22-reports r22-images
+                     signoff-volume_assembler_r22 r22-checks r22-check-reset-assertion r22-check-reset-assertion-case \
+                     r22-readback r22-reports r22-images
 
 # With RELEASE_BARS=1 the release bars of the configurations released since
 # the command refused --record with --release follow the recorded runs,

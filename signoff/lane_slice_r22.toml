@@ -17,11 +17,11 @@ gds   = "build/r22/lane_slice/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/lane_slice_lp_func.sdc"]
+sdc  = ["constraints/lane_slice_r22_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/lane_slice_lp_shift.sdc"]
+sdc  = ["constraints/lane_slice_r22_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -100,7 +100,7 @@ reason = "an entry is read only behind the synchronised write pointer, which pas
 scheme = "reset"
 from   = ["core_rst_n", "lane_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through reset_sync in each domain"
+reason = "asserted asynchronously, but lane_rst_n into core_clk only at an edge through u_lane_reset_sync, and released through reset_sync in each domain"
 
 # ----------------------------------------------------------------------------
 # Scan

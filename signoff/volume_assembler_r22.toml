@@ -132,7 +132,7 @@ reason = "raw resets into the hardened partitions, synchronised inside them"
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through reset_sync in each domain"
+reason = "asserted asynchronously, released through reset_sync in each domain; core_rst_n also reaches the register port's acknowledge check through its own reset_sync on cfg_clk"
 
 # ----------------------------------------------------------------------------
 # Scan
