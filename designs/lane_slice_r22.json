@@ -78,7 +78,7 @@
       "+test=reuse",
       "+test=capture",
       "+test=dropout",
-      "+test=corner_cases"
+      "+test=corner_cases +watchdog_us=8000"
     ]
   },
   "spec": "doc/plan.rst",
