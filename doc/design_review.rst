@@ -792,15 +792,23 @@ written, against the specification's sections on alignment, plane
 numbering, the lossy flag and resets, and against release 2.1's RTL of the
 partition's front end, extractor and alignment ports, the lane aligner and
 the run arbiter. The cases below were worked by reading the RTL cycle by
-cycle. Cycles are counted at core_clk, with S the cycle in which the aligner
-decides a start and X the first cycle in which the lane's read side is held
-in reset.
+cycle, and the failing cases of rows 49 and 50 were also run in the block
+testbench on release 2.1's RTL, with a lane reset stepped one core cycle at a
+time across a start decision and with lines lost on every enabled lane.
+Cycles are counted at core_clk, with S the cycle in which the aligner decides
+a start and X the first cycle in which the lane's read side is held in reset.
 
 Rows 49 to 59 are the review of the lost-line mend. Rows 60 to 63 review the
 third mend, which asserts a lane reset on the core side of the partition's
 front end at core_clk edges only, against the partition's RTL of the
 elastic buffer, the front end and the logic that core_rst_n alone resets,
-and against the kit's Liberty for the SRAM's setup and hold windows.
+and against the kit's Liberty for the SRAM's setup and hold windows. Rows 64 to 67 come from building and testing the
+other mends of release 2.2: the accumulator, the run extractor and the
+register port. The runs named below (``test=lane_faults``,
+``cfg_races``, ``label_rate`` and ``span``) are the testbench's runs of
+release 2.2, each scene of which can run alone (``+scene=N``). The sign-off
+bench runs them together as ``test=corner_cases``, since it takes twelve
+runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -821,7 +829,11 @@ and against the kit's Liberty for the SRAM's setup and hold windows.
        after the realign, and from then on every row end of the lane is
        taken one plane late, so its runs of plane n are issued with the
        other lanes' plane n − 1, with lossy clear once the partial planes
-       have passed, until the next disable or core reset (row 43).
+       have passed, until the next disable or core reset (row 43). In the
+       testbench a reset of lane 0 from 7 to 10 cycles after the last
+       lane's marker dropped the start. Each such reset shifted the lane by
+       one more plane, until the run arbiter's plane queue overflowed its
+       bound.
      - high
      - The extractor begins a row at every align_start that the lane
        receives while enabled, whether or not the unpacker takes it. Every
@@ -839,7 +851,12 @@ and against the kit's Liberty for the SRAM's setup and hold windows.
        same marker and rule 4 starts them. No flush comes, no row is
        partial, STATUS.aligned stays high, the objects across the lost lines
        keep lossy clear and the plane numbers count one less for every line
-       lost, until the next flush.
+       lost, until the next flush. In the testbench four lanes, lanes 0, 1
+       and 3, and lane 2 alone, each reset together, gave no flush and no
+       skew error. With data words in the gap before a line of every lane,
+       each lane counted one framing error, and a bar across the two lost
+       lines came out as one record of 52 voxels over 13 planes with lossy
+       clear.
      - high
      - The partition raises align_underflow while it is enabled and its
        elastic buffer reports no lock, as well as for an underflow in the
@@ -950,16 +967,19 @@ and against the kit's Liberty for the SRAM's setup and hold windows.
      - ``test=lane_faults``
    * - 59
      - Counters and flags that the host reads. With release 2.1 a lane that
-       lost its lock alone gave one or two skew errors before the flush.
+       lost its lock alone was flushed only by the other lanes' skew errors,
+       two of them for a lane reset at a skew of zero in the testbench.
      - low
      - The lock flush is counted nowhere, as the other causes of rule 1.
-       SKEW_ERROR_COUNT no longer counts the lane's first line, since the
-       flush is pending before the other lanes' waiting words reach
-       DESKEW_DEPTH − 1. A skew error still follows when the other lanes
-       take the marker of the lane's probation line after the flush.
-       TAG_MISMATCH_COUNT and FRAMING_ERROR_COUNT are unchanged, and
-       LANE_FLAGS.eb_underflow is still set only by a word missing at the
-       unpacker, since the lock report goes to the aligner's port alone.
+       Skew errors still arise while the lane relocks, because the other
+       lanes take a marker after the flush that the relocking lane does not
+       write. The testbench counted one for a lane reset at a skew of zero,
+       and two, as before, for ``test=align``'s corrupted marker at a skew
+       of 62 words, where the lanes take different markers after the flush.
+       Lanes that lose the same lines count none. TAG_MISMATCH_COUNT and
+       FRAMING_ERROR_COUNT are unchanged, and LANE_FLAGS.eb_underflow is
+       still set only by a word missing at the unpacker, since the lock
+       report goes to the aligner's port alone.
      - ``test=lane_faults``; ``test=align``
    * - 60
      - A lane reset is asserted on the core side of the front end
@@ -1021,10 +1041,13 @@ and against the kit's Liberty for the SRAM's setup and hold windows.
        the release only, and follows no path through a clear-to-output arc,
        since preset and clear arcs are not enabled in its timing.
      - medium
-     - Open. Sign-off's timing must include the assertion path, with preset
-       and clear arcs enabled, in func mode at both corners. The release is
-       timed as before.
-     - None yet.
+     - The project's check ``make r22-check-reset-assertion`` times the path
+       from the synchronizer through the clear pins to every pin of the logic
+       that keeps running, the correction table among them, with preset and
+       clear arcs enabled: setup at slow and hold at fast on the final
+       layout. Sign-off's timing still follows no clear arc, so that check
+       stands in for it. The release is timed as before.
+     - ``make r22-check-reset-assertion`` and its failing case.
    * - 63
      - The lane's align_* outputs now show a lane reset (align_tag_valid low,
        align_idle high) in the third or fourth cycle after lane_rst_n falls
@@ -1037,4 +1060,58 @@ and against the kit's Liberty for the SRAM's setup and hold windows.
        any cycle around a start decision.
      - The lane alignment model, with a lane reset at any cycle around a
        start. ``test=lane_faults``.
+   * - 64
+     - The released run ``test=labels`` checks that 132 labels a plane
+       truncate a row within its 7 to 9 planes. In release 2.1 that plane (131
+       labels that miss and one resident) took 264 cycles of the 262 of a
+       line, two of them lost while the four-entry operation queue was full.
+       With eight entries it takes 262 cycles, and the run extractor's queue
+       of 16 records takes up two cycles a plane for more planes than the run
+       has, so no row is truncated and the check fails. The same load over 30
+       planes still truncates rows.
+     - medium
+     - None in the design. The extractor's queue of 16 is what rows whose
+       runs lie two to a word need (with 12 records 11 of 48 rows of that
+       case are still truncated), and the accumulator's queue of eight is
+       the mend of spread misses. A four-entry queue in which hits pass a
+       waiting miss was tried and keeps the 132-label plane at 264 cycles,
+       but the run still fails with the extractor's queue. The testbench is
+       the released one and takes added lines only, so the check stays in,
+       fails, and is listed in ``signoff/pending``.
+     - ``test=labels`` (fails).
+   * - 65
+     - Runs that begin late in their rows. With 64 one-pixel runs a lane on
+       columns 128 to 254 in every lane, a lane's first run reaches its run
+       port at about a + 41 even if every word were read at once, and 256 runs
+       at one a cycle take the labeler to about a + 300, past the row
+       deadline of about a + 262. Rows are truncated in release 2.1 and 2.2
+       alike.
+     - low
+     - None. It follows from one run per cycle and a row of one line period.
+       The specification, sections 7 and 13.2, gives the limit.
+     - ``test=corner_cases`` (``label_rate`` scene 4, 16 runs early and 48
+       late in each row, which release 2.1 truncates and 2.2 does not).
+   * - 66
+     - The register port's own synchronizer of core_rst_n falls at once and
+       gates the D inputs of request, cfg_ack and cfg_rdata on cfg_clk. A core
+       reset that falls within the setup or hold window of a cfg_clk edge can
+       leave those flops metastable for that cycle.
+     - low
+     - No change. The flops settle to either side of the edge: the access is
+       acknowledged just before the reset, which the interface allows, or
+       kept up and served again after it. No state locks up, as with the
+       existing reset gates of the clock-gate enables.
+     - ``test=corner_cases`` (``cfg_races`` scene 2, core resets 205 to 355 ns
+       after the request).
+   * - 67
+     - Misses in bursts. Labels that miss at the same position in every
+       lane's row reach the accumulator four in a row. The eight-entry queue
+       mends spread misses, but a burst of k misses still costs about k cycles
+       more than max(R, 2N).
+     - low
+     - None in release 2.2. The specification, section 4.4, gives the cost.
+       Releasing a slot in the cycle of its last update removes most of it,
+       and was left out, since it is not the reported fault and moves the
+       label bound further.
+     - Review only.
 

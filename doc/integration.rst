@@ -196,7 +196,9 @@ and its clock matched within that window. The four lanes must start each line
 from the sensor's common line strobe, and their markers may arrive up to 62
 words (620 ns) apart. A line is at least 197 words long. Every clock must be
 running while its resets are asserted and released, because a reset clears
-the crossings that its domain shares with the others.
+the crossings that its domain shares with the others. The clock of a disabled
+lane may stop, but it must run through every core reset and through its own
+lane reset.
 
 =========
 7 Resets
@@ -223,8 +225,10 @@ of section 9 must be repeated after it. The correction table is not cleared by
 any reset, and its contents are undefined after power-up. What each reset does
 alone is given in the Volume Assembler Specification, section 9.
 
-In func mode a reset pin reaches only the synchronizers of its domain at each
-level. Its assertion is asynchronous, so the wire is bounded like a crossing,
+In func mode a reset pin reaches only synchronizers at each level: those of
+its own domain, a core_clk synchronizer of each lane reset in its partition,
+and one of core_rst_n on cfg_clk in the register port. Its assertion is
+asynchronous, so the wire is bounded like a crossing,
 by 6.0 ns from the block pin with the removal check cut, and the bound is
 shared between the levels. In shift mode the synchronizers pass the raw
 resets to every flop through the same buffer trees. The tester drives them on
@@ -304,7 +308,8 @@ below, one register access at a time.
 4. For each lane, write SHEAR0 to SHEAR7.
 5. Clear FLAGS and every LANE_FLAGS by writing 0x1F, and clear the counters.
 6. Set LANE_CTRL.enable in every lane that takes part.
-7. Poll STATUS until the aligned bit is set.
+7. Wait one line period (about 2 us) after the last enable, then poll STATUS
+   until the aligned bit is set.
 8. Clear FLAGS and the counters again. Lanes enabled by separate writes lock in
    different lines, so skew errors can be counted before the lanes align.
 
@@ -365,30 +370,35 @@ the modes that were timed.
 12 Known limitations
 =======================
 
-The limitations below are part of the design. Each but the last is shown by a
-counter or a flag that the host can read through the register port.
+The limitations below are part of the design. Each is shown by a counter or a
+flag that the host can read through the register port.
 
 =================================== ============================================== ==============================
 Limitation                          Effect                                         Shown by
 =================================== ============================================== ==============================
-Records per plane period            With m_axis_tready high about 105 records      RECORD_DROP_COUNT (0x07),
-                                    leave per plane period. Closes beyond that     FLAGS.record_drop
+Records per plane period            With m_axis_tready high, at least 92 closes    RECORD_DROP_COUNT (0x07),
+                                    of one plane end are sent as records when the  FLAGS.record_drop
+                                    two planes after the objects' last plane
+                                    hold no runs (Volume Assembler Interface,
+                                    section 6). Runs, and a plane end that comes
+                                    early, can leave fewer. Closes beyond that
                                     wait, and those still pending when the next
                                     plane ends are dropped. A host that holds
                                     m_axis_tready low for about a plane period
                                     loses records the same way.
 Labels per plane                    One run per cycle holds while a plane          TRUNCATE_COUNT (lane 0x10),
-                                    touches at most 131 labels. Past that the      LANE_FLAGS.truncated, and the
-                                    labeler holds off runs and rows are truncated  lossy flag of each record
-                                    at their deadline.                             affected
+                                    touches at most 132 labels, one of them still  LANE_FLAGS.truncated, and the
+                                    in its slot from the plane before. Past that   lossy flag of each record
+                                    the labeler holds off runs and rows are        affected
+                                    truncated at their deadline.
 Lossy objects                       A plane with a run drop, a label drop, a       record bit 127 (lossy),
                                     truncation or a partial row is lossy. Every    RUN_DROP_COUNT (lane 0x0F),
                                     object with a run in it, that its end closes   LABEL_DROP_COUNT (0x06),
                                     or that starts in the next plane carries the   TRUNCATE_COUNT (lane 0x10)
                                     lossy flag. Its figures may be incomplete.
-Feature saturation                  A field that saturates, or an object that      record bit 126 (overflow),
-                                    spans more than 256 planes, sets the record's  FLAGS.feature_overflow
-                                    overflow flag.
+Feature saturation                  A sum that passes its field's maximum, or an   record bit 126 (overflow),
+                                    object that spans more than 256 planes, sets   FLAGS.feature_overflow
+                                    the record's overflow flag.
 False lock of the lane format       Pixel data that imitates a whole gap and a     FRAMING_ERROR_COUNT
                                     marker at the line period can lock a hunting   (lane 0x0E) when the next gap
                                     lane falsely. The next gap check catches it,   check catches it, else
@@ -409,21 +419,15 @@ Lane disabled within a plane        A lane disabled before the run arbiter takes
                                     close to a row end may go either way
                                     (specification, section 18.2). Release 2.0
                                     and earlier left the flag clear there.
-Lane reset at a start decision      A lane reset that reaches the lane within      nothing, the record's lossy
-                                    about two cycles of a start decision makes     flag stays clear once the
-                                    the lane drop that start. The plane waits for  partial planes have passed
-                                    the lane's next row end, and from then on its
-                                    runs count one plane early until the next
-                                    disable or core reset. Open in release 2.1
-                                    (design review, row 43).
 =================================== ============================================== ==============================
 
 The lane format and the label bound are given in the Volume Assembler
 Specification, sections 2 and 4.4, and the errors and their counters in its
 section 7. From release 2.1 a disable within a plane marks the planes that
 the lane leaves, so the records of objects in them carry the lossy flag. A
-host that resets a lane during imaging should disable and enable the lane
-afterwards, which realigns it (design review, row 43).
+line that an enabled lane loses, after a lane reset, a framing error or an
+elastic buffer overflow, leads to a flush and a realignment of every lane. The
+objects across it carry the lossy flag, and plane numbers restart after it.
 
 ==================
 13 Hand-off views

@@ -74,7 +74,8 @@ align_tag_valid      out   1     core_clk    a next-line tag is queued
 align_tag            out   8     core_clk    the queued tag
 align_idle           out   1     core_clk    the lane can take a start
 align_skew_error     out   1     core_clk    words_waiting ≥ DESKEW_DEPTH − 1
-align_underflow      out   1     core_clk    underflow in the current line
+align_underflow      out   1     core_clk    underflow in the current line, or the lane
+                                             is enabled and not locked
 align_start          in    1     core_clk    one-cycle pulse, starts the queued line, sent
                                              only to the lanes that take part
 align_flush          in    1     core_clk    one-cycle pulse, empties the deskew FIFO
@@ -235,7 +236,12 @@ Address Register             Bits      Content and side effects
 0x01    CTRL                 0         realign. Writing 1 flushes every lane and realigns
                                        on the next equal tags. Reads 0.
 0x02    STATUS               3:0       lanes enabled, bit k for lane k
-                             4         aligned, a line has started since the last flush
+                             4         aligned, a line has started since the last flush.
+                                       After a CTRL.realign or LANE_CTRL.enable write
+                                       the flush comes once every lane is idle, within
+                                       one line period of the write, and aligned keeps
+                                       its value until then, so a host polls only after
+                                       that.
                              15:8      tag of the last started line
 0x03    FLAGS                0         tag_mismatch
                              1         skew_error
@@ -264,20 +270,29 @@ Offset Register             Bits      Content and side effects
                                       enabled lane hunts for a line, and its rows are
                                       partial for the next seven lines. A disabled lane
                                       finishes the line it is writing, clears its run
-                                      queue at once and sends nothing. From release 2.1
-                                      every plane whose end-of-row record of the lane
-                                      the run arbiter has not yet taken is lossy.
+                                      queue at once and sends nothing. Unless the lane
+                                      took that line's start before the disable, no
+                                      start reads the line, so the elastic buffer can
+                                      overflow and set LANE_FLAGS.eb_overflow (for
+                                      example, after a disable just after a start
+                                      decision). A lane enabled again before that line
+                                      ends keeps its lock, so it neither hunts nor
+                                      needs a probation line. From release 2.1 every
+                                      plane whose end-of-row record of the lane the run
+                                      arbiter has not yet taken is lossy.
 0x01   THRESHOLD            11:0      a pixel is on when it is greater than this value.
                                       A write applies from the next pixel compared.
 0x02   SHEAR0 to SHEAR7     4j+2:4j   shear of group 8n + j in SHEARn, j = 0 to 7, in
-to                                    lines. A 7 is taken as 6. A write makes the lane's
-0x09                                  rows partial for the next seven lines.
+to                                    lines. A 7 is taken as 6 and reads back as 7. A
+0x09                                  write makes the lane's rows partial for the next
+                                      seven lines.
 0x0A   TABLE_ADDR           7:0       table address. It increments, wrapping from 255
                                       to 0, after every TABLE_DATA access.
 0x0B   TABLE_DATA           31:0      reads or writes the correction table at TABLE_ADDR
                                       in a cycle in which the table is free. A write
-                                      applies from the next line that starts after its
-                                      acknowledge.
+                                      applies from the first line that starts after it
+                                      is served, at the latest the first after its
+                                      acknowledge, and never within a line.
 0x0C   WATERMARK            4:0       least elastic buffer occupancy since the restart
                             12:8      greatest elastic buffer occupancy since the restart
 0x0D   LANE_FLAGS           0         eb_overflow, a word was lost at a full elastic
@@ -326,10 +341,14 @@ so a checker compares them as a set per plane. Label numbers are not visible.
 
 The block holds up to four records, and it never stalls the lanes for the host.
 Closes wait in a pending map, and a close still pending when the next plane ends
-is dropped and counted in RECORD_DROP_COUNT. With m_axis_tready high about 105
-records leave per plane period, so the records of objects beyond that number
-that end in one plane are dropped. RECORD_COUNT counts every record whose last
-beat was accepted.
+is dropped and counted in RECORD_DROP_COUNT. With m_axis_tready high, at least
+92 of the closes of one plane end are sent as records when the two planes after
+the objects' last plane hold no runs (Volume Assembler Specification, section
+13.3). Of more objects that end in one plane, how many are sent beyond 92 is not
+specified, and the rest are dropped. Runs in those planes can hold the closes
+back, and a plane whose rows end earlier in their line than those of the plane
+before ends sooner, so fewer records can be sent then. RECORD_COUNT counts every
+record whose last beat was accepted.
 
 =================
 7 Resets at ports
@@ -351,13 +370,15 @@ core_rst_n      m_axis_tvalid is low and m_axis_tready   Registers read their re
                                                          cycles after the pin rises.
 cfg_rst_n       cfg_ack and cfg_rdata are low and        cfg_req is first sampled two cfg_clk
                 cfg_req is ignored. An access in flight  cycles after the pin rises. A new access
-                is served completely or not at all.      waits until the core side has dropped
-                Imaging and the record stream go on.     the acknowledge of any access it served.
-lane_rst_nk     lane_data{k} is ignored. The other       The lane hunts for a line and relocks
-                lanes count skew errors until lane k     after a probation line. Every lane is
-                relocks, and every lane is flushed and   realigned, and its rows are partial for
-                realigned. Register accesses are         seven lines after the flush. The line
-                served.                                  cut by the reset yields no row.
+                is served completely or not at all.      waits until the core side has completed
+                Imaging and the record stream go on.     any access that the reset cut.
+lane_rst_nk     lane_data{k} is ignored. Every lane is   The lane hunts for a line and relocks
+                flushed and realigned, also when every   after a probation line. Every lane is
+                enabled lane is reset, and the other     realigned, and its rows are partial for
+                lanes may count skew errors until lane   seven lines after the flush. Plane
+                k relocks. Register accesses are         numbers restart at the first start
+                served.                                  after it. The line cut by the reset
+                                                         yields no row.
 =============== ======================================== ==========================================
 
 An access to a lane register in the first cycle after core_rst_n ends is served
@@ -378,8 +399,9 @@ TABLE_DATA access and lane traffic on    The access is served in a cycle in whic
 the correction table                     reads the table, which occurs only between lines,
                                          so it waits up to one line. A line never waits for
                                          it. A read returns the table word at that time. A
-                                         write applies from the next line that starts after
-                                         its acknowledge, never within a line.
+                                         write applies from the first line that starts
+                                         after it is served, at the latest the first after
+                                         its acknowledge, and never within a line.
 Two register accesses                    Never meet, because the handshake serves one access
                                          at a time.
 A register access and core_rst_n         The access is served after the reset ends. If the

@@ -98,11 +98,12 @@ data also imitates that gap. This is a limitation of the lane format.
 
 A write into a full elastic buffer is dropped, and the framer returns to HUNT,
 so the rest of that line is not written and the lane relocks after a probation
-line. The buffer drains during the two relock lines, and the lanes realign after
-the resulting underflow or skew flush. Overflow is not counted as a framing
-error. Should a marker entry reach marker_detect inside a line, words were lost
-to an overflow. marker_detect then pushes zero words until the line has 192, so
-every queued line keeps its length, and the marker then starts the next line.
+line. The buffer drains during the two relock lines, and the loss of lock
+flushes and realigns every lane (section 4.2). Overflow is not counted as a
+framing error. Should a marker entry reach marker_detect inside a line, words
+were lost to an overflow. marker_detect then pushes zero words until the line
+has 192, so every queued line keeps its length, and the marker then starts the
+next line.
 
 The elastic buffer entry is 17 bits wide. A marker entry is {1, 0x00, tag} and
 a data entry is {0, word}.
@@ -143,10 +144,10 @@ Unit                  Clock             Function
                                         hold register delays a write by one cycle when the extractor
                                         reads the same bank in that cycle, and in the next cycle the
                                         held word has the bank.
-``run_extractor``     core_clk          Reads the finished row at one word per cycle, alternating banks,
-                                        compares four pixels per cycle with the threshold, and queues
-                                        run records and one end-of-row record per row (eight records)
-                                        for the ``run_*`` port.
+``run_extractor``     core_clk          Reads the finished row one word at a time from alternating
+                                        banks, compares each word's four pixels with the threshold, and
+                                        queues run records and one end-of-row record per row (16
+                                        records) for the ``run_*`` port.
 ``lane_registers``    core_clk          Threshold, shear, enable, table access, watermarks, flags and
                                         counters of the lane.
 ===================== ================= ================================================================
@@ -171,10 +172,10 @@ because a start can arrive while the previous line is still in the pipeline.
 A pixel is on when it is greater than the lane's 12-bit threshold. A run is a
 maximal sequence of on columns within the lane, and its record carries the start
 column (8 bits), the inclusive end column (8 bits) and the sum of its pixels
-(20 bits). A row sends at most 64 runs, and further runs are dropped (up to two
-per cycle) and counted. Every row ends with an end-of-row record whose flags are
-empty (no run of the row was queued), truncated (a run was dropped or the
-deadline hit) and partial.
+(20 bits). A row sends at most 64 runs, the first 64 in column order, and
+further runs are dropped (up to two per cycle) and counted. Every row ends with
+an end-of-row record whose flags are empty (no run of the row was queued),
+truncated (a run was dropped or the deadline hit) and partial.
 
 3.2 Ring slot timing
 --------------------
@@ -192,8 +193,8 @@ queue and cancels its reads. In the next cycle it queues the end-of-row record
 with truncated set, partial as the row had it and empty when no run of the row
 was transferred, and counts the truncation. Only then does the next row begin.
 End-of-row records of earlier rows are kept and sent in order. The queue holds
-the end-of-row records of at most eight abandoned rows, so the top must never
-hold a lane's run_ready low for more than about seven lines.
+the end-of-row records of at most 16 abandoned rows, so the top must never
+hold a lane's run_ready low for more than about 15 lines.
 
 A row is extracted only when all its groups were written after the last restart
 of the lane. A restart is a core reset, a lane reset, a change of the lane's
@@ -208,7 +209,10 @@ write, so a start just before it can make one more row partial, never fewer.
 A disabled lane clears its extractor queue and row state at once and shows no
 record. A lane reset clears only the lane's front end. The extractor finishes
 its current row, the line cut by the reset is never extracted, and the partial
-count restarts.
+count restarts. The extractor begins a row at every ``align_start`` that the
+lane receives while enabled, also one that the unpacker drops because the reset
+has cleared its tag. That row is partial, so every lane started with a plane
+sends its end-of-row record for it.
 
 3.3 Pipeline
 ------------
@@ -254,8 +258,11 @@ A start may reach the unpacker up to eight cycles before its current line ends
 cycle after column 255, so the alignment loop adds no gap between back-to-back
 lines. A flush waits for the line to end. The extractor issues a ring read only
 while its queue has room for every record that the words in flight may still
-add, two per word. With run_ready high a full row takes about 80 cycles, plus
-one for each record beyond that.
+add. A word not yet compared with the threshold may add two, and a compared word
+adds only the runs that end in it, so words without runs hold up the reads only
+while the queue is nearly full. A read also waits while four words are in
+flight, so a row is read at four words in five cycles. With run_ready high a
+full row takes about 80 cycles, plus one for each record beyond that.
 
 The partition holds three macros: ``u_table`` (RM_IHPSG13_1P_256x32_c2_bm_bist),
 and ``u_ring0`` and ``u_ring1`` (RM_IHPSG13_1P_256x64_c2_bm_bist).
@@ -310,7 +317,8 @@ below.
 Rule     Condition                                      Action
 ======== ============================================== ==========================================
 1        CTRL.realign written, the enabled set          flush pending, not counted. Taken at any
-         changed, or an enabled lane's underflow rose   time.
+         changed, or an enabled lane's                  time.
+         ``align_underflow`` rose
 2        some enabled lane has no tag, and an enabled   SKEW_ERROR_COUNT, flag, flush pending
          lane reports a skew error
 3        every enabled lane holds a tag, not all equal  TAG_MISMATCH_COUNT, flag, flush pending
@@ -326,6 +334,13 @@ finishes. The aligner latches the lanes that take part when it decides a start
 and pulses their ``align_start`` in the same cycle. A lane enabled after that
 decision is not started, and the change of the enabled set flushes and realigns
 once every lane is idle.
+
+A lane raises ``align_underflow`` for an underflow in its current line and for
+as long as it is enabled without lock. A lane reset, a framing error or an
+elastic buffer overflow takes the lock, and the lane loses lines until it has
+relocked after a probation line. Every line that an enabled lane loses therefore
+leads to a flush, also when every enabled lane loses the same lines and no skew
+error can arise.
 
 A pending flush is sent once all four lanes, enabled or not, report ready. The
 ``align_flush`` pulse reaches the four lanes in the same cycle. It empties the
@@ -362,7 +377,7 @@ mismatch per line.
 4.3 Labeling
 ------------
 
-The run arbiter captures each lane's ``run_*`` ports in a register and queues two
+The run arbiter captures each lane's ``run_*`` ports in a register and queues four
 records per lane behind it. Each start pushes the plane number and the set of
 lanes started into a queue of four planes, and the head of that queue is the
 current plane. An end-of-row record marks its lane done, and its truncated or
@@ -454,18 +469,27 @@ label gives up its slot without a write-back. Operations execute in order
 through three stages: ages and counts, products, and the read-modify-write of
 the slot or the forming of a record.
 
-One run per cycle is sustained while a plane touches at most 131 labels. Each
-single-port macro serves one access per cycle, and a label that misses costs one
-write-back and one read, two cycles of each macro. A line of 197 words lasts 262
-core cycles, so a plane fits 131 misses. The ``test=labels`` run holds 131
-labels a plane with no truncation and truncates at 132 (seeds 1, 2, 3, 5). The bound holds
-for misses spread among hits. A burst of k misses in a row costs about k − 3
-extra cycles. A plane of R runs with N labels that miss therefore needs about
-max(R, 2N) cycles when the misses are spread, and up to R + N − 3 when they all
-come together. A merge waits for the operations ahead on its
-slots, so k merges into one winner in a row take up to 3k cycles. Past the bound
-the labeler holds off runs and the row deadline of section 3.2 applies. This is
-a limitation of the single-port macros that the design requires.
+One run per cycle is sustained while a plane touches at most 132 labels, one
+of them still in its slot from the plane before. Each single-port macro serves
+one access per cycle, and a label that misses costs one write-back and one
+read, two cycles of each macro. A line of 197 words lasts 262 core cycles, so a
+plane fits 131 misses, and a label still in its slot costs nothing.
+
+An operation on a missing label issues about five cycles after it is accepted
+(write-back, read, registered macro word and slot fill). The operation queue
+holds eight operations, so hits keep being accepted behind it, and a plane of R
+runs with N labels that miss needs about max(R, 2N) cycles while the misses are
+spread among hits. A burst of misses in a row, such as misses at the same
+position in every lane's row, costs more, up to about R + N cycles. A merge
+waits for the operations ahead on its slots, so k merges into one winner in a
+row take up to 3k cycles.
+
+A plane that needs more cycles than the line delays the next plane's runs. The
+run extractors' queues of 16 records (section 3.1) take up a delay of a few
+cycles a plane for several planes, so the bound above holds for a sustained
+load and a short stretch of planes may exceed it a little. Past that the
+labeler holds off runs and the row deadline of section 3.2 applies. This is a
+limitation of the single-port macros that the design requires.
 
 4.5 Record output
 -----------------
@@ -521,7 +545,8 @@ Bits       Field          Width Content and limit
 79:72      plane_last     8     number of the last plane, mod 256
 105:80     moment_x       26    sum of the column over all voxels, saturating
 125:106    moment_p       20    sum of (plane − plane_first) over all voxels, saturating
-126        overflow       1     a field saturated, or the object spans more than 256 planes
+126        overflow       1     a sum passed its field's maximum, or the object spans more
+                                than 256 planes
 127        lossy          1     the object had a run in a lossy plane, ended there or began after it
 ========== ============== ===== ===========================================================
 
@@ -534,8 +559,12 @@ plane_first + moment_p / count in planes, and it is exact when overflow is clear
 A new label starts from its first run. A run of length n from column s to e in
 plane P adds n to count, its pixel sum to sum, (s + e) × n / 2 in global columns
 to moment_x and n × (P − plane_first) mod 256 to moment_p. It widens x_min and
-x_max and sets plane_last to P. The span test sets overflow when an object's
-first run in a plane lands on its plane_first again, which is its 257th plane.
+x_max and sets plane_last to P. The span test sets overflow when an update or a
+union, a seam union included, takes a set into its 257th plane. Each operand is
+tested on its own fields, and it is in its 257th plane when its plane_last
+differs from the plane of the operation and its plane_first equals it. The
+merged plane_first is the older one by age modulo 256, so it can hide the wrap
+of the other set.
 
 A union merges the loser's fields into the winner's. Count, sum and moment_x are
 added with saturation, x_min takes the lesser and x_max the greater value,
@@ -572,7 +601,9 @@ For an object that spans more than 256 planes, overflow is set and plane_first,
 plane_last and moment_p are not meaningful, because ages are taken modulo 256.
 
 Plane numbers count from 0 at the first ``align_start`` after a reset or a
-flush. The row extracted at the start of line L belongs to plane L − 1.
+flush. The row extracted at the start of line L belongs to plane L − 1. Lost
+lines lead to a flush (section 4.2), so the numbers restart after them and never
+skip a line.
 
 ==============
 6 Register map
@@ -624,7 +655,8 @@ below.
 =============================== ================================ ========================== ===============
 Event                           Action                           Counter                    Flag
 =============================== ================================ ========================== ===============
-Framing error on a lane         lane returns to HUNT             FRAMING_ERROR_COUNT        framing_error
+Framing error on a lane         lane returns to HUNT, flush and  FRAMING_ERROR_COUNT        framing_error
+                                realign
 Skew error (see below)          all deskew FIFOs flushed,        SKEW_ERROR_COUNT           skew_error
                                 realign on the next equal tags
 Unequal tags from all lanes     flush and realign                TAG_MISMATCH_COUNT         tag_mismatch
@@ -636,14 +668,19 @@ Row unfinished at its deadline  row truncated in every lane      TRUNCATE_COUNT 
 No free label                   run dropped, plane lossy         LABEL_DROP_COUNT           label_drop
 Close still pending when the    record dropped                   RECORD_DROP_COUNT          record_drop
 next plane ends
-A feature field saturates       record flagged overflow          none                       feature_overflow
-Elastic buffer full at a write  entry dropped, framer to HUNT    none                       eb_overflow
+A feature sum passes its        record flagged overflow          none                       feature_overflow
+field's maximum
+Elastic buffer full at a write  entry dropped, framer to HUNT,   none                       eb_overflow
+                                flush and realign
 =============================== ================================ ========================== ===============
 
 The 16-bit counters saturate at 65,535. A plane that has any run drop, label
 drop, truncation or partial row is lossy. Every object with a run in it, every
 object that the plane's end closes and every object that starts in the next
-plane carries the lossy flag.
+plane carries the lossy flag. Lines that an enabled lane loses lead to a flush
+(section 4.2), after which the rows of seven lines are partial. An object with
+runs before the lost lines therefore closes at a lossy plane end, and one after
+them starts in or right after a lossy plane, so both carry the flag.
 
 A lane counts ``words_waiting``, the data words pushed after its queued marker
 while that line is not started, and raises ``align_skew_error`` when the count
@@ -657,13 +694,18 @@ This rule keeps a lane that was enabled between two markers, and so sits at a
 legal skew, from being realigned again on every line.
 
 An underflow cannot occur within the lane format (section 13.4). A row deadline
-miss comes only from the label bound of section 4.4. A plane closing many
+miss comes from the label bound of section 4.4, or from a plane of many runs
+that begin late in their rows (section 13.2). A plane closing many
 objects cannot send them all in one plane period (256 records need 512 beats in
 262 cycles), so closes wait in the pending map, and only those still pending at
-the end of the next plane are dropped. With m_axis_tready high about 105 records
-leave per plane, because four credits meet a fill and execute latency of about
-ten cycles, so a plane in which more objects end drops the rest. The drops of a
-plane end are counted one per cycle, starting two cycles after it.
+the end of the next plane are dropped. With m_axis_tready high and no run in
+the labeler, at least 92 of the closes of one plane end are issued before the
+next plane end (section 13.3). How many are issued beyond 92 is not specified,
+and a plane in which more objects end drops the rest. A run that walks over
+several entries holds the closes back (section 4.3), and a plane whose rows end
+earlier in their line than those of the plane before ends less than a line
+period after it, so fewer closes are issued then. The drops of a plane end are
+counted one per cycle, starting two cycles after it.
 
 =============================
 8 Clocks, modes and crossings
@@ -723,6 +765,9 @@ Register request with held address,     cfg_clk             core_clk
 write flag and write data
 Register acknowledge and held read      core_clk            cfg_clk
 data
+Core reset, to the register port's      core_rst_n pin      cfg_clk
+acknowledge check
+Lane reset, assertion and release       lane_rst_nk pin     core_clk
 ======================================= =================== ===================
 
 Every Gray bus must arrive at its first synchronizer flops with a bit-to-bit
@@ -738,7 +783,8 @@ at both corners.
 
 The resets are core_rst_n, cfg_rst_n and lane_rst_n0 to lane_rst_n3. All are
 active low, asserted asynchronously and released through a ``reset_sync`` in each
-domain at each level. Each partition receives the raw core_rst_n and its own
+domain at each level, except that a lane reset reaches the core domain only at
+core_clk edges. Each partition receives the raw core_rst_n and its own
 lane_rst_n. A reset empties every crossing that its domain owns, the peer side
 holds until the crossing is clear, and no port accepts a transfer while the logic
 behind it is in reset. What a reset of one domain alone does is listed below.
@@ -753,21 +799,34 @@ core_rst_n      Clears the core domain of every level: the registers (lanes
                 clears its pointer and stays in HUNT until a restart handshake
                 with the core side completes, which needs lane_clk running, and
                 then the enable is low. A register access pending at the cfg
-                side is served after the reset ends. The SRAM contents are kept
-                but not used until rewritten.
+                side is served after the reset ends. The cfg side takes the
+                reset through a ``reset_sync`` of its own on cfg_clk and raises
+                no cfg_ack while that is low, so an access that the reset hits
+                before cfg_ack rises is served again. The SRAM contents are
+                kept but not used until rewritten.
 cfg_rst_n       Clears the cfg side of the register port, and cfg_ack falls. The
                 core side drops an access whose request disappears before it is
-                decoded, and otherwise completes it and then drops its
-                acknowledge when it sees the request low. The cfg side takes no
-                new request until that acknowledge is low. Imaging continues.
-lane_rst_nk     Clears the lane domain of partition k and, through a core-domain
-                ``reset_sync``, the read side of its elastic buffer and its
-                marker detect, deskew and unpack state. The lane loses its line,
-                which is never extracted, and relocks after a probation line.
-                Meanwhile the other lanes' waiting words raise skew errors,
-                which flush and realign every lane. The lane's registers and
-                extractor keep running.
+                decoded, and otherwise completes it. A lane access whose request
+                falls before the lane answers raises no acknowledge, and any
+                other drops its acknowledge when it sees the request low. The
+                core side takes a new request only after that, so a new access
+                never receives the acknowledge of a cut one. Imaging continues.
+lane_rst_nk     Clears the lane domain of partition k at once. A two-stage
+                synchronizer on core_clk and a core-domain ``reset_sync`` then
+                clear the read side of its elastic buffer and its marker
+                detect, deskew and unpack state, from just after the second or
+                third core_clk edge after the pin falls to the fourth or fifth
+                edge after it rises. The lane loses its line, which is never
+                extracted, and relocks after a probation line.
+                The lane's loss of lock flushes and realigns every lane
+                (section 4.2). The lane's registers and extractor keep
+                running, and a start that reaches the lane during the reset
+                begins a partial row (section 3.2).
 =============== ==================================================================
+
+Lane resets applied together flush and realign every lane in the same way as
+one alone. So does a lane that returns to HUNT after a framing error or an
+elastic buffer overflow, whether or not the other lanes lose the same lines.
 
 9.2 Minimum reset lengths
 -------------------------
@@ -790,22 +849,29 @@ The minimum includes one further cfg_clk cycle of margin for the two resets that
 touch the register port. The lane reset minimum is rounded up to ten lane cycles,
 which also covers two core-domain synchronizer stages with margin. The release of
 every reset adds two cycles of its own domain in the ``reset_sync``, so the first
-cycle in which a domain's logic can act is two cycles after the pin rises.
+cycle in which a domain's logic can act is two cycles after the pin rises. A
+partition's front end takes two core cycles more, in the lane reset's
+synchronizer, after core_rst_n as after lane_rst_n.
 
 9.3 Reset timing
 ----------------
 
 In func mode a raw reset pin reaches only the ``reset_sync`` flops of its domain
-at each level. Its assertion is asynchronous, so the wire is bounded like a
-crossing, by 6.0 ns from the block pin with the removal check cut. That is less
-than one core cycle, so the synchronizers of one domain at the two levels
-release within two core cycles of each other. The first access that the top's
+at each level, in a partition the lane reset's synchronizer on core_clk, and at
+the top the register port's ``reset_sync`` of core_rst_n on cfg_clk.
+Its assertion is asynchronous, so the wire is bounded like a crossing, by 6.0 ns
+from the block pin with the removal check cut. That is less than one core
+cycle, so the synchronizers of one domain at the two levels release within two
+core cycles of each other. The first access that the top's
 register file sends to a lane leaves at least five cycles after the top's own
 release, so no lane sees it while still in reset. The synchronized
 reset leaves the second ``reset_sync`` stage on its domain's clock and reaches
 every flop of the domain through a buffer tree. Its release is timed as any
 register path, by recovery and removal against the domain's clock in the same
-cycle.
+cycle. The lane reset's synchronizer asserts the front end's reset from its
+second stage on core_clk, so the path through ``u_front_reset``, the front reset
+tree and the cleared flops to the next edge must meet setup like a register
+path.
 
 In shift mode the synchronizers are bypassed and the raw pins drive every flop
 through the same trees. The tester drives the resets on the shift clock like
@@ -820,7 +886,7 @@ The partitions share the bound with the top as follows.
 Reset                      Mode   Top                               Partition
 ========================== ====== ================================= ===========================
 core_rst_n, lane_rst_nk    func   2.0 ns from the block pin to the  4.0 ns from its pin to every
-                                  partition pin                     ``reset_sync``
+                                  partition pin                     synchronizer
 cfg_rst_n                  func   6.0 ns, top only                  none
 every raw reset            shift  input delay 20.0 ns (half the     input delay 26.0 ns (65% of
                                   period) at the block pin          the period) at its pin
@@ -1044,15 +1110,41 @@ extractor reads 64 words per row and has 262 cycles for it (section 3.2). The
 labeler takes one record per cycle, and a plane brings at most 256 runs and four
 end-of-row records, 260 records in 262 cycles.
 
+The extractor's queue holds 16 records. It is sized for 64 runs two to a word
+in groups 0 to 31 while four lanes are busy, when the arbiter takes a lane's run
+about every four cycles. The last run word is read with 14 records queued, and
+the 32 words after it take about 57 cycles, because a read waits while the
+queue lacks room for two records of every word not yet compared. The 14 records
+last about 56 cycles, so the end-of-row record is queued before the lane's runs
+are used up, and the row ends by a + 257. With 12 entries some of these rows are
+truncated, and with eight every one.
+
+A plane's rows must end by about a + 262, so a plane of 256 runs fits only when
+every lane's runs begin near column 0. A run in group g reaches the run port no
+earlier than about a + 9 + 5g/4 (section 3.3). With 64 runs a lane beginning at
+column 32 (first run at a + 19) most rows are truncated, and at column 128
+(first run at a + 49) every one.
+
 13.3 Labels and records
 -----------------------
 
 A plane holds at most 64 runs per lane, 256 in all, which matches the 256 labels
 of u_merge and the 64-entry lane regions of the run lists. The feature
-accumulator sustains one run per cycle up to 131 labels per plane (section 4.4). With 256 runs per plane over a few resident objects, a
-262-cycle line needs 256 run cycles and one plane-end cycle and leaves five idle,
-so 0.977 runs per cycle can be offered against the 0.95 required. A record leaves within 12 core cycles of its close
-(section 4.5), and about 105 records leave per plane period (section 7).
+accumulator sustains one run per cycle up to 132 labels per plane (section
+4.4). With 256 runs per plane over a few resident objects, a 262-cycle line
+needs 256 run cycles and one plane-end cycle and leaves five idle, so 0.977
+runs per cycle can be offered against the 0.95 required. A record leaves within
+12 core cycles of its close (section 4.5).
+
+A close holds one of the four credits of section 4.5 until its record's second
+beat is loaded. With m_axis_tready high and no run in the labeler, the first
+four closes after a plane end can be issued in consecutive cycles. Their fills
+and records then follow one another, and each holds its credit for at most 14
+cycles. The beats return the credits at least two cycles apart, so every later
+close meets no queue and holds its credit for at most 11 cycles, a fill after a
+write-back. Each credit therefore serves two closes within 20 cycles of the
+plane end and one more at least every 11 cycles, 23 before the next plane end
+262 cycles later, and at least 92 records leave per plane period (section 7).
 
 13.4 Elastic buffer and deskew
 ------------------------------
@@ -1629,10 +1721,12 @@ register (section 8, and the interface specification, section 5). In
 simulation D came 17 or 18 core cycles after the host raised cfg_req for
 the write, 13 to 15 after the cfg_clk edge that sampled it. A lane sends
 its end-of-row record for plane P at a + 5 after line P + 1 starts for a
-partial row, from a + 88 for a full row with run_ready high, and up to the
-row's deadline when its runs are held (section 3.3). A host can therefore
-place a disable well away from a row end only with knowledge of the line
-timing.
+partial row, and at a + 88 or a + 89 for a full row with run_ready high. A row
+whose runs wait for the labeler ends later, in simulation by a + 260 with 64
+runs in every lane and by a + 245 at 131 labels a plane, and a row whose runs
+are held ends as late as its deadline (sections 3.2 and 3.3). A host can
+therefore place a disable well away from a row end only with knowledge of the
+line timing.
 
 18.3 ECO
 --------
