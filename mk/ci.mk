@@ -9,34 +9,34 @@ CI_THREADS ?= 4
 # Checks, in three sequences that run side by side
 # ----------------------------------------------------------------------------
 
-# ECO 2's bench, coverage and mutants on its top, whose bench runs the
-# partition's RTL, and the revision's partition bench
-CI_BENCH   := ci-bench-eco2 ci-bench-lane_slice_lp
+# Release 2.2's bench, coverage and mutants on its top, whose bench runs
+# the partition's RTL, and its partition's bench
+CI_BENCH   := ci-bench-r22 ci-bench-lane_slice_r22
 
 # The frozen releases: locked limits, design files and early sign-off
 CI_RELEASE := ci-release-files ci-place ci-early-lane_slice ci-early-volume_assembler \
               ci-early-volume_assembler_eco1 ci-floorplan
 
-# The revision's partition through global placement, the proof of its placed
-# netlist, the lock and design file of the revision's top, the early
-# sign-off of both revision levels and of ECO 2, and the check that the
-# testbench patches of the revision and of ECO 2 only add lines, with its
-# failing case. ECO 2's early run takes the partition views that the
-# revision's top made before it.
+# Release 2.0's partition through global placement, the proof of its placed
+# netlist, the lock and design file of its top, the early sign-off of both
+# of its levels, and the check that the testbench patches of releases 2.0
+# to 2.2 only add lines, with its failing case. Release 2.2's partition
+# through global placement and the early sign-off of both its levels,
+# whose top takes the partition's views from its clock-tree stage.
 CI_LP      := ci-place-lp ci-equivalence-lp ci-files-lp ci-early-lane_slice_lp ci-early-volume_assembler_lp \
-              ci-early-volume_assembler_eco2 ci-floorplan-lp ci-patch-lp
+              ci-floorplan-lp ci-patch-lp ci-early-lane_slice_r22 ci-early-volume_assembler_r22
 
 CI_CHECKS  := $(CI_BENCH) $(CI_RELEASE) $(CI_LP)
 
-ci-bench-eco2: eco2-sources
-	signoff run signoff/volume_assembler_eco2.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci_bench_eco2
+ci-bench-r22: r22-sources
+	signoff run signoff/volume_assembler_r22.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_bench_r22
+
+ci-bench-lane_slice_r22: r22-sources
+	signoff run signoff/lane_slice_r22.toml --only lock,design,bench --out build/signoff/ci_bench_lane_slice_r22
 
 ci-files-lp: lp-sources
 	signoff run signoff/volume_assembler_lp.toml --only lock,design --out build/signoff/ci_files_lp
-
-ci-bench-lane_slice_lp: lp-sources
-	signoff run signoff/lane_slice_lp.toml --only lock,design,bench --out build/signoff/ci_bench_lane_slice_lp
 
 # lock and design file of each frozen configuration
 ci-release-files: eco1-sources
@@ -85,17 +85,21 @@ ci-early-volume_assembler_lp:
 	signoff run signoff/volume_assembler_lp.toml --early build/lp/volume_assembler/synth/volume_assembler.v \
 	  --out build/signoff/ci_early_volume_assembler_lp
 
-ci-early-volume_assembler_eco2: eco2-sources
-	$(MAKE) eco2-synth THREADS=$(CI_THREADS)
-	signoff run signoff/volume_assembler_eco2.toml --early build/lp/volume_assembler_eco2/synth/volume_assembler.v \
-	  --out build/signoff/ci_early_volume_assembler_eco2
+ci-early-lane_slice_r22:
+	$(MAKE) lane_slice_r22-place THREADS=$(CI_THREADS)
+	signoff run signoff/lane_slice_r22.toml --early build/r22/lane_slice/3_resize.def --out build/signoff/ci_early_lane_slice_r22
+
+ci-early-volume_assembler_r22:
+	$(MAKE) volume_assembler_r22-synth lane_slice_VIEW_STAGE=4_cts THREADS=$(CI_THREADS)
+	signoff run signoff/volume_assembler_r22.toml --early build/r22/volume_assembler/synth/volume_assembler.v \
+	  --out build/signoff/ci_early_volume_assembler_r22
 
 # the revision's outline against release 1.0's, and its utilization
 ci-floorplan-lp:
 	$(MAKE) lane_slice_lp-check THREADS=$(CI_THREADS)
 
 ci-patch-lp:
-	$(MAKE) lp-patch-check lp-patch-check-case eco2-patch-check
+	$(MAKE) lp-patch-check lp-patch-check-case eco2-patch-check r22-patch-check
 
 # ----------------------------------------------------------------------------
 # Tally
@@ -114,7 +118,7 @@ ci_sequence = for check in $(1); do \
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco1-sources lp-sources eco2-sources > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco1-sources lp-sources eco2-sources r22-sources > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }; \
 	( $(call ci_sequence,$(CI_BENCH)) ) > $(CI_LOGS)/bench.tally & \
 	( $(call ci_sequence,$(CI_RELEASE)) ) > $(CI_LOGS)/release.tally & \
 	( $(call ci_sequence,$(CI_LP)) ) > $(CI_LOGS)/lp.tally & \
