@@ -802,7 +802,7 @@ Rows 49 to 59 are the review of the lost-line mend. Rows 60 to 63 review the
 third mend, which asserts a lane reset on the core side of the partition's
 front end at core_clk edges only, against the partition's RTL of the
 elastic buffer, the front end and the logic that core_rst_n alone resets,
-and against the kit's Liberty for the SRAM's setup and hold windows. Rows 64 to 67 come from building and testing the
+and against the kit's Liberty for the SRAM's setup and hold windows. Rows 64 to 68 come from building and testing the
 other mends of release 2.2: the accumulator, the run extractor and the
 register port. The runs named below (``test=lane_faults``,
 ``cfg_races``, ``label_rate`` and ``span``) are the testbench's runs of
@@ -1114,4 +1114,17 @@ runs at most.
        and was left out, since it is not the reported fault and moves the
        label bound further.
      - Review only.
+   * - 68
+     - The released testbench's register-port monitor compares cfg_rdata at
+       every falling edge of cfg_clk, also at time 0, when a random start
+       state gives cfg_clk a 1 that its clock process then clears. The
+       simulator's random start values follow the testbench's variables, and
+       two module variables of an early form of the lane-fault runs made
+       every gate-level run from a random start (seed 2) fail at 0 ns on
+       release 2.1's RTL as well.
+     - low
+     - The new runs keep their state in their tasks and add no module
+       variable, and the gate-level runs from a random start then pass. The
+       race stays in the released testbench, which takes added lines only.
+     - Sign-off's gate-level runs with seed 2.
 
