@@ -1119,12 +1119,12 @@ runs at most.
        every falling edge of cfg_clk, also at time 0, when a random start
        state gives cfg_clk a 1 that its clock process then clears. The
        simulator's random start values follow the testbench's variables, and
-       two module variables of an early form of the lane-fault runs made
-       every gate-level run from a random start (seed 2) fail at 0 ns on
-       release 2.1's RTL as well.
+       adding the new runs made every gate-level run from one of the random
+       starts fail at 0 ns, with release 2.1's RTL as well.
      - low
-     - The new runs keep their state in their tasks and add no module
-       variable, and the gate-level runs from a random start then pass. The
-       race stays in the released testbench, which takes added lines only.
-     - Sign-off's gate-level runs with seed 2.
+     - The monitor starts from the port's value at power-up (an added
+       initial assignment of held_rdata), so a falling edge at time 0 is no
+       change. Keeping the runs' state in their tasks had only moved the
+       failure to seed 1.
+     - Sign-off's gate-level runs from random starts (seeds 1 to 3).
 
