@@ -147,8 +147,8 @@ signoff-volume_assembler_r22: r22-sources
 # Reports and pictures of release 2.2
 # ----------------------------------------------------------------------------
 
-R22_RUN_lane_slice       ?= ls3-01
-R22_RUN_volume_assembler ?= va3-01
+R22_RUN_lane_slice       ?= ls3-04
+R22_RUN_volume_assembler ?= va3-04
 
 .PHONY: r22-reports r22-images
 r22-reports: r22-sources
@@ -196,3 +196,21 @@ r22-check-reset-assertion-case: scripts/reset_assertion.tcl tests/cases/reset_as
 	  > $(R22_RESET_CHECK)/case/slow.log 2>&1
 	cat $(R22_RESET_CHECK)/case/slow.rpt
 	grep -q "^FAIL slow: the assertion misses max timing" $(R22_RESET_CHECK)/case/slow.rpt
+
+# ----------------------------------------------------------------------------
+# Coverage and mutants without the run labels
+# ----------------------------------------------------------------------------
+
+# The released run labels fails on release 2.2 (design review, row 64), and
+# sign-off then measures neither coverage nor mutants. This runs the bench,
+# coverage and mutants groups of each level's configuration without that
+# run, as a stand-in for those two figures; it is not a sign-off.
+R22_FIGURES = $(R22_BUILD)/bench_figures
+.PHONY: r22-bench-figures
+r22-bench-figures: r22-sources scripts/bench_figures_config.py
+	status=0; for config in lane_slice_r22 volume_assembler_r22; do \
+	  python3 scripts/bench_figures_config.py signoff/$$config.toml +test=labels $(R22_FIGURES)/$$config || exit 1; \
+	  signoff run $(R22_FIGURES)/$$config/$$config.toml --only bench,coverage,mutants --out $(R22_FIGURES)/$$config/run \
+	    > $(R22_FIGURES)/$$config.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF" $(R22_FIGURES)/$$config.log; \
+	done; exit $$status
