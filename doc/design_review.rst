@@ -1122,9 +1122,10 @@ runs at most.
        adding the new runs made every gate-level run from one of the random
        starts fail at 0 ns, with release 2.1's RTL as well.
      - low
-     - The monitor starts from the port's value at power-up (an added
-       initial assignment of held_rdata), so a falling edge at time 0 is no
-       change. Keeping the runs' state in their tasks had only moved the
-       failure to seed 1.
+     - Added lines hold cfg_clk high from time 0 until its first rising
+       edge, so no falling edge comes before the first reset, and start the
+       monitor from the port's value at power-up. Keeping the runs' state in
+       their tasks had only moved the failure to seed 1, and the start value
+       alone did not hold at gate level, where cfg_rdata settles at time 0.
      - Sign-off's gate-level runs from random starts (seeds 1 to 3).
 
