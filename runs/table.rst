@@ -218,7 +218,32 @@ worst over both modes and corners where it ran.
    va2-23  ``volume_assembler_eco2.rst``    release, PASS          +0.370  +0.122   0         0    906,968
    ======  ===============================  =====================  ======  =======  ========  ===  ========
 
-5. Files
+5. Release 2.2
+==============
+
+Runs ls3-01 to ls3-04 and va3-01 to va3-04 lay both levels out again from
+the floorplan with release 2.2's mends (``release_2_2.rst``), in
+``build/r22/``. Runs ls3-01 and va3-01 are release 2.1's sources through
+release 2.2's build, ls3-02 the partition with the lane-fault mends alone,
+ls3-03 and va3-03 every mend with the accumulator's slot released in the
+cycle of its last update, and ls3-04 and va3-04 release 2.2. Slack is the
+flow's final func figure at slow, hold the worse corner's.
+
+.. table::
+
+   ======  ========================  ======================  ======  =======  ========  ===  ========
+   Run     Record                    Stage reached           WNS ns  Hold ns  Overflow  DRC  Cells
+   ======  ========================  ======================  ======  =======  ========  ===  ========
+   ls3-01  ``release_2_2.rst``       views, trial            +1.004  n/a      0         0    14,766
+   va3-01  ``release_2_2.rst``       views, trial            n/a     n/a      0         0    n/a
+   ls3-02  ``release_2_2.rst``       views, trial            n/a     n/a      0         0    n/a
+   ls3-03  ``release_2_2.rst``       views, trial            +0.954  +0.140   0         0    16,705
+   va3-03  ``release_2_2.rst``       views, trial            +0.642  n/a      0         0    49,761
+   ls3-04  ``release_2_2.rst``       release, sign-off       +0.954  +0.140   0         0    16,705
+   va3-04  ``release_2_2.rst``       release, sign-off       +0.510  +0.339   0         0    50,697
+   ======  ========================  ======================  ======  =======  ========  ===  ========
+
+6. Files
 ========
 
 ``lane_slice_routed.png`` and ``volume_assembler_routed.png`` are written
