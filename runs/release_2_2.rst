@@ -47,10 +47,10 @@ building and testing the rest.
 ========
 
 The testbench gains four runs, ``lane_faults`` (scenes 1 to 6),
-``cfg_races`` (1 and 2), ``label_rate`` (1 to 6) and ``span`` (1 to 7),
+``cfg_races`` (1 and 2), ``label_rate`` (1 to 7) and ``span`` (1 to 7),
 and ``corner_cases``, which runs the four in one, since the sign-off bench
-takes twelve runs at most. The three testbench patches add 464, 193 and 11
-lines and remove none (``make r22-patch-check``). ``make r22-runs-release``
+takes twelve runs at most. The four testbench patches add 474, 224, 11 and
+14 lines and remove none (``make r22-patch-check``). ``make r22-runs-release``
 runs each scene that shows a fault alone on release 2.1's RTL with release
 2.2's testbench and model: all 16 fail (lane_faults 1 to 6, cfg_races 1
 and 2, label_rate 1 to 6, span 1 and 2). ``make r22-runs`` runs the twelve
