@@ -25,21 +25,21 @@ eco1-readback: $(ECO1_LAYOUT)-readback
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Equivalence of each level's final netlist with the RTL, then one whole
-# sign-off run at a time, the partition first, since the top reads its
-# views and its verdict. The project's own checks, the read-back of the
-# hand-off constraints and the reports follow. The ECO of the top then goes
-# through the same steps. Release 2.0 goes through them beside the frozen
-# releases, in a sequence of its own. Every step runs whatever the others
-# gave, and a miss fails the target. SIGNOFF_FLAGS passes options to the
+# Release 1.0's views, the equivalence of each level's final netlist with
+# the RTL, then one whole sign-off run at a time, the partition first,
+# since the top reads its views and its verdict. The project's own checks,
+# the read-back of the hand-off constraints and the reports follow. The ECO
+# of the top then goes through the same steps. Release 2.0 with ECO 2, and
+# release 2.2, go through them beside the frozen releases, each in a
+# sequence of its own, so the three share the machine. Every step runs
+# whatever the others gave, and a miss fails the target. SIGNOFF_FLAGS passes options to the
 # sign-off runs, for example --record, LP_SIGNOFF_FLAGS to release 2.0's
-# and R22_SIGNOFF_FLAGS to release 2.2's, whose steps follow the frozen
-# releases' in their sequence. The command refuses --record with
+# and R22_SIGNOFF_FLAGS to release 2.2's. The command refuses --record with
 # --release, since a release run compares its figures with the record:
 # record first, then run the release bars on their own.
 SIGNOFF_FLAGS    ?=
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_STEPS := lane_slice-final-equivalence volume_assembler-final-equivalence \
+SIGNOFF_STEPS := handoff lane_slice-final-equivalence volume_assembler-final-equivalence \
                  signoff-lane_slice signoff-volume_assembler checks handoff-readback reports \
                  eco1-handoff volume_assembler_eco1-final-equivalence signoff-volume_assembler_eco1 \
                  eco1-checks eco1-readback eco1-reports shift-views-released
@@ -68,10 +68,13 @@ signoff_sequence = for step in $(1); do \
                      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(BUILD)/signoff_steps/$$step.log)"; \
                    done
 
-signoff: handoff lp-sources eco2-sources r22-sources
+# The sources and the cell models that more than one sequence reads are
+# made first.
+signoff: lp-sources eco2-sources r22-sources $(LP_GATING_DIR)/cells.v
 	@rm -rf $(BUILD)/signoff_steps && mkdir -p $(BUILD)/signoff_steps; \
-	( $(call signoff_sequence,$(SIGNOFF_STEPS) $(R22_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
+	( $(call signoff_sequence,$(SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
 	( $(call signoff_sequence,$(LP_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/lp.tally & \
+	( $(call signoff_sequence,$(R22_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/r22.tally & \
 	wait; \
 	$(if $(RELEASE_BARS),( $(call signoff_sequence,$(RELEASE_BAR_STEPS)) ) > $(BUILD)/signoff_steps/release_bars.tally;) \
 	cat $(BUILD)/signoff_steps/*.tally; \
