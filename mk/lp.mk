@@ -285,6 +285,8 @@ lp-pins: $(LP_RELEASE_SRC)/patched.sum $(LP_REVISION_SRC)/patched.sum
 	@mkdir -p $(LP_GATING_DIR)
 	status=0; $(lp_pin_check); exit $$status
 
+.PHONY: lp-cell-models
+lp-cell-models: $(LP_GATING_DIR)/cells.v
 $(LP_GATING_DIR)/cells.v:
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \

@@ -69,8 +69,8 @@ signoff_sequence = for step in $(1); do \
                    done
 
 # The sources and the cell models that more than one sequence reads are
-# made first.
-signoff: lp-sources eco2-sources r22-sources $(LP_GATING_DIR)/cells.v
+# made first (the models' rule, in lp.mk, is read after this file).
+signoff: lp-sources eco2-sources r22-sources lp-cell-models
 	@rm -rf $(BUILD)/signoff_steps && mkdir -p $(BUILD)/signoff_steps; \
 	( $(call signoff_sequence,$(SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/releases.tally & \
 	( $(call signoff_sequence,$(LP_SIGNOFF_STEPS)) ) > $(BUILD)/signoff_steps/lp.tally & \
