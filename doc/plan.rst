@@ -1701,10 +1701,10 @@ record waits in the arbiter's lane queue beyond those two.
 ========================================== =====================================
 Condition                                  Outcome
 ========================================== =====================================
-R >= D − 1, or the record is never shown    the plane is lossy, but for R = D − 1
+R >= D − 1, or the record is never shown   the plane is lossy, but for R = D − 1
                                            with a start decided in D and W = 0
-R <= D − 2 − W                              the plane is not lossy
-D − 2 − W < R <= D − 2                      either, decided by the lane queue
+R <= D − 2 − W                             the plane is not lossy
+D − 2 − W < R <= D − 2                     either, decided by the lane queue
 ========================================== =====================================
 
 W counts every cycle from the record's entry in the lane queue to its take:

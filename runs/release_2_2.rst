@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_2_2.rst : runs ls3-01 to ls3-04 and va3-01 to va3-04, release 2.2
+.. release_2_2.rst : runs ls3-01 to ls3-05 and va3-01 to va3-05, release 2.2
 .. ===========================================================================
 
 ==============================================================
-Runs ls3-01 to ls3-04 and va3-01 to va3-04: release 2.2
+Runs ls3-01 to ls3-05 and va3-01 to va3-05: release 2.2
 ==============================================================
 
 1. Change
@@ -229,11 +229,141 @@ Scene 7 of ``label_rate`` (160 labels a plane) was added because, without
 stand-in caught 25 of 30, the read of TRUNCATE_COUNT, the extractor's
 deadline rewind and the row's partial flag among the survivors.
 
-6. Not run
-==========
+6. Whole sign-off from a clean checkout
+=======================================
 
-The whole ``make signoff`` from a clean checkout, which rebuilds releases
-1.0 to 2.1 and builds release 2.2, was not run: it takes over four hours.
-``signoff run --release`` was not run on release 2.2's levels, which are
-not signed off. CI (``.ci/run`` in a clean clone with an empty HOME) passed 17 of 17, in
-1,091 s at ``0d45afe`` and in 651 s at ``440731e``.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of ``149d95d`` with an empty build folder, from 16:28 to 19:11
+(9,779 s). ``149d95d`` differs from ``390e1b2`` in ``mk/release.mk`` and
+``mk/lp.mk`` alone: ``make signoff`` now runs three sequences side by
+side (release 1.0 and ECO 1; release 2.0 and ECO 2; release 2.2), with
+release 1.0's views as the first step of the first, and makes the cell
+models that the second and third read before them. Its runs of release
+2.2's levels are ls3-05 and va3-05. 52 of its 55 steps passed; the three
+that failed are release 2.2's and fail on the run ``labels`` alone.
+
+Every layout was built again byte for byte (first 16 hex digits of the
+SHA-256 of the synthesized netlist and of the final DEF):
+
+.. table::
+
+   =====================  ==================  ==================  ==============================
+   Level                  Netlist             Final DEF           Equal to
+   =====================  ==================  ==================  ==============================
+   release 1.0 partition  6162c40468f140fd    ff2edd03bc7c7c7f    release 1.0 (ls-14)
+   release 1.0 top        58c238269348f5d9    651c9106ed625430    release 1.0 (va-19)
+   ECO 1 (release 1.1)    b9b4c8a792aeb7ac    9186dbe7873de948    release 1.1 (va-24)
+   release 2.0 partition  d49c0e5abc5a00ae    5e018fb99c037b08    release 2.0 (ls2-07)
+   release 2.0 top        e1f784ef5da7bc0f    c588d654bce67632    release 2.0 (va2-17)
+   ECO 2 (release 2.1)    6d3ad304884bbd7d    59adfca45d1e5c2f    release 2.1 (va2-23)
+   release 2.2 partition  953850254728d544    3c317b2f26c0c5bd    ls3-04, development build
+   release 2.2 top        97076a15cf001b45    f6a986e4be986322    va3-04, development build
+   =====================  ==================  ==================  ==============================
+
+.. table::
+
+   ========================================  ======  ==============================================
+   Step                                      Time s  Result
+   ========================================  ======  ==============================================
+   handoff                                   423     release 1.0's levels to their views
+   lane_slice-final-equivalence              2       EQUIVALENT
+   volume_assembler-final-equivalence        15      EQUIVALENT
+   signoff-lane_slice                        702     SIGNOFF PASS, 29 passed
+   signoff-volume_assembler                  1698    SIGNOFF PASS, 30 passed
+   checks                                    775     all seven PASS
+   handoff-readback                          181     PASS
+   reports                                   311     PASS
+   eco1-handoff                              316     ECO 1's views
+   volume_assembler_eco1-final-equivalence   7       EQUIVALENT
+   signoff-volume_assembler_eco1             1620    SIGNOFF PASS, 31 passed
+   eco1-checks                               440     all seven PASS
+   eco1-readback                             72      PASS
+   eco1-reports                              123     PASS
+   shift-views-released                      407     8 of 8 timing checks on each released top
+   lp-handoff                                476     release 2.0's levels to their views
+   lane_slice_lp-final-equivalence           9       EQUIVALENT
+   volume_assembler_lp-final-equivalence     30      EQUIVALENT
+   lp-labeler-bench                          23      BENCH PASS
+   lp-gating                                 314     GATING PASS
+   lp-patch-check                            1       PASS
+   lp-runs-release                           154     PASS
+   signoff-lane_slice_lp                     1579    SIGNOFF PASS, 29 passed
+   signoff-volume_assembler_lp               2150    SIGNOFF PASS, 30 passed
+   lp-checks                                 498     all seven PASS
+   lp-readback                               136     PASS
+   lp-reports                                256     PASS
+   lp-images                                 9       PASS
+   eco2-handoff                              431     ECO 2's views
+   volume_assembler_eco2-final-equivalence   20      EQUIVALENT
+   eco2-patch-check                          0       PASS
+   eco2-runs                                 308     eleven runs PASS
+   eco2-runs-release                         147     dropout fails on release 2.0's RTL, as it must
+   signoff-volume_assembler_eco2             1856    SIGNOFF PASS, 31 passed
+   eco2-checks                               523     all seven PASS
+   eco2-readback                             113     PASS
+   eco2-reports                              477     PASS
+   eco2-images                               5       PASS
+   eco2-layers                               14      PASS
+   lp-spare-cases                            248     PASS, every case fails as it must
+   r22-handoff                               510     release 2.2's levels to their views
+   lane_slice_r22-final-equivalence          12      EQUIVALENT
+   volume_assembler_r22-final-equivalence    29      EQUIVALENT
+   r22-labeler-bench                         30      BENCH PASS
+   r22-patch-check                           0       PASS
+   r22-runs                                  930     **FAIL**: 11 of 12 runs pass, ``labels``
+                                                     fails (132 labels per plane truncated no row)
+   r22-runs-release                          809     PASS, all 16 fault scenes fail on release
+                                                     2.1's RTL
+   signoff-lane_slice_r22                    2136    **SIGNOFF OPEN** (ls3-05), 25 passed; open:
+                                                     bench, coverage, mutants, gatesim
+   signoff-volume_assembler_r22              1962    **SIGNOFF OPEN** (va3-05), 25 passed; open:
+                                                     bench, coverage, mutants, gatesim, levels
+   r22-checks                                343     all seven PASS
+   r22-check-reset-assertion                 7       PASS
+   r22-check-reset-assertion-case            3       PASS (the case fails as it must)
+   r22-readback                              114     PASS
+   r22-reports                               486     PASS
+   r22-images                                8       PASS, pictures byte for byte as committed
+   ========================================  ======  ==============================================
+
+The sign-off runs ls3-05 and va3-05 give every figure of ls3-04 and
+va3-04 in section 4 to the last digit, and va3-05 is the top's whole
+sign-off with the testbench's last form: its gate-level group is open on
+``labels`` alone (22 of 24 items), as in the rerun at ``390e1b2``, so the
+top is OPEN, not FAIL. The items open on both levels are the rows of
+``signoff/pending`` (row 64), and the top's levels check waits on the
+partition's verdict. The reports that the run wrote differ from the
+committed ones in the checkout's hash alone, except release 1.0's cell
+counts, where the report's script (changed for the spare cells of release
+2.0) now adds its paragraph on spare cells in use; that report is
+committed as the run wrote it.
+
+7. Release bars
+===============
+
+``make release-bars-lane_slice_r22`` and ``make
+release-bars-volume_assembler_r22`` (``signoff run --release``) then ran
+side by side in the same checkout, on ls3-05 and va3-05, from 18:29 to
+19:03. Both end SIGNOFF FAIL with 26 passed, the record among them (38 and
+39 items): the bars take no pending rows, so bench, coverage, mutants and
+the gate-level runs fail on ``labels``, and the top's levels check on the
+partition's verdict. Every other check passes at the bars.
+
+.. table::
+
+   ========================  ==================================================  ======
+   Configuration             Verdict                                             Time
+   ========================  ==================================================  ======
+   ``lane_slice_r22``        SIGNOFF FAIL, 26 passed; failed: bench, coverage,   33 min
+                             mutants, gatesim
+   ``volume_assembler_r22``  SIGNOFF FAIL, 26 passed; failed: bench, coverage,   34 min
+                             mutants, gatesim, levels
+   ========================  ==================================================  ======
+
+8. CI and what was not run again
+=================================
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed 17 of 17, in
+1,091 s at ``0d45afe`` and in 651 s at ``440731e``. The stand-in coverage
+and mutants of section 5 (``make r22-bench-figures``) were not run again
+at ``149d95d``; the sources they read did not change.

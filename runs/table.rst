@@ -207,16 +207,16 @@ worst over both modes and corners where it ran.
 
 .. table::
 
-   ======  ===============================  =====================  ======  =======  ========  ===  ========
-   Run     Record                           Stage reached          WNS ns  Hold ns  Overflow  DRC  Area um2
-   ======  ===============================  =====================  ======  =======  ========  ===  ========
-   va2-18  ``volume_assembler_eco2.rst``    metal-only ECO, timing -3.268  +0.263   0         0    n/a
-   va2-19  ``volume_assembler_eco2.rst``    metal-only ECO, timing -4.231  +0.263   0         0    n/a
-   va2-20  ``volume_assembler_eco2.rst``    metal-only ECO, timing -3.901  +0.262   0         0    n/a
-   va2-21  ``volume_assembler_eco2.rst``    metal-only ECO, timing -2.903  +0.259   0         0    n/a
-   va2-22  ``volume_assembler_eco2.rst``    metal-only ECO, timing -2.843  +0.260   0         0    n/a
-   va2-23  ``volume_assembler_eco2.rst``    release, PASS          +0.370  +0.122   0         0    906,968
-   ======  ===============================  =====================  ======  =======  ========  ===  ========
+   ======  ===============================  ======================  ======  =======  ========  ===  ========
+   Run     Record                           Stage reached           WNS ns  Hold ns  Overflow  DRC  Area um2
+   ======  ===============================  ======================  ======  =======  ========  ===  ========
+   va2-18  ``volume_assembler_eco2.rst``    metal-only ECO, timing  -3.268  +0.263   0         0    n/a
+   va2-19  ``volume_assembler_eco2.rst``    metal-only ECO, timing  -4.231  +0.263   0         0    n/a
+   va2-20  ``volume_assembler_eco2.rst``    metal-only ECO, timing  -3.901  +0.262   0         0    n/a
+   va2-21  ``volume_assembler_eco2.rst``    metal-only ECO, timing  -2.903  +0.259   0         0    n/a
+   va2-22  ``volume_assembler_eco2.rst``    metal-only ECO, timing  -2.843  +0.260   0         0    n/a
+   va2-23  ``volume_assembler_eco2.rst``    release, PASS           +0.370  +0.122   0         0    906,968
+   ======  ===============================  ======================  ======  =======  ========  ===  ========
 
 5. Release 2.2
 ==============
@@ -226,8 +226,11 @@ the floorplan with release 2.2's mends (``release_2_2.rst``), in
 ``build/r22/``. Runs ls3-01 and va3-01 are release 2.1's sources through
 release 2.2's build, ls3-02 the partition with the lane-fault mends alone,
 ls3-03 and va3-03 every mend with the accumulator's slot released in the
-cycle of its last update, and ls3-04 and va3-04 release 2.2. Slack is the
-flow's final func figure at slow, hold the worse corner's.
+cycle of its last update, and ls3-04 and va3-04 release 2.2. Runs ls3-05
+and va3-05 are release 2.2's levels built again by ``make signoff`` from
+a clean checkout of ``149d95d``, byte for byte those of ls3-04 and va3-04,
+and signed off there with ``--record`` and then at the release bars.
+Slack is the flow's final func figure at slow, hold the worse corner's.
 
 .. table::
 
@@ -241,6 +244,8 @@ flow's final func figure at slow, hold the worse corner's.
    va3-03  ``release_2_2.rst``       views, trial            +0.642  n/a      0         0    49,761
    ls3-04  ``release_2_2.rst``       release, sign-off       +0.954  +0.140   0         0    16,705
    va3-04  ``release_2_2.rst``       release, sign-off       +0.510  +0.339   0         0    50,697
+   ls3-05  ``release_2_2.rst``       rebuilt, sign-off       +0.954  +0.140   0         0    16,705
+   va3-05  ``release_2_2.rst``       rebuilt, sign-off       +0.510  +0.339   0         0    50,697
    ======  ========================  ======================  ======  =======  ========  ===  ========
 
 6. Files

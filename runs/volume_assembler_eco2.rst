@@ -2,9 +2,9 @@
 .. volume_assembler_eco2.rst : runs va2-18 to va2-23, ECO 2 of the top
 .. ===========================================================================
 
-==================================================
+====================================================
 Runs va2-18 to va2-23: ECO 2 of the top, release 2.1
-==================================================
+====================================================
 
 1. Change
 =========
