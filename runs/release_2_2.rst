@@ -97,6 +97,18 @@ and fails (``signoff/pending``). Sign-off measures coverage and mutants
 only when every run passes, so ``make r22-bench-figures`` measures them
 without that run as a stand-in.
 
+The other way out was then measured in a scratch build, not part of the
+release: release 2.2's patches with the last accumulator of the table
+(queue of four, hits pass a waiting miss, with the span test of fault 6)
+and release 2.1's run extractor, through ``make r22-runs`` with the
+patch list given on the command line. All eleven released runs pass,
+``labels`` among them, and so do ``label_rate`` scenes 1, 2 and 7 (fault
+4 and the 160-label overload) and ``span`` 1 to 7. ``label_rate`` scenes
+3 to 6, the cases of fault 5, fail as on release 2.1 (every row of every
+lane truncated in scene 3, TRUNCATE_COUNT 8 a lane), so
+``corner_cases`` fails. Both levels pass every released run only if fault
+5 stays unmended; with fault 5 mended, the check of ``labels`` fails.
+
 3. Layouts
 ==========
 
