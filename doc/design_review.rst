@@ -1075,7 +1075,9 @@ runs at most.
        case are still truncated), and the accumulator's queue of eight is
        the mend of spread misses. A four-entry queue in which hits pass a
        waiting miss was tried and keeps the 132-label plane at 264 cycles,
-       but the run still fails with the extractor's queue. The testbench is
+       but the run still fails with the extractor's queue; with release
+       2.1's extractor it keeps every released run passing and leaves fault
+       5 unmended (``runs/release_2_2.rst``, section 2). The testbench is
        the released one and takes added lines only, so the check stays in,
        fails, and is listed in ``signoff/pending``.
      - ``test=labels`` (fails).
