@@ -376,6 +376,7 @@ partition's verdict. Every other check passes at the bars.
 =================================
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed 17 of 17, in
-1,091 s at ``0d45afe`` and in 651 s at ``440731e``. The stand-in coverage
+1,091 s at ``0d45afe``, in 651 s at ``440731e`` and in 793 s at
+``3176065``. The stand-in coverage
 and mutants of section 5 (``make r22-bench-figures``) were not run again
 at ``149d95d``; the sources they read did not change.
