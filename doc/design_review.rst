@@ -1061,8 +1061,8 @@ runs at most.
      - The lane alignment model, with a lane reset at any cycle around a
        start. ``test=lane_faults``.
    * - 64
-     - The released run ``test=labels`` checks that 132 labels a plane
-       truncate a row within its 7 to 9 planes. In release 2.1 that plane (131
+     - The run ``test=labels`` of release 2.1's testbench checked that 132
+       labels a plane truncate a row within its 7 to 9 planes. In release 2.1 that plane (131
        labels that miss and one resident) took 264 cycles of the 262 of a
        line, two of them lost while the four-entry operation queue was full.
        With eight entries it takes 262 cycles, and the run extractor's queue
@@ -1078,21 +1078,22 @@ runs at most.
        but the run still fails with the extractor's queue; with release
        2.1's extractor it keeps every released run passing and leaves fault
        5 unmended (``runs/release_2_2.rst``, section 2). The testbench is
-       the released one and takes added lines only, so the check stays in,
-       fails, and is listed in ``signoff/pending``.
-     - ``test=labels`` (fails).
+       the released one and takes added lines only. Its check was then changed,
+       so that a plane of 132 labels may keep every row and is then checked
+       exactly, while a truncated row is checked as before.
+     - ``test=labels``, which passes with and without a truncated row.
    * - 65
      - Runs that begin late in their rows. With 64 one-pixel runs a lane on
        columns 128 to 254 in every lane, a lane's first run reaches its run
        port at about a + 41 even if every word were read at once, and 256 runs
        at one a cycle take the labeler to about a + 300, past the row
-       deadline of about a + 262. Rows are truncated in release 2.1 and 2.2
-       alike.
-     - low
-     - None. It follows from one run per cycle and a row of one line period.
-       The specification, sections 7 and 13.2, gives the limit.
-     - ``test=corner_cases`` (``label_rate`` scene 4, 16 runs early and 48
-       late in each row, which release 2.1 truncates and 2.2 does not).
+       deadline of about a + 262. Rows are truncated in release 2.1 and in
+       release 2.2 before the mend of section 6.
+     - high
+     - A row is complete once its end-of-row record is queued, and only a
+       row not complete at the next start is truncated (section 6, row 69).
+     - ``test=late_runs`` and ``test=corner_cases`` (``label_rate`` scene 4,
+       16 runs early and 48 late in each row, which release 2.1 truncates).
    * - 66
      - The register port's own synchronizer of core_rst_n falls at once and
        gates the D inputs of request, cfg_ack and cfg_rdata on cfg_clk. A core
@@ -1131,3 +1132,128 @@ runs at most.
        alone did not hold at gate level, where cfg_rdata settles at time 0.
      - Sign-off's gate-level runs from random starts (seeds 1 to 3).
 
+========================================
+6 Review of the row end of release 2.2
+========================================
+
+A row's runs reach the run port only as its words are read, and the labeler
+takes one run a cycle from all four lanes. A row had to be sent whole, its
+end-of-row record taken by the run arbiter, before the next start, so a
+plane of many runs that lie late in their rows could not be taken at one run
+a cycle and every row was truncated. Release 2.2 moves the row's end: a row
+must be complete, its words read and its end-of-row record queued, by the
+next start, and its records then leave as the top takes them, ahead of the
+next row's. The change moves row ends against the line, so it was reviewed
+as an architecture change before its RTL was written, against the
+specification's sections 3.2, 3.3, 4.3, 5, 7, 13.2, 18.1 and 18.2 and the
+RTL of the run extractor, the run arbiter and the labeler. Cycles are
+counted at core_clk from a, the cycle in which align_start reaches the
+partition port, and a' is the next start.
+
+The cases are listed in the table below. The times quoted as measured come
+from the block testbench with the row states of the extractor printed, in
+a build that is not part of the project (``runs/release_2_2.rst``, section
+9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 69
+     - Rows whose runs lie late. With 62 one-pixel runs a lane on lane
+       columns 128 to 250, two to a word, below one object (248 runs a
+       plane, 0.947 a cycle), the labeler idles until about a + 49 and needs
+       about 248 cycles more, so every row of every lane is truncated, runs
+       are dropped and the object leaves as 75 lossy records. Runs from
+       column 64 and 64 runs a lane do the same, and 56 runs a lane truncate
+       the rows of lane 3.
+     - high
+     - The deadline takes only a row whose end-of-row record is not queued
+       at the next start. A complete row keeps its records in the queue,
+       the next row begins at once behind them, and the count of the row's
+       records restarts at zero, so a later truncation drops only the new
+       row's records. With 64 runs a lane from column 128 every row was
+       complete by a + 237, 25 cycles before the start.
+     - ``test=late_runs`` scenes 1 to 4, in ``test=corner_cases`` too. Each
+       fails on release 2.1 (``make r22-runs-release``) and on release 2.2's
+       RTL before this mend (``make r22-runs-before``).
+   * - 70
+     - Ring slots. A row read after line L + 1 starts would meet the writer
+       of that line, which fills slot L − 1 for groups of shear 6.
+     - high
+     - No change. A row is complete only when its 64 words were read and
+       compared, so its reads end by the next start as before. The first
+       write of line L + 1 lands no earlier than a' + 9 (section 3.3), and a
+       start cancels the reads of an incomplete row in a' + 2. Queued
+       records need the ring no more.
+     - ``test=backpressure`` (m_axis_tready low for 50 lines),
+       ``test=labels`` (200 and 230 labels a plane), both with truncated
+       rows.
+   * - 71
+     - The queue holds records of two rows. A truncation that took the
+       older row's records, or an end-of-row record queued out of order,
+       would shift the lane's runs by a plane.
+     - high
+     - The records of the row in progress are counted from its start, and
+       only those leave at a truncation. Records of earlier rows are sent in
+       order, and a read still waits for room for every record that the
+       words in flight can add, counting the older ones. An RTL assertion
+       checks that a start pushes no record.
+     - ``test=late_runs``, ``test=labels``, ``test=corner_cases``
+       (``label_rate`` scene 7, 160 labels a plane), the extractor's
+       assertions.
+   * - 72
+     - Plane ends. A plane ends when the arbiter takes the last end-of-row
+       record, now as late as a' + 89 (64 runs a lane from column 128). The
+       arbiter's queue of four planes and the accumulator's lossy flags of
+       the last four plane ends must not overflow or slip.
+     - medium
+     - No change. Every enabled lane's row is complete or truncated by
+       a' + 3, and at most 16 records a lane wait behind it, which the
+       labeler takes within about a line even past the label bound. The
+       arbiter's assertion that a start never meets a full queue of planes
+       held in every run. The labeler's plane end, the swap of the run lists
+       and the lossy flags follow the order of items, not the line.
+     - ``test=late_runs``, ``test=labels`` (200 and 230 labels a plane),
+       ``test=workload`` (dense phase of 256 runs a plane).
+   * - 73
+     - Closes after a late plane. A plane that ends late can be followed
+       within a few cycles by the next plane's end, when that plane's rows
+       hold few runs and queue behind the late records. The closes of the
+       late plane end then have only that time before the next plane end
+       drops those still pending (specification, section 7).
+     - low
+     - None. The specification, section 7, gives the rule: a plane whose
+       rows end earlier in their line than those of the plane before ends
+       less than a line period after it. A plane end of 16 closes after
+       eight planes of 216 late runs was measured with no record dropped.
+       No case with more closes was run.
+     - Review only.
+   * - 74
+     - The leave rule. R, the cycle in which the partition shows a lane's
+       end-of-row record, can now fall after the next start, and a lane can
+       be disabled while its queue holds a complete row and the next row's
+       records.
+     - medium
+     - No change. The arbiter judges the rule on R and D alone
+       (specification, section 18.2), and a disable clears the lane's queue,
+       so the lane leaves the plane of the complete row and the plane
+       started since, each lossy (section 18.1). Only the cycles in which R
+       can fall change, and section 18.2 gives them.
+     - ``test=dropout`` (its probes check row ends against the model's
+       estimates), ``test=corner_cases`` (``lane_faults``).
+   * - 75
+     - The label bound. A plane of more labels than the accumulator serves
+       in a line now truncates a row only when the row's reads cannot
+       finish by the next start, so the truncation of a short overload
+       comes later or not at all.
+     - low
+     - No change. The bound of section 4.4 is unchanged, and a sustained
+       overload still truncates rows, counted and flagged.
+     - ``test=labels`` (132 labels, with no row truncated; 200 and 230,
+       truncated), ``test=corner_cases`` (``label_rate`` scene 7).

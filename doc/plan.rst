@@ -184,17 +184,20 @@ At the start of line L the extractor begins the row in slot (L − 1) mod 8, whi
 is plane L − 1. Its groups were written by lines L − 7 to L − 1, according to
 their shear. During line L the writer fills slots L to L + 6 (mod 8), so the
 slot being read is not a write target until line L + 1 starts. The extractor
-therefore has one line period, 262 core cycles, to read its 64 words and send
-its records.
+therefore has one line period, 262 core cycles, to read its 64 words and
+queue its records.
 
-The row must be finished, its end-of-row record transferred, before the next
-start. A start that finds the row unfinished drops the row's records still in the
-queue and cancels its reads. In the next cycle it queues the end-of-row record
-with truncated set, partial as the row had it and empty when no run of the row
-was transferred, and counts the truncation. Only then does the next row begin.
-End-of-row records of earlier rows are kept and sent in order. The queue holds
-the end-of-row records of at most 16 abandoned rows, so the top must never
-hold a lane's run_ready low for more than about 15 lines.
+A row is complete once its end-of-row record is queued. Its records then
+leave as the top takes them, also after the next start, and the next row's
+records follow them in the same queue, so a row's records may reach the run
+port up to a line period after its words were read. A start that finds the
+row not complete drops the row's records still in the queue and cancels its
+reads. In the next cycle it queues the end-of-row record with truncated set,
+partial as the row had it and empty when no run of the row was transferred,
+and counts the truncation. Only then does the next row begin. Records of
+earlier rows are kept and sent in order. The queue holds the end-of-row
+records of at most 16 abandoned rows, so the top must never hold a lane's
+run_ready low for more than about 15 lines.
 
 A row is extracted only when all its groups were written after the last restart
 of the lane. A restart is a core reset, a lane reset, a change of the lane's
@@ -694,8 +697,7 @@ This rule keeps a lane that was enabled between two markers, and so sits at a
 legal skew, from being realigned again on every line.
 
 An underflow cannot occur within the lane format (section 13.4). A row deadline
-miss comes from the label bound of section 4.4, or from a plane of many runs
-that begin late in their rows (section 13.2). A plane closing many
+miss comes from the label bound of section 4.4. A plane closing many
 objects cannot send them all in one plane period (256 records need 512 beats in
 262 cycles), so closes wait in the pending map, and only those still pending at
 the end of the next plane are dropped. With m_axis_tready high and no run in
@@ -1119,11 +1121,18 @@ last about 56 cycles, so the end-of-row record is queued before the lane's runs
 are used up, and the row ends by a + 257. With 12 entries some of these rows are
 truncated, and with eight every one.
 
-A plane's rows must end by about a + 262, so a plane of 256 runs fits only when
-every lane's runs begin near column 0. A run in group g reaches the run port no
-earlier than about a + 9 + 5g/4 (section 3.3). With 64 runs a lane beginning at
-column 32 (first run at a + 19) most rows are truncated, and at column 128
-(first run at a + 49) every one.
+A run in group g reaches the run port no earlier than about a + 9 + 5g/4
+(section 3.3), so runs that lie late in their rows keep the labeler busy past
+the next start. A row must only be complete, its end-of-row record queued,
+by the next start at about a + 262, and its records leave after it (section
+3.2). A lane's last run word is read once all but about 14 of its records
+have left, and with four lanes busy the labeler takes a lane's record about
+every fourth cycle. With 64 one-pixel runs a lane two to a word from column
+128 (first run at a + 49), every row was complete by a + 237 in simulation,
+and its end-of-row record reached the run port by a + 89 of the next line.
+The next row's reads begin at its start behind those records, and its first
+runs are queued before the older ones are used up, so the labeler takes 256
+runs a plane at one a cycle wherever they lie in the rows.
 
 13.3 Labels and records
 -----------------------
@@ -1722,9 +1731,11 @@ simulation D came 17 or 18 core cycles after the host raised cfg_req for
 the write, 13 to 15 after the cfg_clk edge that sampled it. A lane sends
 its end-of-row record for plane P at a + 5 after line P + 1 starts for a
 partial row, and at a + 88 or a + 89 for a full row with run_ready high. A row
-whose runs wait for the labeler ends later, in simulation by a + 260 with 64
-runs in every lane and by a + 245 at 131 labels a plane, and a row whose runs
-are held ends as late as its deadline (sections 3.2 and 3.3). A host can
+whose runs wait for the labeler ends later, and may end after the next start:
+in simulation by a + 257 with 64 runs a lane two to a word from column 0, by
+a + 244 at 131 labels a plane, and by a + 89 of the next line with 64 runs a
+lane from column 128. A row whose runs are held ends when the top takes its
+records (sections 3.2 and 3.3). A host can
 therefore place a disable well away from a row end only with knowledge of the
 line timing.
 
