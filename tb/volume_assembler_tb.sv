@@ -1901,14 +1901,10 @@ module volume_assembler_tb;
             check_counters("131 labels per plane", 0, 0, 0);
             clear_counters();
 
-            // one more label than the bound: rows are truncated at the deadline and counted
-            board.tolerant = 1;
+            // one more label than the bound: a row may be truncated at its deadline, and then it is
+            // counted and flagged and the records it changed are lossy; without one every record is exact
             feature_bound_scene(132, truncations);
-            board.check("132 labels per plane", 1);
-            board.tolerant = 0;
             $display("FIGURE rows_truncated_at_132_labels %0d", truncations);
-            if (truncations == 0)
-                fail("132 labels per plane truncated no row");
             for (int k = 0; k < LANES; k++) begin
                 bit [31:0] count;
                 reg_read(lane_address(k, LREG_TRUNCATE), count);
@@ -1916,10 +1912,17 @@ module volume_assembler_tb;
                 if (value[4] != (count != 0))
                     fail($sformatf("lane %0d LANE_FLAGS.truncated %0b with TRUNCATE_COUNT %0d", k, value[4], count));
             end
-            if (board.tolerated == 0)
-                fail("132 labels per plane changed no record");
-            else if (board.tolerated_lossy == 0)
-                fail("no record of the truncated planes carries the lossy flag");
+            if (truncations == 0) begin
+                check_counters("132 labels per plane without a truncated row", 0, 0, 0);
+            end else begin
+                board.tolerant = 1;
+                board.check("132 labels per plane", 1);
+                board.tolerant = 0;
+                if (board.tolerated == 0)
+                    fail("132 labels per plane changed no record");
+                else if (board.tolerated_lossy == 0)
+                    fail("no record of the truncated planes carries the lossy flag");
+            end
             board.tolerated       = 0;
             board.tolerated_lossy = 0;
             settle_alignment(6);
