@@ -64,7 +64,7 @@ r22-labeler-bench: r22-sources
 # lp-runs builds it, with the white-box probes of dropout and lane_faults,
 # which the sign-off's bench leaves out since it reaches nothing inside the
 # design
-R22_NEW_TESTS  ?= lane_faults cfg_races label_rate span
+R22_NEW_TESTS  ?= lane_faults cfg_races label_rate span late_runs
 R22_RUNS_TESTS ?= workload resets align labels topology backpressure lanes lossy reuse capture dropout corner_cases
 R22_RUNS_FLAGS  = $(LP_RUNS_FLAGS) -DARBITER_PROBES -DLANE_PROBES
 R22_RUNS_DIR    = $(R22_BUILD)/runs
@@ -85,6 +85,7 @@ R22_SCENES_lane_faults ?= 1 2 3 4 5 6
 R22_SCENES_cfg_races   ?= 1 2
 R22_SCENES_label_rate  ?= 1 2 3 4 5 6
 R22_SCENES_span        ?= 1 2
+R22_SCENES_late_runs   ?= 1 2 3 4
 R22_RELEASE_SRC = $(R22_RUNS_DIR)/release/src
 $(R22_RELEASE_SRC)/patched.sum: $(ECO2_SRC)/patched.sum $(R22_PATCHES)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -110,6 +111,36 @@ r22-runs-release: $(R22_RELEASE_SRC)/patched.sum $(LP_GATING_DIR)/cells.v
 	      echo "DOES NOT FAIL $$test scene $$scene"; status=1; \
 	    else echo "FAILS AS EXPECTED $$test scene $$scene: $$(grep -m 1 '^ERROR\|%Error' $$log | cut -c1-150)"; fi; \
 	  done; \
+	done; exit $$status
+
+# The RTL of release 2.2 before the mend of rows whose runs lie late in their
+# rows, with every model and testbench patch: each scene of late_runs must
+# fail there on its own
+R22_LATE_MEND    = $(filter revision/r22/11_%_rtl.patch,$(R22_PATCHES))
+R22_BEFORE_SRC   = $(R22_RUNS_DIR)/before/src
+R22_BEFORE_BENCH = $(R22_RUNS_DIR)/before/bench
+$(R22_BEFORE_SRC)/patched.sum: $(ECO2_SRC)/patched.sum $(R22_PATCHES)
+	test -n "$(R22_LATE_MEND)"
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(@D)/
+	for patch in $(filter-out $(R22_LATE_MEND),$(R22_PATCHES)); do \
+	  patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch > /dev/null || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	cd $(@D) && sha256sum rtl/*.sv tb/*.sv > patched.sum
+
+.PHONY: r22-runs-before
+r22-runs-before: $(R22_BEFORE_SRC)/patched.sum $(LP_GATING_DIR)/cells.v
+	rm -rf $(R22_BEFORE_BENCH) && mkdir -p $(R22_BEFORE_BENCH)
+	verilator $(R22_RUNS_FLAGS) -Mdir $(R22_BEFORE_BENCH)/obj $(VERIF_MODELS) \
+	  $(LP_GATING_CELLS) $(call rtl_sources,$(R22_BEFORE_SRC)/rtl) $(R22_BEFORE_SRC)/tb/va_model.sv \
+	  $(R22_BEFORE_SRC)/tb/volume_assembler_tb.sv > $(R22_BEFORE_BENCH)/build.log 2>&1 \
+	  || { tail -20 $(R22_BEFORE_BENCH)/build.log; exit 1; }
+	status=0; for scene in $(R22_SCENES_late_runs); do \
+	  log=$(R22_BEFORE_BENCH)/late_runs-$$scene.log; \
+	  $(R22_BEFORE_BENCH)/obj/Vvolume_assembler_tb $(LP_RUNS_ARGS) +test=late_runs +scene=$$scene > $$log 2>&1 || true; \
+	  if tail -1 $$log | grep -q "^BENCH PASS" && ! grep -q "^BENCH FAIL\|%Error" $$log; then \
+	    echo "DOES NOT FAIL late_runs scene $$scene"; status=1; \
+	  else echo "FAILS AS EXPECTED late_runs scene $$scene: $$(grep -m 1 '^ERROR\|%Error' $$log | cut -c1-150)"; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -147,8 +178,8 @@ signoff-volume_assembler_r22: r22-sources
 # Reports and pictures of release 2.2
 # ----------------------------------------------------------------------------
 
-R22_RUN_lane_slice       ?= ls3-04
-R22_RUN_volume_assembler ?= va3-04
+R22_RUN_lane_slice       ?= ls3-06
+R22_RUN_volume_assembler ?= va3-06
 
 .PHONY: r22-reports r22-images
 r22-reports: r22-sources

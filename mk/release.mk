@@ -50,7 +50,7 @@ LP_SIGNOFF_STEPS := lp-handoff lane_slice_lp-final-equivalence volume_assembler_
                     eco2-runs-release signoff-volume_assembler_eco2 eco2-checks eco2-readback eco2-reports \
                     eco2-images eco2-layers lp-spare-cases
 R22_SIGNOFF_STEPS := r22-handoff lane_slice_r22-final-equivalence volume_assembler_r22-final-equivalence \
-                     r22-labeler-bench r22-patch-check r22-runs r22-runs-release signoff-lane_slice_r22 \
+                     r22-labeler-bench r22-patch-check r22-runs r22-runs-release r22-runs-before signoff-lane_slice_r22 \
                      signoff-volume_assembler_r22 r22-checks r22-check-reset-assertion r22-check-reset-assertion-case \
                      r22-readback r22-reports r22-images
 
