@@ -213,6 +213,25 @@ for {set c 0} {$c < $chain_count} {incr c} {
         set chain [lreplace $chain $swap $swap]
         lappend chain $moved
     }
+
+    # A synchroniser's first stage must not feed the lockup latch at a change
+    # of tree either, so the nearest other flop of its tree takes its place.
+    for {set k 0} {$k < [llength $chain] - 1} {incr k} {
+        set flop [lindex $chain $k]
+        set tree [dict get $tree_of $flop]
+        if {![string match "*stage1*" [$flop getName]] || [dict get $tree_of [lindex $chain [expr {$k + 1}]]] eq $tree} {
+            continue
+        }
+        set swap [expr {$k - 1}]
+        while {$swap >= 0 && [dict get $tree_of [lindex $chain $swap]] eq $tree
+               && [string match "*stage1*" [[lindex $chain $swap] getName]]} {
+            incr swap -1
+        }
+        if {$swap >= 0 && [dict get $tree_of [lindex $chain $swap]] eq $tree} {
+            set moved [lindex $chain $swap]
+            set chain [linsert [lreplace $chain $swap $swap] $k $moved]
+        }
+    }
     lappend chains $chain
 }
 
