@@ -178,8 +178,8 @@ signoff-volume_assembler_r22: r22-sources
 # Reports and pictures of release 2.2
 # ----------------------------------------------------------------------------
 
-R22_RUN_lane_slice       ?= ls3-06
-R22_RUN_volume_assembler ?= va3-06
+R22_RUN_lane_slice       ?= ls3-07
+R22_RUN_volume_assembler ?= va3-07
 
 .PHONY: r22-reports r22-images
 r22-reports: r22-sources
