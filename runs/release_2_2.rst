@@ -1,15 +1,15 @@
 .. ===========================================================================
-.. release_2_2.rst : runs ls3-01 to ls3-05 and va3-01 to va3-05, release 2.2
+.. release_2_2.rst : runs ls3-01 to ls3-07 and va3-01 to va3-07, release 2.2
 .. ===========================================================================
 
 ==============================================================
-Runs ls3-01 to ls3-05 and va3-01 to va3-05: release 2.2
+Runs ls3-01 to ls3-07 and va3-01 to va3-07: release 2.2
 ==============================================================
 
 1. Change
 =========
 
-Release 2.2 mends eight faults of release 2.1 that legal input shows at the
+Release 2.2 mends nine faults of release 2.1 that legal input shows at the
 block's ports. Both levels change, so both are laid out again from the
 floorplan by release 2.0's flow (``flow/lp/``), at release 2.0's outline and
 pins, in ``build/r22/``. The mends are the patches in ``revision/r22/``,
@@ -37,6 +37,9 @@ applied in name order to release 2.1's sources.
         the next access gets its acknowledge                                         an acknowledge
    8    a core reset just before cfg_ack rises       ``05_register_port_rtl``        the cfg side's own synchronizer
                                                                                      of core_rst_n gates the check
+   9    rows whose runs lie late in the row miss     ``11_run_extractor_rtl``        a row is truncated only when its
+        their deadline (fault 5 beyond runs near                                     end-of-row record is not queued
+        column 0)                                                                    by the next start
    ===  ===========================================  ==============================  ===================================
 
 The review of faults 1 to 3 as an architecture change came before their
@@ -380,3 +383,227 @@ CI (``.ci/run`` in a clean clone with an empty HOME) passed 17 of 17, in
 ``3176065``. The stand-in coverage
 and mutants of section 5 (``make r22-bench-figures``) were not run again
 at ``149d95d``; the sources they read did not change.
+
+9. Rows whose runs lie late
+===========================
+
+A row had to be sent whole, its end-of-row record taken by the run
+arbiter, before the next start. A row's runs reach the run port only as its
+words are read, a run in group g no earlier than about a + 9 + 5g/4, so
+with the first run in group 32 the labeler idled until about a + 49 and a
+plane of 248 runs took it past the next start at about a + 262. The row is
+now truncated only when its end-of-row record is not queued by the next
+start; a complete row keeps its records, which leave ahead of the next
+row's (``revision/r22/11_run_extractor_rtl.patch``, design review, section
+6). The review of that change as an architecture change came before the
+RTL (rows 69 to 75), and the limit left the specification (sections 7 and
+13.2).
+
+The new run ``late_runs`` has four scenes of the same form: after a line
+with every pixel on, 40 planes with one-pixel runs two to a word on every
+lane's columns, below one object, at skews of 0, 10, 20 and 30 words,
+identity tables and threshold 1000. It is also part of ``corner_cases``,
+since the sign-off bench takes twelve runs at most
+(``revision/r22/12_testbench_late_runs.patch``, 53 lines added, none
+removed). ``make r22-runs-before`` runs each scene alone on release 2.2's
+RTL before the mend, ``make r22-runs-release`` on release 2.1's.
+
+.. table::
+
+   =====================================  ==============================  ==========================
+   Scene                                  Before the mend                 After
+   =====================================  ==============================  ==========================
+   1  62 runs a lane from column 128      every row truncated              1 record, exact, not
+                                          (TRUNCATE_COUNT 40 a lane),      lossy; no truncation
+                                          75 records, all lossy
+   2  64 runs a lane from column 128      the same                         the same
+   3  62 runs a lane from column 64       the same                         the same
+   4  56 runs a lane from column 128      lane 3: 37 rows truncated, 1     the same
+                                          record, lossy
+   =====================================  ==============================  ==========================
+
+Every scene fails alone on release 2.1's RTL too. With the mend, ``make
+r22-runs`` passes all twelve runs, ``labels`` with the locked testbench
+among them (no row truncated at 132 labels a plane), and ``corner_cases``
+took 54 s of CPU with ``late_runs`` in it.
+
+The row ends were measured in a scratch build, not part of the project,
+with the extractor's row state printed at each start (``finish_push`` and
+the pop of an end-of-row record). Cycles are counted from a, when
+align_start reaches the partition port, and a' is the next start.
+
+.. table::
+
+   =============================================  ================  ========================
+   Case                                           Row complete by   End-of-row record at
+                                                                    the run port by
+   =============================================  ================  ========================
+   64 runs a lane from column 128 (256 a plane)   a + 237           a' + 89
+   62 runs a lane from column 128                 a + 234           a' + 89
+   62 runs a lane from column 64                  a + 239           a' + 89
+   56 runs a lane from column 128                 a + 218           a' + 3
+   64 runs a lane two to a word from column 0     a + 246           a + 257
+   131 labels a plane (``label_rate`` scene 6)    a + 187           a + 244
+   =============================================  ================  ========================
+
+The same build ran a plane end of 16 closes right after eight planes of
+216 late runs, which design review row 73 asks about, with no record
+dropped and no truncation; the release 2.2 RTL before the mend truncated a
+row in every lane there. No case with more closes was run.
+
+10. Layouts ls3-06 and va3-06
+=============================
+
+Both levels were laid out again with the mend (``make r22-handoff
+THREADS=8``, 16 minutes for both). Only the partition's RTL changed, but
+the top's synthesized netlist changes with the partition's views, so both
+levels are new layouts.
+
+.. table::
+
+   ======  ===============================  ======  =======  ===  ========  ======
+   Run     Sources                          WNS ns  Hold ns  DRC  Cells     Util %
+   ======  ===============================  ======  =======  ===  ========  ======
+   ls3-04  release 2.2 at ``390e1b2``       +0.954  +0.140   0    16,705    69.11
+   va3-04  release 2.2 at ``390e1b2``       +0.510  +0.339   0    50,697    51.52
+   ls3-06  release 2.2 with the row mend    +0.910  +0.136   0    16,691    69.20
+   va3-06  release 2.2 with the row mend    +0.539  +0.137   0    51,789    52.20
+   ======  ===============================  ======  =======  ===  ========  ======
+
+WNS and hold are the flow's final func figures, setup at slow and hold at
+the worse corner. The SHA-256 of the synthesized netlists and final DEFs
+begin ``d91efc4e73adf9aa`` and ``47f8988d60ed9217`` (partition),
+``01c9cf210f020b85`` and ``434d5ba8f479180c`` (top).
+
+The partition's sign-off with ``--record`` in the development build (run
+ls3-06) failed two checks. Its crossing check found the first stage of a
+synchroniser feeding the scan chain's lockup latch
+(``u_elastic_buffer.u_status_sync.stage1[1]`` to ``scan_lockup_3_0`` and
+stage 2): the lane_clk flops went into chain 3 right behind that flop, and
+the stitch moved first stages only off a chain's end. The gate-level run
+``corner_cases`` on the final netlist gave no verdict within 20 minutes
+from any start (23 of 24 items). It then held ``late_runs`` whole, with its
+1,024 table writes, and the machine ran a load of about 46 on 15 cores,
+with the whole ``make signoff`` of a first clean checkout of ``e77af6d``
+beside it. The run was stopped before its mutant check ended, and so was
+that clean run. ``corner_cases`` now runs the four late scenes over 10
+planes each on the lanes as ``label_rate`` leaves them, 290 us of simulated
+time instead of about 1.2 ms, and ``late_runs`` keeps 40 planes a scene
+(``d954823``). The crossing was read only after the next clean run met it
+again (section 11). The project's seven checks passed on ls3-06 and
+va3-06.
+
+11. Whole sign-off from a clean checkout of ``d954823``
+=======================================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of ``d954823`` with an empty build folder from 23:09. Release 2.2's
+levels came out byte for byte as ls3-06 and va3-06, and its sequence
+passed every step up to the partition's sign-off: both final netlists
+EQUIVALENT, the labeler bench, the patch check, ``make r22-runs`` (twelve
+of twelve runs, 983 s), ``make r22-runs-release`` (every fault scene and
+the four late scenes fail on release 2.1's RTL, 1,164 s) and ``make
+r22-runs-before`` (the four late scenes fail on the RTL before their mend,
+675 s). The partition's sign-off then ended SIGNOFF FAIL with 28 passed,
+on the crossing of section 10 alone, in 3,072 s. Its bench (16 of 16),
+coverage, mutants and gate-level group (24 of 24, ``corner_cases`` on the
+final netlist in about 15 minutes a start) passed. Release 2.2's sequence
+was stopped there, before the top's sign-off. The other two sequences ran
+on, and every one of their steps passed: releases 1.0, 1.1, 2.0 and 2.1
+rebuilt byte for byte (the SHA-256 of section 6's table), SIGNOFF PASS on
+their six sign-off levels with the locked testbench, whose run ``labels``
+they pass with truncated rows, and their checks, read-backs, reports,
+gating, patch, runs and spare-cell steps.
+
+12. Layouts ls3-07 and va3-07
+=============================
+
+``flow/scan_stitch.tcl`` now also moves a synchroniser's first stage away
+from a change of clock tree, as it already did from a chain's end: the
+nearest other flop of the same tree takes its place in front of the
+lockup latch. In the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 and of the
+top va3-06 no flop named stage1 drives a lockup latch's input (read from
+the DEFs of the clean checkout of ``d954823``), so their chains do not
+change; ls3-06 had one. The partition was laid out again from placement
+(run ls3-07, 2 minutes), and the top from synthesis on the new views
+(va3-07).
+
+.. table::
+
+   ======  ===============================  ======  =======  ===  ========  ======
+   Run     Sources                          WNS ns  Hold ns  DRC  Cells     Util %
+   ======  ===============================  ======  =======  ===  ========  ======
+   ls3-07  release 2.2, chains mended       +1.040  +0.112   0    16,888    70.30
+   va3-07  release 2.2, chains mended       +0.593  +0.139   0    51,390    52.13
+   ======  ===============================  ======  =======  ===  ========  ======
+
+The SHA-256 of the partition's synthesized netlist is unchanged
+(``d91efc4e73adf9aa``), its final DEF begins ``fdbb61044f3d0840``; the
+top's synthesized netlist and final DEF begin ``8983f084c9d5aca3`` and
+``af48434396788954``. No stage1 flop drives a lockup latch in either.
+
+``make signoff-lane_slice_r22`` with ``--record`` gave **SIGNOFF PASS**
+(29 passed) in 3,014 s, crossings, bench (16 of 16), coverage (99.5 % of
+lines, 98.6 % of branches), mutants (28 of 30, 19 of 20 in control logic)
+and the gate-level group (24 of 24, ``corner_cases`` on the final
+netlist from every start) among them. The surviving mutants are the
+front reset's test_mode stuck at 1, the status synchroniser's first stage
+never reset, and the unpacker's pixel_valid never reset (control), as at
+``390e1b2``. ``make signoff-volume_assembler_r22`` with ``--record``
+then gave **SIGNOFF PASS** (30 passed, every goal met, the levels check on
+the partition's verdict) in 3,278 s: bench 20 of 20, coverage (99.6 % and
+98.5 %), mutants (29 of 30, 19 of 20 in control logic; survivors the
+ring's extra read and the column correction's table_done stuck at 1) and
+gate-level group 24 of 24.
+
+.. table::
+
+   ==================  ===============================  ===============================
+   Figure              ls3-07 (lane_slice_r22)          va3-07 (volume_assembler_r22)
+   ==================  ===============================  ===============================
+   verdict             PASS, 29 passed                  PASS, 30 passed
+   setup func          +0.901 / +1.526 / +1.819         +0.334 / +1.668 / +1.755
+   slow/typ/fast ns
+   setup shift ns      +10.977 / +12.039 / +12.630      +13.062 / +15.713 / +17.182
+   hold, worst ns      +0.117 fast                      +0.135 fast
+   power, window       17.79 mW (goal 18.49)            91.83 mW, own 19.65 (goals
+                                                        109.30 and 34.62)
+   static IR drop      0.064 %                          0.094 %
+   cells, placed       16,888                           51,390 own
+   ==================  ===============================  ===============================
+
+Both final netlists are proved equal to the patched RTL (EQUIVALENT), the
+project's seven checks pass on the layouts (``make r22-checks``), and the
+lane reset's assertion passes at +0.811 ns setup at slow and +0.351 ns hold
+at fast, with its case failing as it must.
+
+13. Release bars
+================
+
+``make release-bars-lane_slice_r22`` (``signoff run --release``) on ls3-07
+passed: SIGNOFF PASS, 30 passed, the record among them (39 items), in
+about 52 minutes beside the top's sign-off. ``make
+release-bars-volume_assembler_r22`` on va3-07 had not ended when this was
+written. ``make r22-readback`` read every hand-off SDC of both levels back
+against the two sign-off runs and held the views to their corner order
+(VIEWS PASS).
+
+14. CI and what was not run
+===========================
+
+CI (``.ci/run`` in a clean clone of ``4964b7c`` with an empty HOME and an
+empty build folder) passed 17 of 17 checks in 2,808 s. It ran beside the
+top's sign-off, the partition's release bars and the end of the clean
+checkout's run, at a load of 20 to 30 on 15 cores; its longest sequence,
+the top's bench, coverage and mutants, took 1,881 s. In that clone the
+placement of release 1.0's and release 2.0's partitions, with the new scan
+stitch, came out byte for byte as in the clean checkout of ``d954823``
+(``3_place.def``, ``3_place.v`` and ``3_resize.def``).
+
+The whole ``make signoff`` was not run from a clean checkout of
+``4964b7c``: its release 2.2 levels and steps were run in the development
+build alone, by the same make rules, and the four earlier releases were
+last rebuilt from ``d954823``. The placements of release 1.0's and 2.0's
+tops were not run again with the new scan stitch; their final DEFs hold no
+first stage in front of a lockup latch, so the stitch moves none of their
+flops.

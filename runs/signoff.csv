@@ -92,23 +92,24 @@ lane_slice_r22,bench_eb_underflow_lane2,0
 lane_slice_r22,bench_eb_underflow_lane3,0
 lane_slice_r22,bench_lane_skew_words,61.9
 lane_slice_r22,bench_pixels_per_cycle,3.907
+lane_slice_r22,bench_rows_truncated_at_132_labels,0
 lane_slice_r22,bench_runs_per_cycle,0.977
 lane_slice_r22,bench_skew_63_words_measured,62.9
 lane_slice_r22,bench_skew_64_words_measured,63.9
 lane_slice_r22,bench_skew_65_words_measured,64.9
-lane_slice_r22,cell_area_um2,335796
+lane_slice_r22,cell_area_um2,341606
 lane_slice_r22,core_area_um2,760669
 lane_slice_r22,die_area_um2,783821
-lane_slice_r22,excepted_endpoints,100
+lane_slice_r22,excepted_endpoints,98
 lane_slice_r22,exceptions,13
-lane_slice_r22,hold_slack_ns,0.124777
+lane_slice_r22,hold_slack_ns,0.117398
 lane_slice_r22,max_delays_ns,10
 lane_slice_r22,period_ns,7.518
-lane_slice_r22,power_mw,17.3401
-lane_slice_r22,setup_slack_ns,0.761863
-lane_slice_r22,synth_cells,12183
+lane_slice_r22,power_mw,17.7902
+lane_slice_r22,setup_slack_ns,0.901074
+lane_slice_r22,synth_cells,12165
 lane_slice_r22,timed_endpoints,20152
-lane_slice_r22,wire_length_um,886605
+lane_slice_r22,wire_length_um,925226
 lane_slice_window,bench_cycles,20443
 lane_slice_window,bench_eb_max_occupancy_lane0,3
 lane_slice_window,bench_eb_max_occupancy_lane1,1
@@ -315,21 +316,22 @@ volume_assembler_r22,bench_eb_underflow_lane2,0
 volume_assembler_r22,bench_eb_underflow_lane3,0
 volume_assembler_r22,bench_lane_skew_words,61.9
 volume_assembler_r22,bench_pixels_per_cycle,3.907
+volume_assembler_r22,bench_rows_truncated_at_132_labels,0
 volume_assembler_r22,bench_runs_per_cycle,0.977
 volume_assembler_r22,bench_skew_63_words_measured,62.9
 volume_assembler_r22,bench_skew_64_words_measured,63.9
 volume_assembler_r22,bench_skew_65_words_measured,64.9
-volume_assembler_r22,cell_area_um2,936691
+volume_assembler_r22,cell_area_um2,947933
 volume_assembler_r22,core_area_um2,5.54396e+06
 volume_assembler_r22,die_area_um2,5.60085e+06
 volume_assembler_r22,excepted_endpoints,198
 volume_assembler_r22,exceptions,16
-volume_assembler_r22,hold_slack_ns,0.125452
+volume_assembler_r22,hold_slack_ns,0.134951
 volume_assembler_r22,max_delays_ns,8
-volume_assembler_r22,own_power_mw,19.0815
+volume_assembler_r22,own_power_mw,19.6491
 volume_assembler_r22,period_ns,7.518
-volume_assembler_r22,power_mw,89.4629
-volume_assembler_r22,setup_slack_ns,0.284203
-volume_assembler_r22,synth_cells,37381
-volume_assembler_r22,timed_endpoints,42573
-volume_assembler_r22,wire_length_um,3.67434e+06
+volume_assembler_r22,power_mw,91.8309
+volume_assembler_r22,setup_slack_ns,0.334292
+volume_assembler_r22,synth_cells,37535
+volume_assembler_r22,timed_endpoints,42575
+volume_assembler_r22,wire_length_um,3.69589e+06
