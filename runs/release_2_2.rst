@@ -509,11 +509,14 @@ on the crossing of section 10 alone, in 3,072 s. Its bench (16 of 16),
 coverage, mutants and gate-level group (24 of 24, ``corner_cases`` on the
 final netlist in about 15 minutes a start) passed. Release 2.2's sequence
 was stopped there, before the top's sign-off. The other two sequences ran
-on, and every one of their steps passed: releases 1.0, 1.1, 2.0 and 2.1
-rebuilt byte for byte (the SHA-256 of section 6's table), SIGNOFF PASS on
-their six sign-off levels with the locked testbench, whose run ``labels``
-they pass with truncated rows, and their checks, read-backs, reports,
-gating, patch, runs and spare-cell steps.
+on until 02:55, and every one of their 40 steps passed: releases 1.0,
+1.1, 2.0 and 2.1 rebuilt byte for byte (the SHA-256 of section 6's
+table), SIGNOFF PASS on their six sign-off levels with the locked
+testbench and its changed run ``labels``, and their checks, read-backs, reports,
+gating, patch, runs and spare-cell steps. ``make signoff`` then reported
+1 of 56 steps failed: 48 of the 49 steps run passed, and release 2.2's
+last seven steps (the top's sign-off and the checks, read-back, reports
+and pictures after it) were not run in that checkout.
 
 12. Layouts ls3-07 and va3-07
 =============================
