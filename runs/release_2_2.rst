@@ -586,8 +586,9 @@ at fast, with its case failing as it must.
 ``make release-bars-lane_slice_r22`` (``signoff run --release``) on ls3-07
 passed: SIGNOFF PASS, 30 passed, the record among them (39 items), in
 about 52 minutes beside the top's sign-off. ``make
-release-bars-volume_assembler_r22`` on va3-07 had not ended when this was
-written. ``make r22-readback`` read every hand-off SDC of both levels back
+release-bars-volume_assembler_r22`` on va3-07 then passed: SIGNOFF PASS, 31
+passed, the record (40 items) and the levels check among them, in about 35
+minutes. ``make r22-readback`` read every hand-off SDC of both levels back
 against the two sign-off runs and held the views to their corner order
 (VIEWS PASS).
 
