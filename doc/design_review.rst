@@ -1107,10 +1107,14 @@ runs at most.
      - ``test=corner_cases`` (``cfg_races`` scene 2, core resets 205 to 355 ns
        after the request).
    * - 67
-     - Misses in bursts. Labels that miss at the same position in every
-       lane's row reach the accumulator four in a row. The eight-entry queue
-       mends spread misses, but a burst of k misses still costs about k cycles
-       more than max(R, 2N).
+     - Misses close together. The accumulator's front end holds every
+       operation, hits included, while more than two fill jobs wait or fewer
+       than two slots are free. Labels that miss at the same position in
+       every lane's row reach it four in a row, and objects at random places
+       in a plane of many runs bring misses close together too. The
+       eight-entry queue mends spread misses, but misses close together cost
+       up to about R + N cycles, against max(R, 2N), so the label bound of
+       132 holds only while a plane's misses are spread among hits.
      - low
      - None in release 2.2. The specification, section 4.4, gives the cost.
        Releasing a slot in the cycle of its last update removes most of it,

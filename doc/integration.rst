@@ -388,9 +388,16 @@ Records per plane period            With m_axis_tready high, at least 92 closes 
                                     loses records the same way.
 Labels per plane                    One run per cycle holds while a plane          TRUNCATE_COUNT (lane 0x10),
                                     touches at most 132 labels, one of them still  LANE_FLAGS.truncated, and the
-                                    in its slot from the plane before. Past that   lossy flag of each record
-                                    the labeler holds off runs and rows are        affected
-                                    truncated at their deadline.
+                                    in its slot from the plane before, while the   lossy flag of each record
+                                    misses are spread among hits. Misses close     affected
+                                    together, such as those of objects at random
+                                    places in a plane of many runs, cost up to
+                                    about R + N cycles for R runs and N misses
+                                    (specification, section 4.4), and can
+                                    truncate rows below 132 labels. When a plane
+                                    needs more cycles than its line, the labeler
+                                    holds off runs and rows are truncated at
+                                    their deadline.
 Lossy objects                       A plane with a run drop, a label drop, a       record bit 127 (lossy),
                                     truncation or a partial row is lossy. Every    RUN_DROP_COUNT (lane 0x0F),
                                     object with a run in it, that its end closes   LABEL_DROP_COUNT (0x06),

@@ -472,20 +472,25 @@ label gives up its slot without a write-back. Operations execute in order
 through three stages: ages and counts, products, and the read-modify-write of
 the slot or the forming of a record.
 
-One run per cycle is sustained while a plane touches at most 132 labels, one
-of them still in its slot from the plane before. Each single-port macro serves
-one access per cycle, and a label that misses costs one write-back and one
-read, two cycles of each macro. A line of 197 words lasts 262 core cycles, so a
-plane fits 131 misses, and a label still in its slot costs nothing.
+One run per cycle is sustained while a plane touches at most 132 labels, one of
+them still in its slot from the plane before, while the misses are spread among
+hits (misses close together cost more, as given below). Each
+single-port macro serves one access per cycle, and a label that misses costs one
+write-back and one read, two cycles of each macro. A line of 197 words lasts 262
+core cycles, so a plane fits 131 misses, and a label still in its slot costs
+nothing.
 
 An operation on a missing label issues about five cycles after it is accepted
 (write-back, read, registered macro word and slot fill). The operation queue
 holds eight operations, so hits keep being accepted behind it, and a plane of R
 runs with N labels that miss needs about max(R, 2N) cycles while the misses are
-spread among hits. A burst of misses in a row, such as misses at the same
-position in every lane's row, costs more, up to about R + N cycles. A merge
-waits for the operations ahead on its slots, so k merges into one winner in a
-row take up to 3k cycles.
+spread among hits. The front end holds every operation, hits included, while
+more than two fill jobs wait or fewer than two slots are free, so misses close
+together cost more, up to about R + N cycles: misses at the same position in
+every lane's row, or those of objects at random places in a plane of many runs.
+Such a plane can exceed the line, and have rows truncated, below 132 labels. A
+merge waits for the operations ahead on its slots, so k merges into one winner
+in a row take up to 3k cycles.
 
 A plane that needs more cycles than the line delays the next plane's runs. The
 run extractors' queues of 16 records (section 3.1) take up a delay of a few
@@ -1139,8 +1144,9 @@ runs a plane at one a cycle wherever they lie in the rows.
 
 A plane holds at most 64 runs per lane, 256 in all, which matches the 256 labels
 of u_merge and the 64-entry lane regions of the run lists. The feature
-accumulator sustains one run per cycle up to 132 labels per plane (section
-4.4). With 256 runs per plane over a few resident objects, a 262-cycle line
+accumulator sustains one run per cycle up to 132 labels per plane while the
+misses are spread among hits (misses close together cost up to about R + N
+cycles, section 4.4). With 256 runs per plane over a few resident objects, a 262-cycle line
 needs 256 run cycles and one plane-end cycle and leaves five idle, so 0.977
 runs per cycle can be offered against the 0.95 required. A record leaves within
 12 core cycles of its close (section 4.5).
