@@ -611,3 +611,120 @@ last rebuilt from ``d954823``. The placements of release 1.0's and 2.0's
 tops were not run again with the new scan stitch; their final DEFs hold no
 first stage in front of a lockup latch, so the stitch moves none of their
 flops.
+
+15. Whole sign-off from a clean checkout of ``1c6666a``
+=======================================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of ``1c6666a`` with an empty build folder, from 05:08 to 07:52
+(9,831 s). ``1c6666a`` differs from ``4964b7c`` in records, reports and
+documents alone. Its runs of release 2.2's levels are ls3-08 and va3-08.
+``make signoff`` reported **0 of 56 steps failed**: every step of the
+three sequences passed.
+
+Every layout was built again byte for byte (first 16 hex digits of the
+SHA-256 of the synthesized netlist and of the final DEF):
+
+.. table::
+
+   =====================  ==================  ==================  ==============================
+   Level                  Netlist             Final DEF           Equal to
+   =====================  ==================  ==================  ==============================
+   release 1.0 partition  6162c40468f140fd    ff2edd03bc7c7c7f    release 1.0 (ls-14)
+   release 1.0 top        58c238269348f5d9    651c9106ed625430    release 1.0 (va-19)
+   ECO 1 (release 1.1)    b9b4c8a792aeb7ac    9186dbe7873de948    release 1.1 (va-24)
+   release 2.0 partition  d49c0e5abc5a00ae    5e018fb99c037b08    release 2.0 (ls2-07)
+   release 2.0 top        e1f784ef5da7bc0f    c588d654bce67632    release 2.0 (va2-17)
+   ECO 2 (release 2.1)    6d3ad304884bbd7d    59adfca45d1e5c2f    release 2.1 (va2-23)
+   release 2.2 partition  d91efc4e73adf9aa    fdbb61044f3d0840    release 2.2 (ls3-07)
+   release 2.2 top        8983f084c9d5aca3    af48434396788954    release 2.2 (va3-07)
+   =====================  ==================  ==================  ==============================
+
+Release 2.2's final GDS files differ from the development build's in the
+time stamps of their library and cell headers alone: with those records'
+dates left out, the two files of each level hash equal (read by a short
+script over the GDS records, not committed).
+
+.. table::
+
+   ========================================  ======  ==============================================
+   Step                                      Time s  Result
+   ========================================  ======  ==============================================
+   handoff                                   491     release 1.0's levels to their views
+   lane_slice-final-equivalence              2       EQUIVALENT
+   volume_assembler-final-equivalence        6       EQUIVALENT
+   signoff-lane_slice                        564     SIGNOFF PASS, 29 passed
+   signoff-volume_assembler                  1831    SIGNOFF PASS, 30 passed
+   checks                                    634     all seven PASS
+   handoff-readback                          166     PASS
+   reports                                   308     PASS
+   eco1-handoff                              375     ECO 1's views
+   volume_assembler_eco1-final-equivalence   10      EQUIVALENT
+   signoff-volume_assembler_eco1             1801    SIGNOFF PASS, 31 passed
+   eco1-checks                               439     all seven PASS
+   eco1-readback                             129     PASS
+   eco1-reports                              273     PASS
+   shift-views-released                      943     PASS, 8 of 8 timing checks on each released top
+   lp-handoff                                531     release 2.0's levels to their views
+   lane_slice_lp-final-equivalence           5       EQUIVALENT
+   volume_assembler_lp-final-equivalence     17      EQUIVALENT
+   lp-labeler-bench                          16      PASS
+   lp-gating                                 261     PASS
+   lp-patch-check                            0       PASS
+   lp-runs-release                           111     PASS
+   signoff-lane_slice_lp                     1664    SIGNOFF PASS, 29 passed
+   signoff-volume_assembler_lp               1879    SIGNOFF PASS, 30 passed
+   lp-checks                                 684     all seven PASS
+   lp-readback                               203     PASS
+   lp-reports                                304     PASS
+   lp-images                                 7       PASS
+   eco2-handoff                              306     ECO 2's views
+   volume_assembler_eco2-final-equivalence   13      EQUIVALENT
+   eco2-patch-check                          1       PASS
+   eco2-runs                                 270     PASS
+   eco2-runs-release                         148     PASS (dropout fails on release 2.0's RTL)
+   signoff-volume_assembler_eco2             2508    SIGNOFF PASS, 31 passed
+   eco2-checks                               276     all seven PASS
+   eco2-readback                             61      PASS
+   eco2-reports                              349     PASS
+   eco2-images                               4       PASS
+   eco2-layers                               14      PASS
+   lp-spare-cases                            199     PASS, every case fails as it must
+   r22-handoff                               567     release 2.2's levels to their views
+   lane_slice_r22-final-equivalence          9       EQUIVALENT
+   volume_assembler_r22-final-equivalence    20      EQUIVALENT
+   r22-labeler-bench                         30      PASS
+   r22-patch-check                           1       PASS
+   r22-runs                                  930     PASS, twelve of twelve runs
+   r22-runs-release                          1003    PASS, every fault scene and the four late
+                                                     scenes fail on release 2.1's RTL
+   r22-runs-before                           519     PASS, the four late scenes fail on the RTL
+                                                     before their mend
+   signoff-lane_slice_r22                    2874    **SIGNOFF PASS** (ls3-08), 29 passed
+   signoff-volume_assembler_r22              3005    **SIGNOFF PASS** (va3-08), 30 passed
+   r22-checks                                306     all seven PASS
+   r22-check-reset-assertion                 8       PASS, +0.811 ns setup at slow, +0.351 ns
+                                                     hold at fast
+   r22-check-reset-assertion-case            4       PASS (the case fails as it must)
+   r22-readback                              78      PASS
+   r22-reports                               389     PASS
+   r22-images                                4       PASS
+   ========================================  ======  ==============================================
+
+The sign-off reports of ls3-08 and va3-08 (``report.json``) hold every item
+and figure of ls3-07's and va3-07's (section 12) to the last digit; they
+differ in run times, in the paths of the build folder, and in the number
+that names the top's surviving control mutant after a redraw (104 for
+105), which is the same mutant of ``column_correction.sv``. The reports
+that the run wrote differ from the committed ones in the checkout's hash
+alone.
+
+16. Release bars in the clean checkout
+======================================
+
+In the same checkout, ``make release-bars-lane_slice_r22`` and ``make
+release-bars-volume_assembler_r22`` (``signoff run --release``) ran side by
+side from 07:56: **SIGNOFF PASS** on ls3-08 with 30 passed, the record
+among them (39 of 39 items), in 2,258 s, and **SIGNOFF PASS** on va3-08
+with 31 passed, the record (40 of 40 items) and the levels check among
+them, in 2,214 s.

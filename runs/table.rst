@@ -234,7 +234,11 @@ Runs ls3-06 and va3-06 lay both levels out again with the mend of rows
 whose runs lie late; ls3-06 failed sign-off's crossing check on a
 synchroniser's first stage in front of a lockup latch, in the development
 build and again in a clean checkout of ``d954823``. Runs ls3-07 and va3-07
-are the same levels with the scan chains mended, and release 2.2.
+are the same levels with the scan chains mended, and release 2.2. Runs
+ls3-08 and va3-08 are release 2.2's levels built again by ``make signoff``
+from a clean checkout of ``1c6666a``, byte for byte those of ls3-07 and
+va3-07, and signed off there with ``--record`` and then at the release
+bars.
 Slack is the flow's final func figure at slow, hold the worse corner's.
 
 .. table::
@@ -255,6 +259,8 @@ Slack is the flow's final func figure at slow, hold the worse corner's.
    va3-06  ``release_2_2.rst``       views, superseded       +0.539  +0.137   0         0    51,789
    ls3-07  ``release_2_2.rst``       release, sign-off       +1.040  +0.112   0         0    16,888
    va3-07  ``release_2_2.rst``       release, sign-off       +0.593  +0.139   0         0    51,390
+   ls3-08  ``release_2_2.rst``       rebuilt, sign-off       +1.040  +0.112   0         0    16,888
+   va3-08  ``release_2_2.rst``       rebuilt, sign-off       +0.593  +0.139   0         0    51,390
    ======  ========================  ======================  ======  =======  ========  ===  ========
 
 6. Files
